@@ -1,0 +1,148 @@
+Design review of the ATS translation agent
+==========================================
+
+We checked the plan by reading it against the requirements and working concrete cases through it cycle by cycle,
+recomputing its area, budgets and rates. Each row is a fault shown by such a case, with the fix that *Plan of the ATS
+translation agent* now carries. Rows 1 to 10 come from the first reading, rows 11 to 16 from a second reading of the
+fixed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - A hit for page P is in the build stage in the cycle that the Invalidate Request for P transfers. Its entry is
+       marked, but the completion already loaded with R and W set leaves in the next cycle, and so does one read from
+       the hold buffer.
+     - high
+     - The build stage and the hold-buffer read carry their entry's match and mark bits and clear R, W and X with the
+       entry. Marks are set from the first cycle of ``ireq_valid``, and the entry lives until its ``tcpl`` transfer.
+     - ``+test=invalidate`` (a matching invalidation in every cycle from allocation to transfer, ``tcpl_ready`` high
+       and low), the pipeline model
+   * - 2
+     - The slave's command is high from ``cfg_clk`` edge 2k to 2k + 2, so the core samples it at ``clk`` edges 2k + 1
+       and 2k + 2 and one INV_COMMAND write sends two Invalidate Requests. A reply held one ``clk`` cycle is gone
+       before ``cfg_clk`` samples it.
+     - high
+     - The core takes a command only on the ``clk`` edge after a ``cfg_clk`` edge, found from a ``cfg_clk`` toggle
+       flop, and holds replies until the next ``cfg_clk`` edge. A toggle handshake carrying the command was rejected,
+       because a configuration reset alone can flip it and make a false command.
+     - ``+test=config`` (requests and memory writes counted per write), ``+test=reset_cfg`` (writes around a
+       configuration reset alone)
+   * - 3
+     - An allocated ITag still waiting on ``ireq_ready`` is freed by a late completion of its previous use. The
+       registered mark reduction also reads zero in the cycle after marking, and after a core reset alone the
+       completions for ITags issued before it count toward their next use.
+     - high
+     - ITags are free, allocated or issued, the count is cleared at allocation, and only issued ITags count (others go
+       to UNEXPECTED_COUNT). An ITag is freed only on a reduction sampled after its marks were set. ITags are
+       allocated in turn, and *Interface of the ATS translation agent*, section Resets, states what a completion from
+       before a core reset can do.
+     - ``+test=itag`` (duplicate, late and unexpected completions, reuse), ``+test=reset_core``, the message model
+   * - 4
+     - 66% of the core outside the macros gave 25,800 um2, but 8,064 um2 of it was bank channels that hold almost no
+       logic, so the band and the west strip would have run at about 96%.
+     - high
+     - Utilization is taken over the placeable area, the core less the macros and keep-outs, and each region has its
+       own budget. The first estimate is now a 356 x 223 um core.
+     - the floorplan check in CI on every placement (utilization by region, keep-outs), the first placement's
+       congestion map before the outline is fixed
+   * - 5
+     - Under back-to-back hits, a fill that stalls lookup issue for one cycle sends the next request through the queue,
+       two cycles longer. The queue never drains, so every later hit takes 12 cycles or more, one more per fill.
+     - high
+     - A lookup enables only the one bank per way that holds its set. A fill writes when its bank is not read and
+       otherwise waits with ``fill_ready`` low, so it never stalls a lookup (see row 13).
+     - ``+test=workload`` with fills among sustained hits (``hit_latency_max_cycles`` at most 11,
+       ``hit_throughput_pct`` 100), ``+test=fill``
+   * - 6
+     - R0 is held 20 cycles and R1 onward are back-to-back hits. R0's release falls in a cycle when a hit is in the
+       build stage, so either R0 waits as long as the hits last, holding its entry and marks, or every later hit is a
+       cycle late.
+     - medium
+     - A release takes a free output cycle, or else an issue slot that reaches the build stage when it is needed (see
+       row 14).
+     - ``+test=delay`` (delayed and undelayed hits mixed, each release time and the 11-cycle bound checked)
+   * - 7
+     - During sustained hits the single-port context table and schedule are read every cycle, so a write from the
+       slave is lost or corrupts a lookup. A 32-bit write would also overwrite the rest of the entry, since the macros
+       have no write mask.
+     - medium
+     - Slave data is collected in staging words and written as a whole entry by CTX_COMMAND or SCH_COMMAND in an
+       issue slot. Reads of these memories take a slot too.
+     - ``+test=config`` (entries programmed during sustained hits, the new action and the other words checked),
+       ``+test=inject``
+   * - 8
+     - With all 32 ITags busy and the command queue full, the next INV_COMMAND write is answered OKAY and dropped, and
+       the host waits for a retirement that never comes.
+     - medium
+     - A command written to a full queue is answered SLVERR, and STATUS shows how many commands are queued.
+     - ``+test=itag`` (32 ITags outstanding and further commands)
+   * - 9
+     - ``rst_n`` falls 100 ps after edge N with ``treq_valid`` and ``treq_ready`` high. ``treq_ready`` is a flop with a
+       synchronous reset and stays high to edge N + 1, so a transfer completes into logic in reset. ``ireq_valid``,
+       BVALID and RVALID behave alike.
+     - medium
+     - Every ready and valid output is ANDed with the synchronized reset of its domain (see row 12).
+     - ``+test=reset_core`` and ``+test=reset_cfg`` (each reset alone in mid-traffic at each phase of a handshake,
+       and an access in the first cycle after it ends)
+   * - 10
+     - With registers loaded at the end of their cycle, address registers loaded in cycle 3 give bank data in cycle 5,
+       not 4, so one of the two spare cycles was already spent.
+     - medium
+     - The address register of each way is loaded at the end of the hash cycle, and the banks capture the address at
+       the end of cycle 3.
+     - ``+test=workload`` (``hit_latency_max_cycles``)
+   * - 11
+     - While requests wait in the queue, holding ``treq_ready`` low for a cycle only stops an arrival and the queue
+       head still issues. No empty slot reaches the pipeline, so a release or configuration access waits as long as
+       the backlog lasts.
+     - high
+     - Slots are made where requests leave the request queue. The head is held back one cycle, and ``treq_ready`` is
+       low in the acceptance cycle that would have fed the slot.
+     - ``+test=backpressure`` (configuration accesses, fills and releases during a backlog), ``+test=random``
+   * - 12
+     - With the reset asserted asynchronously, ``rst_n`` falling just before a ``clk`` edge clears part of the core
+       and drops ``treq_ready`` at an untimed point, so the sender and the core can disagree on whether that edge made
+       a transfer.
+     - medium
+     - Both reset edges pass the two-flop synchronizer, and the port gating takes its clocked output, so every path
+       from the reset is timed.
+     - ``+test=reset_core`` and ``+test=reset_cfg`` (reset edges at several offsets in the cycle), sign-off timing
+   * - 13
+     - Lookups that address the same bank every cycle leave no cycle for a fill to it, so ``fill_ready`` stays low as
+       long as they last and the host DMA stalls.
+     - high
+     - After 4 waiting cycles a fill takes an issue slot, so every fill is written within 16 cycles of its transfer.
+     - ``+test=fill`` (back-to-back lookups to one bank with fills to it, write time and lookup order checked)
+   * - 14
+     - Every request is held D cycles and every release takes an issue slot, so each delayed translation uses two
+       issue cycles. With E = 64 and D = 64 the rate is one every two cycles instead of one a cycle.
+     - medium
+     - Releases use free output cycles, including the one that each parked completion leaves, and take a slot only
+       when none comes within 2 cycles. The rate is E/D within 5%.
+     - ``+test=delay`` (rate measured against E/D with every request held)
+   * - 15
+     - A completion with R set is offered while ``tcpl_ready`` is low, and an invalidation of its page marks it.
+       Clearing R in the output register changes ``tcpl_data`` while ``tcpl_valid`` is high.
+     - high
+     - R, W and X are cleared before the output register, and ``ireq_valid`` waits while an uncleared matching
+       completion is offered.
+     - ``+test=invalidate`` (matching invalidations while ``tcpl_ready`` is low, offered data checked stable),
+       ``+test=random``, the pipeline model
+   * - 16
+     - One ``tcpl_ready`` stall leaves requests in the queue. Under continued full-rate arrivals the queue never
+       drains, so every later hit goes through it and takes more than 11 cycles for as long as the traffic lasts.
+     - high
+     - ``treq_ready`` stays low from the stall until the queue is empty, so requests accepted after that meet the
+       bound.
+     - ``+test=backpressure`` (a stall followed by full-rate hits, latency and ``treq_ready`` checked)
+
+The macro area, the pin counts per edge, the ``tcpl`` path at 425 ps, the hold buffer's size against E, the dropped
+race invalidation and scan shift with synchronous resets were worked through the same way with no fault found. The
+last column names the runs and models that must show each case. None of them has run yet.

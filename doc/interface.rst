@@ -1,0 +1,554 @@
+Interface of the ATS translation agent
+======================================
+
+The agent answers PCIe ATS Translation Requests from a hashed page table, issues Invalidate Requests under 32 ITags
+and retires them against Invalidate Completions, and injects faults, delays and races from a schedule that the host
+programs. This note gives what is seen at the ports and registers, fully enough to build a testbench and a reference
+model from it. Cycle numbers count ``clk`` rising edges. Cycle 0 of a transfer is the cycle in which its valid and ready
+are both high at the rising edge that ends it.
+
+Ports
+-----
+
+Every data interface is valid/ready. A transfer takes place at a rising edge of its clock with valid and ready high.
+Once a sender raises valid it keeps valid high and its data stable until the transfer (this holds for every output of
+the agent, and the agent expects it of every input).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 851 ps
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - configuration clock, 1,702 ps, divided by two from the root of ``clk`` outside the block; it rises with every
+       other rising edge of ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - configuration reset, active low
+   * - ``treq_valid``, ``treq_ready``, ``treq_data``
+     - in, out, in
+     - 128
+     - ``clk``
+     - Translation Request
+   * - ``tcpl_valid``, ``tcpl_ready``, ``tcpl_data``
+     - out, in, out
+     - 128
+     - ``clk``
+     - Translation Completion
+   * - ``ireq_valid``, ``ireq_ready``, ``ireq_data``
+     - out, in, out
+     - 128
+     - ``clk``
+     - Invalidate Request
+   * - ``icpl_valid``, ``icpl_ready``, ``icpl_data``
+     - in, out, in
+     - 64
+     - ``clk``
+     - Invalidate Completion
+   * - ``fill_valid``, ``fill_ready``, ``fill_data``
+     - in, out, in
+     - 256
+     - ``clk``
+     - page-table fill from the host DMA
+   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
+     - slave
+     - 32 data, 16 address
+     - ``cfg_clk``
+     - AXI4-Lite configuration (no PROT signals)
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     -
+     - both low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 32
+     -
+     - scan chains; ``scan_out`` is low in functional operation
+
+Reserved input bits are ignored. Reserved output bits are zero.
+
+Translation Request
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: ``treq_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - tag, returned in the completion
+   * - 23:16
+     - function number
+   * - 43:24
+     - PASID
+   * - 44
+     - PASID present
+   * - 45
+     - privileged mode requested
+   * - 46
+     - execute requested
+   * - 47
+     - no write (NW)
+   * - 63:48
+     - reserved
+   * - 115:64
+     - virtual page number (VPN), the untranslated address bits 63:12
+   * - 127:116
+     - reserved
+
+Each accepted request takes the next sequence number, a count of accepted requests modulo 256 that starts at 0 after
+a core reset. The sequence number selects the schedule entry that applies to the request and is returned in the
+completion.
+
+Translation Completion
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: ``tcpl_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - tag of the request
+   * - 23:16
+     - function number of the request
+   * - 43:24
+     - effective PASID (the request's PASID if present, else the context's default PASID)
+   * - 44
+     - PASID present, as in the request
+   * - 47:45
+     - completion status: 000 success (SC), 001 Unsupported Request (UR), 100 Completer Abort (CA)
+   * - 48
+     - R, read permitted
+   * - 49
+     - W, write permitted
+   * - 50
+     - X, execute permitted
+   * - 51
+     - Priv, privileged access permitted
+   * - 52
+     - Global
+   * - 53
+     - N, no snoop
+   * - 54
+     - U, untranslated access only
+   * - 55
+     - hit: a page-table entry was found
+   * - 63:56
+     - sequence number of the request
+   * - 111:64
+     - physical page number (PPN), the translated address bits 59:12
+   * - 127:112
+     - reserved
+
+Completions of requests without a scheduled delay leave in the order of their requests. A delayed completion leaves at
+its release time, so completions can pass each other, and the tag identifies them.
+
+Invalidate Request
+~~~~~~~~~~~~~~~~~~
+
+.. list-table:: ``ireq_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 4:0
+     - ITag
+   * - 7:5
+     - reserved
+   * - 27:8
+     - PASID
+   * - 28
+     - PASID valid; when low the invalidation applies to every PASID
+   * - 34:29
+     - order n: the range is 2\ :sup:`n` pages, aligned; 52 and above cover every page
+   * - 63:35
+     - reserved
+   * - 115:64
+     - base VPN, with its low n bits zero
+   * - 127:116
+     - reserved
+
+Invalidate Completion
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: ``icpl_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - ITag vector: bit i is set for each ITag that the completion answers
+   * - 34:32
+     - completion count CC: the number of completions that the device sends for each ITag; 0 means 8
+   * - 63:35
+     - reserved
+
+``icpl_ready`` is high in every cycle outside reset: the agent takes one completion a cycle.
+
+Table fill
+~~~~~~~~~~
+
+.. list-table:: ``fill_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 127:0
+     - page-table entry, in the format below
+   * - 138:128
+     - set index, 0 to 2,047
+   * - 140:139
+     - way, 0 to 3
+   * - 255:141
+     - reserved
+
+Page table
+----------
+
+The page table holds 4 ways of 2,048 sets, one 128-bit entry each. The host writes entries through the fill port and
+computes their set with the hash below. The memories are not cleared by a reset, so the host writes every entry that it
+expects to be valid.
+
+.. list-table:: Page-table entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - valid
+   * - 1, 2, 3, 4
+     - R, W, X, Priv
+   * - 5
+     - Global: the entry matches every PASID
+   * - 6
+     - N, no snoop
+   * - 7
+     - U, untranslated access only
+   * - 27:8
+     - PASID
+   * - 79:28
+     - VPN
+   * - 127:80
+     - PPN
+
+The set of a request is ``VPN[10:0] ^ VPN[21:11] ^ VPN[32:22] ^ VPN[43:33] ^ {3'b0, VPN[51:44]} ^ seed``, where the seed
+is bits 26:16 of the function's context entry. The same set is read in all four ways. An entry hits when it is valid,
+its VPN equals the request's, and it is Global or its PASID equals the effective PASID. If several ways hit, the
+lowest-numbered way is taken. Within a way, set bits 10:8 select the bank and bits 7:0 the row.
+
+Context table
+-------------
+
+The context table holds one 64-bit entry for each of the 256 function numbers. An entry is valid once the host has
+written it after the last core reset. A request whose function has no valid entry is answered UR.
+
+.. list-table:: Context entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - enable; a request to a disabled function is answered UR
+   * - 1
+     - PASID allowed; a request with a PASID is answered UR when this is low
+   * - 2
+     - privileged allowed; Priv is granted only when this is high
+   * - 3
+     - execute allowed; X is granted only when this is high
+   * - 15:4
+     - reserved
+   * - 26:16
+     - hash seed
+   * - 31:27
+     - reserved
+   * - 51:32
+     - default PASID, used for the lookup when the request has no PASID
+   * - 63:52
+     - reserved
+
+Translation
+-----------
+
+For an enabled function, the completion has status SC. On a hit it carries:
+
+* R = entry R, and W = entry W and not NW;
+* X = entry X and execute requested and execute allowed;
+* Priv = entry Priv and privileged requested and privileged allowed;
+* Global, N, U and PPN from the entry, and hit set.
+
+On a miss every permission, Global, N, U, hit and PPN are zero, with status SC.
+
+Then the request's schedule entry is applied (see Injection), and last the invalidation rule (see Invalidation), which
+clears R, W and X.
+
+Injection
+---------
+
+The schedule holds 256 entries of 128 bits, selected by the request's sequence number. An entry applies to a request
+when CONTROL.inject_enable is set, the entry's enable bit is set and every match that it enables holds.
+
+.. list-table:: Schedule entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - enable
+   * - 3:1
+     - action: 0 none, 1 fail with UR, 2 fail with CA, 3 hold, 4 strip, 5 race
+   * - 7:4
+     - strip mask: bit 4 clears R, 5 W, 6 X, 7 Priv
+   * - 23:8
+     - delay D in cycles, for hold and race
+   * - 31:24
+     - function to match
+   * - 32
+     - match the function
+   * - 33
+     - match the PASID (the effective PASID)
+   * - 34
+     - match the page (the VPN)
+   * - 43:35
+     - reserved
+   * - 63:44
+     - PASID to match
+   * - 115:64
+     - VPN to match
+   * - 127:116
+     - reserved
+
+The actions:
+
+* UR and CA: the completion has that status, and all its fields but tag, function, PASID, PASID present, status and
+  sequence number are zero.
+* Hold: the completion is held and leaves at its release time.
+* Strip: the permissions named by the mask are cleared.
+* Race: an invalidation of the request's page (the effective PASID with PASID valid set, order 0) is issued ahead of
+  the completion, which is held like a hold. The race invalidation takes the next free ITag ahead of the command queue.
+  If no ITag is free it is dropped and RACE_DROP_COUNT counts it, and the completion is still held.
+
+A UR from the context (disabled function, or a PASID not allowed) takes precedence over every action.
+
+A held completion is released D cycles after its request was accepted. It leaves no earlier than its release time and
+no earlier than an undelayed completion would. While ``tcpl_ready`` is high it leaves at most 16 cycles after its
+release time, plus one cycle for each other completion that leaves in between. A held translation keeps its in-flight
+entry until its completion leaves. With E in-flight entries and every request held for D cycles (D of 16 or more), the
+rate is E/D translations a cycle within 5%.
+
+Invalidation
+------------
+
+The host writes INV_ADDR_LO, INV_ADDR_HI and INV_CONTROL and then INV_COMMAND, which puts the invalidation into a
+command queue of 8. A write to INV_COMMAND while the queue is full is answered SLVERR and dropped.
+
+Each of the 32 ITags is free, allocated or issued:
+
+#. The queue's head, or a race invalidation ahead of it, takes the next free ITag in turn, counting up from the
+   last ITag allocated and wrapping. Its completion count is cleared. An ITag that is freed in a cycle can be
+   allocated from the next cycle on.
+#. The invalidation is compared with every translation in flight. Then ``ireq_valid`` presents it. From the first cycle
+   that ``ireq_valid`` is high until the transfer, every translation in flight whose page lies in the range and whose
+   effective PASID equals the invalidation's PASID (or any PASID, when PASID valid is low) is marked with the ITag.
+   ``ireq_valid`` is not raised while ``tcpl_valid`` offers a completion of a matching translation with R, W or X set,
+   so that an offered completion never changes.
+#. At the ``ireq`` transfer the ITag becomes issued.
+#. Each Invalidate Completion adds one to the count of every issued ITag set in its vector, and sets that ITag's
+   target to its CC. A bit for an ITag that is not issued is dropped and counted in UNEXPECTED_COUNT.
+#. An issued ITag is freed when its count has reached its target and no translation holds its mark. RETIRED_COUNT
+   counts each freed ITag.
+
+A translation is in flight from the cycle that it leaves the request queue, two cycles after acceptance when the queue
+is empty, until its completion leaves. A marked translation, and every translation that matches the invalidation
+between its compare and its ``ireq`` transfer, completes with R, W and X cleared. The rest of its completion is
+unchanged. So no completion of a matching translation that was in flight when ``ireq_valid`` first rose leaves with R, W
+or X set after that cycle. Invalidations are issued in the order of the queue, and two invalidations with overlapping
+ranges each mark the translations of their own range under their own ITag.
+
+A completion for an ITag that was freed and has been allocated again counts toward the new use once that use is issued.
+ITags are allocated in turn to make this unlikely.
+
+Pipeline and rates
+------------------
+
+An undelayed hit accepted while the request queue is empty raises ``tcpl_valid`` 9 cycles after its acceptance. The
+requirement's bound is 11 cycles. It holds for every undelayed completion of a request accepted while the request queue
+is empty and an in-flight entry is free, with ``tcpl_ready`` high from its acceptance to its transfer.
+
+* Hits sustain one translation a cycle: ``treq_ready`` stays high and every request is accepted, as long as
+  ``tcpl_ready`` stays high and no extra use of a pipeline stage is pending.
+* The pipeline never stalls. A completion that finds the output register busy is parked in the hold buffer and leaves
+  as soon as the output is free. The hold buffer has 128 slots, more than the in-flight entries.
+* A request that finds no free in-flight entry waits in the 64-deep request queue. While the queue holds a request,
+  ``treq_ready`` may stay low until the queue is empty again, so that requests accepted after a stall meet the latency
+  bound.
+* An extra use of a stage (an AXI4-Lite access to the context table or the schedule, a waiting fill, or a held
+  completion that finds no free output cycle) takes an empty issue slot. The slot is made where requests leave the
+  request queue, by holding back the next request for one cycle, and ``treq_ready`` is low for that cycle.
+
+Fill and lookup
+~~~~~~~~~~~~~~~
+
+A fill writes its bank in a cycle when no lookup reads that bank. ``fill_ready`` is low while an accepted fill waits to
+be written. After a fill has waited 4 cycles, an issue slot is taken for it, so every fill is written at most 16 cycles
+after its transfer. A lookup that reads the bank after the write sees the new entry. For a request accepted within 16
+cycles of a fill of its set and way, or one that waited in the request queue, the order of lookup and fill is free.
+
+Configuration registers
+-----------------------
+
+AXI4-Lite, 32-bit data, 16-bit byte address, word aligned. WSTRB selects the bytes written in a read-write register, and
+any write to a command register acts on the whole register. An address not in the table is answered SLVERR. A read of a
+write-only register returns zero with OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x41545301
+     -
+   * - 0x004
+     - PARAMS
+     - RO
+     -
+     - 7:0 in-flight entries E, 15:8 ITags (32), 23:16 command queue depth (8)
+   * - 0x008
+     - CONTROL
+     - RW
+     - 0
+     - 0 inject_enable
+   * - 0x00C
+     - STATUS
+     - RO
+     -
+     - 7:0 in-flight entries in use, 11:8 invalidations in the command queue, 16 request queue not empty, 17 fill
+       waiting
+   * - 0x010
+     - INV_ADDR_LO
+     - RW
+     - 0
+     - 31:12 address bits 31:12; bits 11:0 read zero
+   * - 0x014
+     - INV_ADDR_HI
+     - RW
+     - 0
+     - address bits 63:32
+   * - 0x018
+     - INV_CONTROL
+     - RW
+     - 0
+     - 19:0 PASID, 20 PASID valid, 29:24 order
+   * - 0x01C
+     - INV_COMMAND
+     - WO
+     -
+     - any write queues the invalidation formed from the three registers above
+   * - 0x020
+     - ITAG_BUSY
+     - RO
+     - 0
+     - bit i set while ITag i is not free
+   * - 0x024
+     - UNEXPECTED_COUNT
+     - RO
+     - 0
+     - 15:0 dropped Invalidate Completion bits, wrapping
+   * - 0x028
+     - RACE_DROP_COUNT
+     - RO
+     - 0
+     - 15:0 dropped race invalidations, wrapping
+   * - 0x02C
+     - RETIRED_COUNT
+     - RO
+     - 0
+     - 31:0 freed ITags, wrapping
+   * - 0x030
+     - SEQUENCE
+     - RO
+     - 0
+     - 7:0 the sequence number of the next accepted request
+   * - 0x040, 0x044
+     - CTX_DATA_LO, CTX_DATA_HI
+     - RW
+     - 0
+     - staging word of a context entry, bits 31:0 and 63:32
+   * - 0x048
+     - CTX_COMMAND
+     - WO
+     -
+     - 7:0 function, 31 write (1) or read (0)
+   * - 0x050 to 0x05C
+     - SCH_DATA0 to SCH_DATA3
+     - RW
+     - 0
+     - staging word of a schedule entry, bits 31:0 up to 127:96
+   * - 0x060
+     - SCH_COMMAND
+     - WO
+     -
+     - 7:0 index, 31 write (1) or read (0)
+
+A write to CTX_COMMAND or SCH_COMMAND writes the whole staging word into the entry, or reads the entry into the
+staging word, and its write response is sent once that is done. The memories have no write mask, so a partial entry is
+never written. The access takes an issue slot, so requests that reach the context stage after it see the new entry.
+For requests already past that stage the order is free.
+
+The slave takes one write and one read at a time. A write needs both its address and its data. The core takes a
+command from the slave on the ``clk`` edge that follows a ``cfg_clk`` edge, once, and holds its reply until the next
+``cfg_clk`` edge.
+
+Resets
+------
+
+Each reset is synchronized in its own domain by two flip-flops, on assertion as well as on release, so the logic
+behind a reset enters and leaves it on clock edges. Ready and valid outputs are gated by the synchronized reset of their
+domain.
+
+* Core reset (``rst_n`` low): from the second ``clk`` edge after ``rst_n`` falls until the second edge after it rises,
+  ``treq_ready``, ``icpl_ready``, ``fill_ready``, ``tcpl_valid`` and ``ireq_valid`` are low. It clears every core
+  register: in-flight translations, held completions, the request queue, the ITags, the command queue, the counters,
+  CONTROL, the staging words and the valid bits of the context entries. The sequence number restarts at 0. The
+  memories keep their contents but the context table must be written again. Transfers that completed before the core
+  reset took effect are lost with the rest of the core state. A completion for an ITag issued before a core reset is
+  unexpected unless that ITag has since been allocated and issued again, in which case it counts toward the new use.
+  While the core is in reset the slave answers every access with SLVERR (reads return zero).
+* Configuration reset (``cfg_rst_n`` low): from the second ``cfg_clk`` edge after it falls until the second after it
+  rises, every AXI4-Lite ready and valid output is low, BVALID and RVALID included. It drops only the transaction in
+  progress on the bus. A command that the core has already taken completes in the core, and its reply is lost. The core
+  keeps running.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Scan and test
+-------------
+
+With ``test_mode`` and ``scan_en`` high, both clocks run at 200 MHz from the tester, the reset synchronizers are
+bypassed by the reset pins, every clock gate is open, and the 32 chains shift from ``scan_in`` to ``scan_out``. Chain 31
+holds the ``cfg_clk`` registers and chains 0 to 30 the ``clk`` registers.

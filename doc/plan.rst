@@ -1,0 +1,409 @@
+Plan of the ATS translation agent
+=================================
+
+The agent is one emulated PCIe ATS translation agent of the protocol exerciser, which has two x16 ports with one
+agent each. It answers Translation Requests from a 4-way hashed page table held in 32 SRAM banks, issues Invalidate
+Requests under 32 ITags and retires them against Invalidate Completions, and injects faults, delays and races from a
+schedule that the host programs over AXI4-Lite. Hits run at one translation a cycle, and an undelayed hit leaves
+within 11 cycles of its acceptance.
+
+We build it in ASAP7 at 1.175 GHz as one flat level (``ats``, top module ``ats_agent``). It has about 85,000 instances
+and 39 SRAM macros, below the 110,000 cells that one ASAP7 level fits on our machine, so a partition would only add
+views and budgets. The number of in-flight entries E (parameter ``INFLIGHT_ENTRIES``, 16 to 96, planned 64) sizes the
+design. Ports, fields, registers and the ordering rules are given in *Interface of the ATS translation agent* and are
+not repeated here.
+
+Targets
+-------
+
+===============================  =====================================================================================
+item                             target
+===============================  =====================================================================================
+core clock ``clk``               851 ps (1.175 GHz)
+configuration clock ``cfg_clk``  1,702 ps (587.5 MHz), divided by two from the root of ``clk`` outside the block
+shift mode                       both clocks at 5.0 ns (200 MHz)
+corners                          setup at SS (0.63 V, 100 C), hold at SS and FF
+derates                          5% on cells and nets, early and late, and 10% on the SRAM macros, which have only a
+                                 typical view
+uncertainty                      setup 25 ps, hold 8 ps
+port budgets                     ``treq_`` and ``ireq_`` 340 ps, ``tcpl_`` and ``icpl_`` 340 ps (425 ps after the
+                                 ECO), ``fill_`` 425 ps, ``axi_`` 850 ps against ``cfg_clk``, ``scan_*`` and
+                                 ``test_mode`` 2.0 ns in shift (340 ps in func where a timed path exists), all counted
+                                 from the mean clock arrival at the registers
+port drive and load              ``BUFx4_ASAP7_75t_L`` on ``clk`` and ``cfg_clk``, ``BUFx2_ASAP7_75t_L`` on every
+                                 other input, 10 fF on outputs
+size                             about 85,000 instances (estimate), 39 SRAM macros
+outline                          rectangle of about 1.6:1 at 66% utilization, fixed at RTL freeze
+pins                             the four transaction-layer interfaces on the west edge, ``fill_``, ``axi_``, clocks
+                                 and resets on the north, scan and ``test_mode`` on the east, none on the south in the
+                                 base (``icpl_`` after the ECO)
+layers                           signals on M1 to M7, M8 and M9 for power only
+Vt                               LVT without limit, SLVT at most 25% of cells
+IR drop                          static, 3% per rail (21 mV of the 0.7 V typical supply), with 2.0 mW per 256x128
+                                 macro and 1.0 mW per other macro
+throughput                       one hit a cycle (``hit_throughput_pct`` 100), and E/D translations a cycle within 5%
+                                 when every request is held D cycles
+latency                          an undelayed hit within 11 cycles (``hit_latency_max_cycles``), under the conditions
+                                 in Translation pipeline
+===============================  =====================================================================================
+
+The run ``+test=workload`` prints both bench figures.
+
+Units and memories
+------------------
+
+===================  ================  ===============================================================================
+unit                 module            contents
+===================  ================  ===============================================================================
+Intake               ``ats_intake``    ``treq`` port register, 64-deep request queue with bypass, context table,
+                                       sequence number, slot insertion
+Lookup               ``ats_lookup``    set hash, one address register per way, 32 banks, 8:1 bank select and tag
+                                       compare per way, fill port
+In-flight table      ``ats_inflight``  E entries in flops, each with its translation, its match bit and 32 mark bits
+ITag tracker         ``ats_itag``      32 ITags with their states, counts and targets, the 8-entry command queue,
+                                       ``ireq`` output, ``icpl`` capture
+Injection scheduler  ``ats_inject``    schedule memory, match and action registers, race invalidations
+Completion builder   ``ats_complete``  build stage, 128-slot hold buffer with release times, ``tcpl`` output register
+Configuration        ``ats_config``    AXI4-Lite slave in ``cfg_clk``, the registers and staging words in ``clk``
+===================  ================  ===============================================================================
+
+Every macro, clock gate and synchronizer is instantiated through a wrapper of our own. The macros' behavioral models
+are ours too, with the LEF's pin names, because the kit's register-file models have the wrong ports. Read data
+appears one cycle after the address, 218 ps after the clock in the typical view (estimate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 14 12 47
+
+   * - macro
+     - count
+     - size (um)
+     - area (um2)
+     - use and instances
+   * - ``fakeram_256x128``
+     - 32
+     - 16.72 x 84.0
+     - 44,943
+     - page-table banks, ``u_lookup.g_way[w].g_bank[b].u_bank.u_ram`` (way w 0 to 3, bank b 0 to 7)
+   * - ``fakeram_256x64``
+     - 3
+     - 16.72 x 42.0
+     - 2,107
+     - context table ``u_intake.u_context.u_ram``, schedule ``u_inject.u_sched_lo.u_ram`` and
+       ``u_inject.u_sched_hi.u_ram``
+   * - ``fakeregfile_64x64``
+     - 2
+     - 8.36 x 28.0
+     - 468
+     - request queue, 64 x 128, ``u_intake.u_queue_lo.u_ram`` and ``u_intake.u_queue_hi.u_ram``
+   * - ``fakeregfile_128x64``
+     - 2
+     - 8.36 x 33.6
+     - 562
+     - hold buffer, 128 x 128, ``u_complete.u_hold_lo.u_ram`` and ``u_complete.u_hold_hi.u_ram``
+   * - total
+     - 39
+     -
+     - 48,080
+     -
+
+Set bits 10:8 select the bank within a way and bits 7:0 the row. Every macro has its pins on its left edge on M4.
+
+Clocks, resets and modes
+------------------------
+
+* ``cfg_clk`` is divided by two from the root of ``clk`` outside the block and enters on its own port. It rises with
+  every other ``clk`` edge. The constraints time the two clocks together as related clocks, and the ``cfg_clk`` tree
+  is balanced to the ``clk`` tree at the few hundred registers where the domains meet. Every crossing is timed in one
+  ``clk`` period, so no multicycle path is declared.
+* The ``cfg_clk`` domain holds only the AXI4-Lite slave. Every register that steers the core is in ``clk``.
+* A command from the slave stays stable for a whole ``cfg_clk`` cycle, which is two ``clk`` edges. A toggle flop in
+  the ``cfg_clk`` domain marks the phase, and the core compares it with its own copy to take a command only on the
+  ``clk`` edge that follows a ``cfg_clk`` edge. The command carries its own valid bit, so a phase change caused by a
+  configuration reset takes nothing. Replies from the core are held until the next ``cfg_clk`` edge.
+* Each reset enters a two-flop synchronizer in its own domain, on assertion as well as on release. Every other
+  register has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. The reset input
+  keeps a max-delay bound into the synchronizer's first flop instead of a false path.
+* Every ready and valid output is ANDed with the synchronized reset of its domain. The gate takes the synchronizer's
+  clocked output, so reset entry and exit at the ports are timed paths. What each reset alone does is given in
+  *Interface of the ATS translation agent*, section Resets.
+* There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are held low by case analysis. In ``shift``, both
+  are high, both clock ports run at 200 MHz from the tester, the reset pins bypass the synchronizers, and every clock
+  gate is open.
+* Clock gates (ICG cells behind a wrapper) cover the in-flight entries, the ITag entries and the wide pipeline
+  registers. Their test enable is driven by ``test_mode``, so every gate stays open while the chains shift.
+
+Translation pipeline
+--------------------
+
+An undelayed hit follows the stages below. Cycle 0 is the cycle of the ``treq`` transfer, and a register named in a
+row is loaded at the end of that cycle.
+
+=====  =========  ====================================================================================================
+cycle  stage      work
+=====  =========  ====================================================================================================
+0      accept     request loaded into the ``treq`` port register
+1      issue      request taken from the queue head (or past the queue when it is empty), context table and schedule
+                  addressed by function and sequence number
+2      hash       context and schedule data in, effective PASID, set and tag formed and loaded into the address
+                  register of each way, in-flight entry allocated and compared with any invalidation in progress
+3      address    in each way the bank that holds the set is enabled and captures the address
+4      read       data of the four enabled banks through the 8:1 bank select of each way
+5      compare    tag compare in the four ways, hit and way select
+6      transport  way results carried along the band to the in-flight table
+7      result     translation written into its entry, schedule action applied
+8      build      completion formed with the invalidation clear applied, loaded into the output register or parked in
+                  the hold buffer
+9      out        ``tcpl_valid`` high
+=====  =========  ====================================================================================================
+
+The bound of 11 cycles holds for every undelayed completion of a request accepted while the request queue is empty,
+with ``tcpl_ready`` high from its acceptance to its transfer (*Interface of the ATS translation agent*, section
+Pipeline and rates). The two spare cycles are kept for transport stages that the layout may need. Of the stages that
+start at a macro, the read stage is the tightest. At the slow corner it has 851 - 25 = 826 ps, of which
+the access takes 218 ps plus the 10% derate, about 240 ps, leaving about 586 ps for the bank select, at most one bank
+height of wire and setup (estimate).
+
+A lookup enables only the one bank per way that holds its set. The schedule match needs the effective PASID, so it is
+evaluated from cycle 2 and its action is known by cycle 7.
+
+Slots and rates
+---------------
+
+Hits fill every stage every cycle. Any other use of a stage takes an issue slot, a cycle in which the issue point
+sends no request, so that every later stage is free in its turn. The users are an AXI4-Lite access to the context
+table or the schedule, a fill that has waited 4 cycles, and a held completion that finds no free output cycle.
+
+* Slots are made at the issue point, where requests leave the request queue. A slot is granted two cycles ahead, and
+  ``treq_ready`` is low in the acceptance cycle that would have fed it, so a request accepted into an empty queue is
+  never held back. With a backlog the queue head is held back one cycle. Lowering ``treq_ready`` alone would make no
+  empty slot while the queue holds requests.
+* One slot is granted a cycle, fills first, then configuration accesses, then releases. A fill asks for a slot at
+  most once in 5 cycles and a configuration access at most once for each AXI4-Lite command, so releases are never
+  shut out.
+* A request that finds no free in-flight entry waits in the queue. While the queue holds a request, ``treq_ready``
+  stays low until the queue is empty again. Without this, one stall under full-rate traffic would leave a backlog
+  that never drains, and every later hit would go through the queue past 11 cycles.
+* The pipeline itself never stalls. A completion that finds the output register busy is parked in the hold buffer
+  (128 slots, more than E) and leaves as soon as the output is free.
+
+A held completion uses free output cycles. The build stage leaves the output register free in every cycle in which it
+carries no completion or one that is parked, and each delayed translation frees one such cycle itself. The hold buffer
+is read one cycle ahead of a free cycle, oldest release time first. Only a release that has found no free cycle within
+2 cycles of its release time asks for a slot. The slot is granted for issue cycle r + 4 (r being the release time),
+and ``tcpl_valid`` rises 8 cycles after that. Grants already made to a fill and a configuration access can add two
+cycles, so the release is offered by cycle r + 14, within the 16 that the interface specification allows. With every
+request held for D cycles, no release needs a slot, an entry is reused one cycle after it is freed, and the rate stays
+at E/D (at most one a cycle). When every release took a slot, each delayed translation cost two issue cycles and the
+rate could not pass one every two cycles.
+
+A fill writes its bank in any cycle in which no lookup addresses that bank, and ``fill_ready`` is low while it waits.
+For a fill transferred in cycle f, the waiting cycles are f + 1 to f + 4. It asks for a slot in cycle f + 5, which is
+granted for issue cycle f + 7 and empties the address stage in cycle f + 9. A grant made earlier can push this by one
+cycle, so the fill is written by cycle f + 10, within the 16 that the interface specification allows.
+
+Invalidation
+------------
+
+The rules that the ports see (ITag states, marking, counting and retirement) are given in *Interface of the ATS
+translation agent*, section Invalidation. The implementation in short:
+
+* Invalidations come from INV_COMMAND through the 8-entry command queue, or from a race action ahead of it. A command
+  written to a full queue is answered SLVERR.
+* The PASID and range are registered and broadcast through one register copy per group of eight in-flight entries.
+  Each entry registers its match bit. A translation allocated after the compare is compared on its way into its
+  entry in cycle 2.
+* Marks are set from the first cycle that ``ireq_valid`` presents the request, without waiting for ``ireq_ready``,
+  which keeps that late input out of the mark logic.
+* The build stage and the hold-buffer read carry their entry's match and mark bits and clear R, W and X before the
+  output register. The output register never changes while it is offered. Instead ``ireq_valid`` is not raised while
+  ``tcpl_valid`` offers a matching completion with R, W or X set. The entry lives until its ``tcpl`` transfer.
+* Each ITag's retire term is a registered reduction over the E entries, and an ITag is freed only on a reduction
+  sampled after its marks were set.
+
+Floorplan
+---------
+
+Utilization is the standard-cell area, with taps, scan, clock and repair cells and without fill, over the placeable
+core area, which is the core less the macros and their keep-outs. The target is 66% at about 1.6:1. The outline is
+fixed at RTL freeze from the measured cell area. The figures below are the first estimate, made by hand before any
+synthesis.
+
+.. code-block:: text
+
+   macros      32 x 1,404.5 = 44,943 um2
+                3 x   702.2 =  2,107 um2
+                2 x   234.1 =    468 um2
+                2 x   280.9 =    562 um2
+               total          48,080 um2
+   cells       about 17,000 um2 at E = 64 (estimate)
+   placeable   17,000 / 0.66 = 25,758, about 25,800 um2
+   keep-outs   16 bank channels x 4 um x 84 um = 5,376, about 5,400 um2
+   core        25,758 + 48,080 + 5,376 = 79,214, about 79,200 um2
+   outline     height = sqrt(79,200 / 1.6) = 222.5 um, so 356 x 223 um (79,388 um2, 1.60:1)
+
+The bank rows fix the rest of the geometry. A row of 16 banks in 8 facing pairs is 16 x 16.72 + 8 x 4 = 299.5 um
+wide, so the west strip is 356 - 299.5 = 56.5 um wide, and the band is 223 - 2 x 84 = 55 um high. Each region has its
+own budget, so that neither runs far above 66%.
+
+=============  ==============  ==========  ==========================  ===============
+region         size (um)       area (um2)  macros and keep-outs (um2)  placeable (um2)
+=============  ==============  ==========  ==========================  ===============
+two bank rows  2 x 299.5 x 84  50,316      44,943 + 5,376              none
+band           299.5 x 55      16,474      2,107                       14,367
+west strip     56.5 x 223      12,595      1,030                       11,565
+core           356 x 223       79,388      53,456                      25,932
+=============  ==============  ==========  ==========================  ===============
+
+At 17,000 um2 this gives 65.6% overall. At RTL freeze we take the measured cell area A, keep the bank rows, and choose
+the strip width s and band height b so that 299.5 b + s (168 + b) - 3,137 = A / 0.66 and 299.5 + s = 1.6 (168 + b).
+The floorplan step also counts the macros' halos and the channel mouths, and snaps the outline to the row and track
+grid, so the outline that it builds is slightly larger than this estimate. The channel width and the band height are
+checked against the first global route before the outline is fixed.
+
+.. code-block:: text
+
+          north: axi_ over the west strip, fill_ over the banks, clocks and resets in the middle
+          0      56.5                                                    356 um
+      223 +-------+--------------------------------------------------------+
+          | AXI   | north bank row, 8 facing pairs (FN, N)                 |
+          | slave | way 0         way 1         way 2         way 3        |
+          | queue |                                                        |
+      139 |       +--------------------------------------------------------+
+          | west  | ctx, | band: bank select and tag compare under         |
+          | strip | sched| each way, in-flight table, ITag tracker,        |
+          |       |      | injection, completion builder, fill register    |
+       84 |       +--------------------------------------------------------+
+          | hold  | south bank row, 8 facing pairs (FN, N)                 |
+          | buffer| way 0         way 1         way 2         way 3        |
+          | icpl  |                                                        |
+        0 +-------+--------------------------------------------------------+
+            west, north to south: treq_, ireq_, tcpl_, icpl_
+            east: scan_in, scan_out, scan_en, test_mode
+            south: empty in the base, icpl_ at the west end after the ECO
+
+* The banks stand in two rows along the north and south edges. Their pins are on the left edge, so they are placed in
+  facing pairs (FN then N) with a channel of about 4 um between the two, and the pairs abut back to back. Each way is a
+  vertical slice of two pairs in each row, 74.9 um wide, and its bank select and tag compare sit in the band under its
+  banks, so the 1,024 bits of a way travel at most one bank height. Only each way's 128-bit result and hit bit cross
+  the band.
+* The band holds the in-flight table and the way results. The context table and the schedule memories sit at its west
+  end, under the north bank row. The fill register sits in the middle of the band, below the fill pins.
+* The west strip holds the port registers of the four transaction-layer interfaces, the request queue and the hold
+  buffer, the queue from the north end down and the hold buffer from the south end up, with their pins facing west.
+  The ``icpl`` capture registers sit at its south end, and the ``tcpl`` outputs come from flops beside their pins. The
+  AXI4-Lite slave sits at the north end, under the ``axi_`` pins.
+* Wires from the north pins to the band run over the north bank row on M5 to M7, since the macros block only M1 to M4.
+
+Pins are on M4 on the west and east edges and on M5 on the north and south edges.
+
+=====  ===========================================================  =====  ===============
+edge   pins                                                         count  mean pitch (um)
+=====  ===========================================================  =====  ===============
+west   ``treq_`` 130, ``tcpl_`` 130, ``ireq_`` 130, ``icpl_`` 66    456    0.49
+north  ``axi_`` 114, clocks and resets 4, ``fill_`` 258             376    0.95
+east   ``scan_in`` 32, ``scan_out`` 32, ``scan_en``, ``test_mode``  66     3.4
+south  none (``icpl_`` 66 after the ECO)                            0
+=====  ===========================================================  =====  ===============
+
+Power grid
+----------
+
+* M1 and M2 rails follow the standard-cell rows.
+* M5 and M6 straps tie the rows together and reach the macros' M4 supply pins.
+* Wide M8 and M9 straps carry the current from the block's supply pins, which are on M9.
+* Vias between M6 and M7 and between M8 and M9 use the cut pitches that the ASAP7 rule deck needs.
+
+The limit is a static drop of 3% per rail, 21 mV at the 0.7 V typical supply. The macros alone draw
+32 x 2.0 + 7 x 1.0 = 71 mW, about 101 mA, of which 64 mW is in the bank rows. The standard-cell power comes from the
+workload run's activity on the routed netlist and has not been estimated here. The bank rows carry most of the
+current, so the M8 and M9 straps are densest over them.
+
+Scan
+----
+
+* Full scan with K = 32 chains (parameter ``SCAN_CHAINS``), at most about 1,000 flops a chain. Chain 31 holds the
+  ``cfg_clk`` registers and chains 0 to 30 the ``clk`` registers. Each chain stays in one clock domain, so no lockup
+  latch is needed.
+* Flops are swapped to scan flops after the floorplan and stitched by location after the first global placement.
+* The four reset synchronizer flops are the only registers off the chains. The macros are not scanned.
+* Shift runs at 200 MHz with 2.0 ns port budgets. A load of the longest chain takes about 5 us at 1,000 flops.
+* A short simulation shifts a pattern through every chain.
+
+Sizing
+------
+
+We synthesize first at E = 64. The in-flight table's cells per entry, read from the same run, scale the count to other
+E. We take the E in 16 to 96 whose count comes nearest 85,000 instances and confirm it with a second synthesis. If even
+E = 16 gives more than 110,000 cells, E goes below its range.
+
+==================================================  ============  ================
+figure                                              value         run
+==================================================  ============  ================
+instances at E = 64                                 to be filled  first synthesis
+cells per in-flight entry                           to be filled  first synthesis
+chosen E                                            to be filled  first synthesis
+instances at the chosen E                           to be filled  second synthesis
+standard-cell area with taps, scan and clock cells  to be filled  first placement
+core outline                                        to be filled  RTL freeze
+==================================================  ============  ================
+
+No synthesis has run yet, so every figure on this page is a hand estimate.
+
+ECO readiness
+-------------
+
+After netlist freeze, one scripted ECO on the routed base database raises the ``tcpl_`` and ``icpl_`` budgets to 425 ps
+and moves the ``icpl_`` pins to the west end of the south edge. The base is built for it:
+
+* The ``icpl`` capture registers sit at the south end of the west strip, within reach of both the base pins and the
+  ECO's pins.
+* The ``tcpl`` outputs come from flops, with only the reset gate on ``tcpl_valid``.
+* The base flow closes ``tcpl_*`` and ``icpl_*`` at 425 ps as a flow-only margin, while the signed-off base
+  constraints carry 340 ps. The budget change alone then needs no repair.
+
+In the base, the ``icpl_`` pins sit at the south end of the west edge. Going north from the south-west corner they run
+from ``icpl_data[63]`` down to ``icpl_data[0]``, then ``icpl_valid`` and ``icpl_ready``. The ECO places them on the
+south edge going east from the same corner, in the same order, 0.48 um apart (ten M5 tracks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - position from the west end
+     - pin
+     - offset from the first pin (um)
+   * - 1 to 64
+     - ``icpl_data[63]`` down to ``icpl_data[0]``
+     - 0 to 30.24
+   * - 65
+     - ``icpl_valid``
+     - 30.72
+   * - 66
+     - ``icpl_ready``
+     - 31.20
+
+The order mirrors the base about the corner. Every bit stays about as far from the corner as before, so the new
+routes to the capture registers, which the base placed beside the old pins, nest inside each other without crossing.
+The plain order with ``icpl_valid`` and ``icpl_ready`` first would reverse the bits and cross every data route. The
+first and last pins are 31.2 um apart, well inside the 56.5 um width of the west strip.
+
+Frozen in the ECO:
+
+* The clock tree. No clock cell is added, removed, resized or moved, and no flop changes leaf. A short script compares
+  the clock network with the base.
+* The SRAMs and all other 832 pins.
+* The base RTL and scripts, so that make still rebuilds the base database. Any RTL or test change is a patch applied
+  to a copy.
+* At most 4% of instances (about 3,400 at 85,000) are added or moved. Any new flop joins an existing leaf and scan
+  chain.
+
+The ECO netlist is proved equivalent to the frozen RTL and signed off again with its own configuration, which keeps
+the same limits, lists what is frozen and carries the 425 ps budgets.
+
+Model checking
+--------------
+
+The ITag and marking rules are checked in two Murphi models before the in-flight table and the ITag tracker are
+written, the message model and the pipeline model (``make model``). Their sizes, run times, what they leave out and
+what they found are entered here once they have run. They have not run yet.
