@@ -1,0 +1,353 @@
+# OUTLINE
+# The core is solved for the placeable area, which is the core less the
+# macros, their keep-outs and the channel mouths. cell_area counts standard
+# cells with taps, scan, clock tree and repair cells, without fill: replace the
+# first estimate with the measured area at RTL freeze.
+#
+# First estimate at 64 in-flight entries: 17,000 / 0.66 = 25,758 um2 placeable.
+# The 39 macros take 48,080 um2. Keep-outs take about 7,540 um2: 17 channels
+# of 4.144 um beside 84 or 42 um of pins (5,744), 2.16 um halos where a macro
+# side faces rows (810), 0.54 um halos above and below (363) and 17 soft
+# channel mouths of 8.464 x 4.32 um (622). The core is then 81,380 um2, or
+# 225.5 um high at 1.6:1. Its height goes in steps of 2.16 um, where rows
+# (0.27) and M4 tracks (0.048) meet, so that both bank rows lie on the tracks:
+# 224.64 um, which leaves a band of 56.64 um between the 84 um bank rows. The
+# width follows as 362.448 um: a west strip of 61.776 um beside eight bank
+# pairs of 37.584 um (1.61:1).
+set cell_area 17000.0
+set utilization 0.66
+set aspect_ratio 1.6
+set core_margin 2.16    ;# core to die, room for the pins
+set x_step 0.432        ;# sites (0.054), M3 (0.036) and M5 (0.048) tracks meet
+set y_step 2.16         ;# rows (0.27) and M4 tracks (0.048) meet
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+# MACROS
+# Banks, tables and register files are found by master, and the way and bank
+# of each bank by its instance name.
+set banks {}
+set tables {}
+set regfiles {}
+foreach inst [$block getInsts] {
+  switch -glob [[$inst getMaster] getName] {
+    fakeram_256x128 { lappend banks $inst }
+    fakeram_256x64 { lappend tables $inst }
+    fakeregfile_* { lappend regfiles $inst }
+  }
+}
+if {[llength $banks] != 32 || [llength $tables] != 3 || [llength $regfiles] != 4} {
+  error "floorplan: expected 32 banks, 3 tables and 4 register files, found\
+    [llength $banks], [llength $tables] and [llength $regfiles]"
+}
+
+set macro_area 0.0
+foreach inst [concat $banks $tables $regfiles] {
+  set master [$inst getMaster]
+  set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set bank_width [um [[[lindex $banks 0] getMaster] getWidth]]
+set bank_height [um [[[lindex $banks 0] getMaster] getHeight]]
+set table_width [um [[[lindex $tables 0] getMaster] getWidth]]
+set table_height [um [[[lindex $tables 0] getMaster] getHeight]]
+set regfile_width [um [[[lindex $regfiles 0] getMaster] getWidth]]
+set regfile_heights 0.0
+foreach inst $regfiles {
+  set regfile_heights [expr {$regfile_heights + [um [[$inst getMaster] getHeight]]}]
+}
+
+# KEEP-OUTS
+# Each macro keeps 2.16 um free of rows at its sides, for pin access and the
+# macro grid, and two rows above and below. A facing pair's channel is
+# narrower than its two halos, so it holds no rows. It only has to take the
+# M4 stubs and first vias of 534 pins: their wires climb to M6 and run over
+# the banks on M5 and M7, which the macros leave free. A soft blockage covers
+# each channel and its mouth in the band, so that global placement leaves the
+# fan-out free, while repair and hold buffers may still go there.
+set channel_min 4.0
+set pin_halo 2.16
+set edge_halo 0.54
+set mouth_depth 4.32
+set mouth_flare 2.16
+
+set pairs_per_row [expr {[llength $banks] / 4}]
+set pair_pitch [snap_up [expr {2 * $bank_width + $channel_min}] $x_step]
+set channel [expr {$pair_pitch - 2 * $bank_width}]
+set bank_row_width [expr {$pairs_per_row * $pair_pitch}]
+set channels [expr {2 * $pairs_per_row + 1}]
+
+set keepout_area [expr {$channel * (2 * $pairs_per_row * $bank_height + $table_height) \
+  + $pin_halo * (2 * $bank_height + 2 * $table_height + $regfile_heights) \
+  + $edge_halo * (2 * $bank_row_width + 3 * $table_width + $channel + 2 * $regfile_width) \
+  + $channels * ($channel + 2 * $mouth_flare) * $mouth_depth}]
+
+# CORE AND DIE
+set core_area [expr {$cell_area / $utilization + $macro_area + $keepout_area}]
+set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $y_step) * $y_step}]
+set band_height [expr {$core_height - 2 * $bank_height}]
+set strip_width [snap_up [expr {$core_area / $core_height - $bank_row_width}] $x_step]
+set core_width [expr {$strip_width + $bank_row_width}]
+if {$channel >= 2 * $pin_halo} {
+  error "floorplan: channel of [format %.3f $channel] um would hold rows"
+}
+if {$band_height < $table_height + 14.0 || $strip_width < $regfile_width + $pin_halo + 14.0} {
+  error "floorplan: band of [format %.2f $band_height] um or west strip of\
+    [format %.2f $strip_width] um too small for the macros beside them"
+}
+puts [format "floorplan: core %.3f x %.3f um, band %.2f um, west strip %.3f um, channel %.3f um" \
+  $core_width $core_height $band_height $strip_width $channel]
+
+set core_lx $core_margin
+set core_ly $core_margin
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+set site_name [[[$db findMaster TAPCELL_ASAP7_75t_R] getSite] getName]
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 [expr {$core_ux + $core_margin}] [expr {$core_uy + $core_margin}]] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+
+# TRACKS
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] \
+  ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# MACRO PLACEMENT
+# Every macro has its pins on M4 along its left edge. A macro is moved away
+# from the core edge it leans on until its pins lie on M4 tracks.
+proc place_on_track {inst x y orient direction} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  lassign [$grid getGridPatternY 0] origin count pitch
+  set pin_y ""
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set center [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        if {$pin_y eq "" || $center < $pin_y} { set pin_y $center }
+      }
+    }
+  }
+  set y_dbu [dbu $y]
+  set miss [expr {($y_dbu + $pin_y - $origin) % $pitch}]
+  if {$miss != 0} {
+    set y_dbu [expr {$direction eq "up" ? $y_dbu + $pitch - $miss : $y_dbu - $miss}]
+  }
+  place_macro -macro_name [$inst getName] -exact -orientation $orient \
+    -location [list [format %.3f $x] [format %.3f [um $y_dbu]]]
+}
+
+# Bank rows: banks 0 to 3 of way w in the north row, 4 to 7 in the south, in
+# pairs 2w and 2w+1 of the row. Each pair is FN then N (MY then R0), pins
+# facing the channel, and pairs abut back to back.
+set strip_edge [expr {$core_lx + $strip_width}]
+set north_row_y [expr {$core_uy - $bank_height}]
+foreach inst $banks {
+  if {![regexp {g_way\\?\[(\d+)\\?\].*g_bank\\?\[(\d+)\\?\]} [$inst getName] -> way bank]} {
+    error "floorplan: no way and bank in [$inst getName]"
+  }
+  set pair [expr {2 * $way + ($bank % 4) / 2}]
+  set x [expr {$strip_edge + $pair * $pair_pitch}]
+  set orient MY
+  if {$bank % 2} {
+    set x [expr {$x + $bank_width + $channel}]
+    set orient R0
+  }
+  if {$bank < 4} {
+    place_on_track $inst $x $north_row_y $orient down
+  } else {
+    place_on_track $inst $x $core_ly $orient up
+  }
+}
+
+# Tables at the band's west end, under the north bank row: the context table
+# faces the west strip, the two schedule halves face each other.
+foreach inst $tables {
+  set name [$inst getName]
+  set y [expr {$north_row_y - $table_height}]
+  if {[string match *u_context* $name]} {
+    place_on_track $inst $strip_edge $y R0 down
+  } elseif {[string match *u_sched_lo* $name]} {
+    place_on_track $inst [expr {$strip_edge + $table_width}] $y MY down
+  } elseif {[string match *u_sched_hi* $name]} {
+    place_on_track $inst [expr {$strip_edge + 2 * $table_width + $channel}] $y R0 down
+  } else {
+    error "floorplan: unknown table $name"
+  }
+}
+
+# Register files in the west strip, backs against the bank rows and pins
+# facing west: request queue from the north corner down, hold buffer from
+# the south corner up.
+set queue_top $core_uy
+set hold_bottom $core_ly
+foreach name [lsort [lmap inst $regfiles {$inst getName}]] {
+  set inst [$block findInst $name]
+  set height [um [[$inst getMaster] getHeight]]
+  set x [expr {$strip_edge - $regfile_width}]
+  if {[string match *u_queue_* $name]} {
+    place_on_track $inst $x [expr {$queue_top - $height}] R0 down
+    set queue_top [um [lindex [$inst getLocation] 1]]
+  } elseif {[string match *u_hold_* $name]} {
+    place_on_track $inst $x $hold_bottom R0 up
+    set hold_bottom [expr {[um [lindex [$inst getLocation] 1]] + $height}]
+  } else {
+    error "floorplan: unknown register file $name"
+  }
+}
+
+# Halos are kept symmetric: a halo box with its left above its right reads
+# back exchanged.
+foreach inst [concat $banks $tables $regfiles] {
+  $inst setPlacementStatus FIRM
+  odb::dbBox_create $inst [dbu $pin_halo] [dbu $edge_halo] [dbu $pin_halo] [dbu $edge_halo]
+}
+
+# ROWS AND TAPS
+# Rows are cut around each macro and its halo; tapcell alone would cut at the
+# macro's edge. The endcaps are tap cells too, so every row piece is
+# tapped at both ends. Pieces under 14 um would be left without taps beside a
+# macro: none should arise here, and any that does is dropped.
+set tap_distance 25
+cut_rows -row_min_width 14
+tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -distance $tap_distance -row_min_width 14
+
+# CHANNEL BLOCKAGES
+# Every FN macro has its channel to its right. The mouth lies on the side of
+# the band.
+set core_mid_y [expr {($core_ly + $core_uy) / 2}]
+foreach inst [concat $banks $tables] {
+  if {[$inst getOrient] ne "MY"} continue
+  set box [$inst getBBox]
+  set x0 [expr {[um [$box xMax]] - $mouth_flare}]
+  set x1 [expr {[um [$box xMax]] + $channel + $mouth_flare}]
+  if {[um [$box yMin]] > $core_mid_y} {
+    set y0 [expr {[um [$box yMin]] - $mouth_depth}]
+    set y1 [um [$box yMax]]
+  } else {
+    set y0 [um [$box yMin]]
+    set y1 [expr {[um [$box yMax]] + $mouth_depth}]
+  }
+  create_blockage -soft -region [list $x0 $y0 $x1 $y1]
+}
+
+# PINS
+# Ports are found by prefix and spread evenly over a stretch of their edge,
+# on the tracks of their layer: west and east on M4, north on M5. The west
+# edge holds 456 pins over 224.64 um (0.49 um, ten M4 tracks apart), icpl_ at
+# its south end; the north edge 376 pins, the clocks and resets at its middle;
+# the east edge the 66 scan and test pins beside the band.
+proc ports_matching {pattern} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    if {[regexp $pattern [$bterm getName]]} { lappend ports [$bterm getName] }
+  }
+  return [lsort -command compare_ports $ports]
+}
+
+# Single-bit ports first, then the bits of each bus in ascending order.
+proc compare_ports {a b} {
+  set a_bus [regexp {^(.*)\[(\d+)\]$} $a -> a_name a_bit]
+  set b_bus [regexp {^(.*)\[(\d+)\]$} $b -> b_name b_bit]
+  if {$a_bus != $b_bus} { return [expr {$a_bus - $b_bus}] }
+  if {!$a_bus} { return [string compare $a $b] }
+  if {$a_name ne $b_name} { return [string compare $a_name $b_name] }
+  return [expr {$a_bit - $b_bit}]
+}
+
+proc place_edge_pins {ports edge layer from to} {
+  set block [ord::get_db_block]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set grid [$block findTrackGrid $tech_layer]
+  if {$edge in {west east}} {
+    lassign [$grid getGridPatternY 0] origin count pitch
+  } else {
+    lassign [$grid getGridPatternX 0] origin count pitch
+  }
+  set width [um [$tech_layer getWidth]]
+  set length 0.24
+  set die [$block getDieArea]
+  set step [expr {($to - $from) / [llength $ports]}]
+  set along [expr {$from + $step / 2}]
+  foreach port $ports {
+    set track [um [expr {round(([dbu $along] - $origin) / double($pitch)) * $pitch + $origin}]]
+    switch $edge {
+      west { set location [list [expr {[um [$die xMin]] + $length / 2}] $track] }
+      east { set location [list [expr {[um [$die xMax]] - $length / 2}] $track] }
+      north { set location [list $track [expr {[um [$die yMax]] - $length / 2}]] }
+      south { set location [list $track [expr {[um [$die yMin]] + $length / 2}]] }
+    }
+    set size [expr {$edge in {west east} ? [list $length $width] : [list $width $length]}]
+    place_pin -pin_name $port -layer $layer -location $location -pin_size $size
+    set along [expr {$along + $step}]
+  }
+}
+
+# West, north to south.
+set west_ports [concat [ports_matching {^treq_}] [ports_matching {^ireq_}] \
+  [ports_matching {^tcpl_}] [ports_matching {^icpl_}]]
+place_edge_pins [lreverse $west_ports] west M4 $core_ly $core_uy
+
+set clock_ports [concat [ports_matching {^(clk|cfg_clk)$}] [ports_matching {^(rst_n|cfg_rst_n)$}]]
+set fill_ports [ports_matching {^fill_}]
+set core_mid_x [expr {($core_lx + $core_ux) / 2}]
+set fill_split [expr {round([llength $fill_ports] * ($core_mid_x - $strip_edge) / $bank_row_width)}]
+place_edge_pins [ports_matching {^axi_}] north M5 $core_lx $strip_edge
+place_edge_pins [lrange $fill_ports 0 [expr {$fill_split - 1}]] north M5 $strip_edge [expr {$core_mid_x - 4}]
+place_edge_pins $clock_ports north M5 [expr {$core_mid_x - 4}] [expr {$core_mid_x + 4}]
+place_edge_pins [lrange $fill_ports $fill_split end] north M5 [expr {$core_mid_x + 4}] $core_ux
+
+# East: scan_in[k] beside scan_out[k], with the test controls in the middle.
+set scan_ports {}
+foreach scan_in [ports_matching {^scan_in\[}] {
+  regexp {\[(\d+)\]} $scan_in -> chain
+  lappend scan_ports $scan_in "scan_out\[$chain\]"
+}
+set half [expr {[llength $scan_ports] / 2}]
+set east_ports [concat [lrange $scan_ports 0 [expr {$half - 1}]] [ports_matching {^(test_mode|scan_en)$}] \
+  [lrange $scan_ports $half end]]
+place_edge_pins $east_ports east M4 [expr {$core_ly + $bank_height}] $north_row_y
+
+# ROUTING LAYERS
+# Signals stay on M1 to M7, M1 for pin access only; M8 and M9 carry supply.
+set_routing_layers -signal M2-M7
+
+# REPORT
+set placeable 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set placeable [expr {$placeable + [um [$box dx]] * [um [$box dy]]}]
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    set dx [expr {min([$box xMax], [$rbox xMax]) - max([$box xMin], [$rbox xMin])}]
+    set dy [expr {min([$box yMax], [$rbox yMax]) - max([$box yMin], [$rbox yMin])}]
+    if {$dx > 0 && $dy > 0} { set placeable [expr {$placeable - [um $dx] * [um $dy]}] }
+  }
+}
+set netlist_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set netlist_area [expr {$netlist_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+puts [format "floorplan: placeable %.0f um2, %.1f%% at %.0f um2 of cells (the netlist and taps hold %.0f um2 now)" \
+  $placeable [expr {100 * $cell_area / $placeable}] $cell_area $netlist_area]
