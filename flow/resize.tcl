@@ -1,0 +1,17 @@
+set stage_input 3_2_scan_stitch
+source flow/setup.tcl
+
+# PORT BUFFERS
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+
+# DESIGN RULES
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
+
+# SETUP
+repair_timing -setup -setup_margin $setup_margin_ps
+
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+save_stage 3_3_resize
