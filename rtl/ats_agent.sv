@@ -1,6 +1,6 @@
 // ATS translation agent: one emulated PCIe translation agent of the exerciser.
 module ats_agent #(
-  parameter int INFLIGHT_ENTRIES = 64,
+  parameter int INFLIGHT_ENTRIES = 96,
   parameter int SCAN_CHAINS      = 32
 ) (
   // CLOCKS AND RESETS
