@@ -1,0 +1,1444 @@
+    // TEST HELPERS
+    longint  fill_wait_max;
+
+    function logic [127:0] rwx_req(int idx);
+      return page_req(idx, 1, 1, 0);
+    endfunction
+
+    // A page whose entry grants every permission, for a function that allows them.
+    function int rwx_page(int fn, int bank);
+      return new_page(fn, bank, bank, 0, 6'b001111, cycle + 1);
+    endfunction
+
+    function int random_page();
+      return urange(0, pages.size() - 1);
+    endfunction
+
+    // A request of a special function into a set that the bench wrote.
+    function logic [127:0] special_req(int fn);
+      page_t p;
+      p = pages[random_page()];
+      return make_req(next_tag++, fn, rnd(), chance(50), rnd(), rnd(), rnd(), vpn_in_set(rnd52(), p.set, seed_of(fn)),
+                      rnd());
+    endfunction
+
+    // Push n requests, one a cycle from t0.
+    task stream(input int n, input longint t0, input int bank_lo = 0, input int bank_hi = 7);
+      int idx;
+      for (int i = 0; i < n; i++) begin
+        do
+          idx = random_page();
+        while (pages[idx].set[10:8] < bank_lo || pages[idx].set[10:8] > bank_hi || pages[idx].fn == F_HOLD);
+        send(any_page_req(idx), t0 + i);
+      end
+    endtask
+
+    task wait_ireq_xfers(input int target, input int limit = 2000);
+      int n;
+      n = 0;
+      while (ireq_count < target && n < limit) begin
+        @(posedge clk);
+        n++;
+      end
+      if (ireq_count < target)
+        bench_fail($sformatf("%0d Invalidate Requests expected, %0d seen", target, ireq_count));
+    endtask
+
+    task wait_ireq_valid(input int limit = 400);
+      int n;
+      n = 0;
+      while (ireq_valid !== 1'b1 && n < limit) begin
+        @(posedge clk);
+        n++;
+      end
+      if (ireq_valid !== 1'b1)
+        bench_fail("ireq_valid never rose for a queued invalidation");
+    endtask
+
+    function int last_itag();
+      return model.uses.size() ? model.uses[model.uses.size() - 1].itag : -1;
+    endfunction
+
+    task check_itag_busy(input string what);
+      logic [31:0] d;
+      logic [31:0] exp;
+      logic [31:0] care;
+      longint t1;
+      t1 = cycle;
+      rd(A_ITAG_BUSY, d);
+      model.itag_busy_expect(t1, cycle, exp, care);
+      expect_eq(d, exp, care, {what, ": ITAG_BUSY"});
+    endtask
+
+    task check_counters(input string what);
+      logic [31:0] d;
+      longint lo;
+      longint hi;
+      longint t1;
+      rd(A_UNEXPECTED, d);
+      model.checks++;
+      if (d[15:0] < model.unexpected_lo || d[15:0] > model.unexpected_hi)
+        bench_fail($sformatf("%s: UNEXPECTED_COUNT %0d, expected %0d to %0d", what, d[15:0], model.unexpected_lo,
+                             model.unexpected_hi));
+      expect_eq(d, 0, 32'hffff_0000, {what, ": UNEXPECTED_COUNT reserved bits"});
+      rd(A_RACE_DROP, d);
+      model.checks++;
+      if (d[15:0] < model.race_drop_lo || d[15:0] > model.race_drop_hi)
+        bench_fail($sformatf("%s: RACE_DROP_COUNT %0d, expected %0d to %0d", what, d[15:0], model.race_drop_lo,
+                             model.race_drop_hi));
+      t1 = cycle;
+      rd(A_RETIRED, d);
+      model.retired_expect(t1, cycle, lo, hi);
+      model.checks++;
+      if (d < lo || d > hi)
+        bench_fail($sformatf("%s: RETIRED_COUNT %0d, expected %0d to %0d", what, d, lo, hi));
+      check_itag_busy(what);
+    endtask
+
+    // tcpl_ready low at the edges from to to.
+    task tcpl_stall(input longint from, input longint to);
+      wait_until(from - 3);
+      set_tcpl_ready(0);
+      wait_until(to - 2);
+      set_tcpl_ready(1);
+      set_tcpl_ready(-1);
+    endtask
+
+    // WORKLOAD
+    // Hits one a cycle with tcpl_ready high; fills go to the banks that the lookups of the moment do not read.
+    task test_workload();
+      int group_a[$];
+      int group_b[$];
+      int n;
+      int base;
+      longint t0;
+      longint w0;
+      longint w1;
+      int pct;
+      int lat;
+      logic [31:0] d;
+      n = 1500;
+      contexts(0);
+      for (int i = 0; i < 40; i++)
+        group_a.push_back(new_page(pick_fn(), 0, 3, chance(10), rnd(), cycle + 1));
+      for (int i = 0; i < 40; i++)
+        group_b.push_back(new_page(pick_fn(), 4, 7, chance(10), rnd(), cycle + 1));
+      wait_fills();
+      auto_icpl = 1;
+      auto_cc = 0;
+      wait_idle();
+
+      model.fills_quiet = 1;
+      base = model.next_txn_id;
+      t0 = cycle + 4;
+      for (int i = 0; i < n; i++)
+        send(any_page_req(group_a[urange(0, group_a.size() - 1)]), t0 + i);
+      for (int i = 0; i < n; i++)
+        send(any_page_req(group_b[urange(0, group_b.size() - 1)]), t0 + n + i);
+      fork
+        begin
+          wait_until(t0 + 40);
+          model.phase = 1;
+        end
+        begin
+          // refresh group B while group A is read, then the other way round
+          while (cycle < t0 + n - 40) begin
+            refresh_page(group_b[urange(0, group_b.size() - 1)], cycle + 1);
+            wait_cycles(urange(4, 12));
+          end
+          wait_until(t0 + n + 30);
+          while (cycle < t0 + 2 * n - 20) begin
+            refresh_page(group_a[urange(0, group_a.size() - 1)], cycle + 1);
+            wait_cycles(urange(4, 12));
+          end
+        end
+        begin
+          // invalidations that cover no request of the workload, and register reads
+          for (int k = 0; k < 6; k++) begin
+            wait_cycles(300);
+            invalidate(rnd52(), 20'hfff00 + k, 1, urange(0, 20));
+            rd(A_STATUS, d);
+            rd(A_SEQUENCE, d);
+          end
+        end
+      join
+      wait_idle();
+      model.phase = 0;
+      model.fills_quiet = 0;
+
+      w0 = model.by_id[base + 40].a;
+      w1 = model.by_id[base + 2 * n - 1].a;
+      pct = (100 * (2 * n - 1 - 40)) / int'(w1 - w0);
+      lat = model.phase_lat_max.exists(1) ? model.phase_lat_max[1] : -1;
+      $display("FIGURE hit_throughput_pct %0d", pct);
+      $display("FIGURE hit_latency_max_cycles %0d", lat);
+      $display("FIGURE workload_start_ns %0d", longint'(real'(w0) * period_ns));
+      $display("FIGURE workload_end_ns %0d", longint'(real'(w1) * period_ns));
+      $display("workload: %0d hits accepted in cycles %0d to %0d, %0d treq stall cycles, %0d of %0d completions with the queue known empty",
+               2 * n - 1 - 40, w0, w1, stall_cycles,
+               model.phase_quiet.exists(1) ? model.phase_quiet[1] : 0, model.phase_count.exists(1) ? model.phase_count[1] : 0);
+      model.checks += 3;
+      if (pct != 100)
+        bench_fail($sformatf("hit throughput %0d%%, required 100%%", pct));
+      if (lat > LATENCY_BOUND || lat < 0)
+        bench_fail($sformatf("hit latency up to %0d cycles, bound %0d", lat, LATENCY_BOUND));
+      if (!model.phase_quiet.exists(1) || model.phase_quiet[1] != model.phase_count[1])
+        bench_fail("workload: some hits were not accepted with the queue known empty");
+    endtask
+
+    // DELAY
+    // Held completions come in waves of up to E, so the rate is taken over a whole number of waves:
+    // the cycles from one completion to the one waves * E later.
+    task rate_run(input int delay, input int waves);
+      int n;
+      longint t0;
+      longint x0;
+      real rate;
+      real expected;
+      wait_idle();
+      n = (waves + 5) * inflight_entries;
+      t0 = cycle + 4;
+      stream(n, t0);
+      wait_until(t0 + 2 * delay);
+      x0 = model.n_xfer;
+      while (model.n_xfer <= x0 + waves * inflight_entries && cycle < t0 + 40 * delay)
+        @(posedge clk);
+      rate = real'(waves * inflight_entries) /
+             real'(model.xfer_cycle[(x0 + waves * inflight_entries) % 4096] - model.xfer_cycle[x0 % 4096]);
+      expected = real'(inflight_entries) / real'(delay);
+      $display("delay %0d: %0.4f translations a cycle over %0d completions, E/D %0.4f", delay, rate,
+               waves * inflight_entries, expected);
+      $display("FIGURE held_rate_d%0d_pct_of_ed %0d", delay, int'(100.0 * rate / expected));
+      model.checks++;
+      if (treq_q.size() == 0)
+        bench_fail($sformatf("delay %0d: the requests ran out inside the measured window", delay));
+      if (rate < 0.95 * expected || rate > 1.05 * expected)
+        bench_fail($sformatf("delay %0d: rate %0.4f outside 5%% of E/D %0.4f", delay, rate, expected));
+      wait_idle(40000);
+    endtask
+
+    task test_delay();
+      int s;
+      int delays[14] = '{0, 1, 5, 9, 10, 11, 16, 17, 24, 40, 64, 100, 200, 300};
+      contexts();
+      page_pool(64);
+      set_inject(1);
+      // every request held; from E/D = 1 down to 1/4
+      sch_all(make_sched(1, ACT_HOLD, 0, inflight_entries, 0, 0, 0, 0, 0, 0));
+      rate_run(inflight_entries, 8);
+      sch_all(make_sched(1, ACT_HOLD, 0, inflight_entries * 3 / 2, 0, 0, 0, 0, 0, 0));
+      rate_run(inflight_entries * 3 / 2, 6);
+      sch_all(make_sched(1, ACT_HOLD, 0, 2 * inflight_entries, 0, 0, 0, 0, 0, 0));
+      rate_run(2 * inflight_entries, 5);
+      sch_all(make_sched(1, ACT_HOLD, 0, 4 * inflight_entries, 0, 0, 0, 0, 0, 0));
+      rate_run(4 * inflight_entries, 3);
+
+      // one held hit among back-to-back undelayed hits: it leaves while they flow, and the hits
+      // accepted well after its release meet the latency bound again
+      sch_all(make_sched(1, ACT_HOLD, 0, 20, 1, F_HOLD, 0, 0, 0, 0));
+      begin
+        int p;
+        int base;
+        longint t0;
+        txn_c held;
+        int wait_cycles_after;
+        p = rwx_page(F_HOLD, 3);
+        wait_fills();
+        wait_idle();
+        base = model.next_txn_id;
+        t0 = cycle + 4;
+        send(rwx_req(p), t0);
+        stream(600, t0 + 1);
+        wait_until(t0 + 20 + 256);
+        model.phase = 5;
+        wait_idle();
+        model.phase = 0;
+        held = model.by_id[base];
+        wait_cycles_after = held.c - (held.a + 20);
+        $display("FIGURE held_wait_under_full_rate_cycles %0d", wait_cycles_after);
+        model.checks += 2;
+        if (wait_cycles_after > 64)
+          bench_fail($sformatf("a hold of 20 among back-to-back hits left %0d cycles after its release", wait_cycles_after));
+        if (!model.phase_lat_max.exists(5) || model.phase_lat_max[5] > LATENCY_BOUND)
+          bench_fail($sformatf("hits accepted from 256 cycles after a release took up to %0d cycles, bound %0d",
+                               model.phase_lat_max.exists(5) ? model.phase_lat_max[5] : -1, LATENCY_BOUND));
+        $display("FIGURE after_release_latency_max_cycles %0d", model.phase_lat_max.exists(5) ? model.phase_lat_max[5] : -1);
+      end
+
+      // mixed delays and undelayed hits, sparse then dense
+      s = model.seq_next;
+      for (int i = 0; i < 160; i++) begin
+        logic [127:0] v;
+        case (i % 8)
+          4: v = make_sched(1, ACT_HOLD, 0, delays[urange(0, 13)], 0, 0, 0, 0, 0, 0);
+          5: v = make_sched(1, ACT_HOLD, 0, delays[urange(0, 13)], 1, F_A, 0, 0, 0, 0);
+          6: v = make_sched(1, ACT_HOLD, 0, urange(0, 8), 0, 0, 0, 0, 0, 0);
+          7: v = make_sched(1, ACT_HOLD, 0, urange(100, 300), 0, 0, 0, 0, 0, 0);
+          default: v = make_sched(0, ACT_HOLD, 0, 50, 0, 0, 0, 0, 0, 0);
+        endcase
+        sch_program((s + i) % 256, v);
+      end
+      wait_idle();
+      for (int i = 0; i < 80; i++)
+        send(any_page_req(random_page()), cycle + 1 + 6 * i);
+      wait_idle();
+      tcpl_ready_pct = 85;
+      begin
+        longint t;
+        t = cycle + 2;
+        for (int i = 0; i < 80; i++) begin
+          send(any_page_req(random_page()), t);
+          t += urange(0, 2);
+        end
+      end
+      wait_idle();
+      tcpl_ready_pct = 100;
+      set_inject(0);
+    endtask
+
+    // INJECTION
+    typedef struct {
+      logic [127:0] req;
+      logic [127:0] sched;
+    } case_t;
+
+    case_t cases[$];
+
+    function void add_case(logic [127:0] req, logic [127:0] sched);
+      case_t c;
+      c.req = req;
+      c.sched = sched;
+      cases.push_back(c);
+    endfunction
+
+    // Program the cases' entries for the next sequence numbers, then send them with the given spacing.
+    task run_cases(input int gap);
+      int s;
+      wait_idle();
+      s = model.seq_next;
+      foreach (cases[k])
+        sch_program((s + k) % 256, cases[k].sched);
+      begin
+        longint t;
+        t = cycle + 2;
+        foreach (cases[k]) begin
+          send(cases[k].req, t);
+          t += gap;
+        end
+      end
+      wait_idle();
+      cases.delete();
+    endtask
+
+    function logic [127:0] with_tag(logic [127:0] r);
+      r[15:0] = next_tag++;
+      return r;
+    endfunction
+
+    function void injection_cases(int p, int q, int m);
+      logic [127:0] r;
+      logic [127:0] r0;
+      page_t pg;
+      pg = pages[p];
+      r = rwx_req(p);
+      r[44] = 1;
+      r[43:24] = pg.pasid;
+      add_case(with_tag(r), make_sched(1, ACT_UR, 0, 0, 0, 0, 0, 0, 0, 0));
+      add_case(with_tag(r), make_sched(1, ACT_CA, 0, 0, 0, 0, 0, 0, 0, 0));
+      add_case(with_tag(r), make_sched(1, ACT_HOLD, 0, 30, 0, 0, 0, 0, 0, 0));
+      add_case(with_tag(r), make_sched(1, ACT_HOLD, 0, 0, 0, 0, 0, 0, 0, 0));
+      add_case(with_tag(r), make_sched(1, ACT_HOLD, 0, 3, 0, 0, 0, 0, 0, 0));
+      for (int b = 0; b < 4; b++)
+        add_case(with_tag(r), make_sched(1, ACT_STRIP, 4'b0001 << b, 0, 0, 0, 0, 0, 0, 0));
+      add_case(with_tag(r), make_sched(1, ACT_STRIP, 4'b1111, 0, 0, 0, 0, 0, 0, 0));
+      add_case(with_tag(r), make_sched(1, ACT_RACE, 0, 40, 0, 0, 0, 0, 0, 0));
+      add_case(with_tag(r), make_sched(1, ACT_RACE, 0, 2, 0, 0, 0, 0, 0, 0));
+      add_case(with_tag(r), make_sched(1, ACT_NONE, 4'b1111, 0, 0, 0, 0, 0, 0, 0));
+      add_case(with_tag(r), make_sched(0, ACT_UR, 0, 0, 0, 0, 0, 0, 0, 0));
+      add_case(with_tag(r), make_sched(0, ACT_RACE, 0, 10, 0, 0, 0, 0, 0, 0));
+      // matches on function, PASID and page
+      add_case(with_tag(r), make_sched(1, ACT_UR, 0, 0, 1, pg.fn, 0, 0, 0, 0));
+      add_case(with_tag(r), make_sched(1, ACT_UR, 0, 0, 1, pg.fn ^ 1, 0, 0, 0, 0));
+      add_case(with_tag(r), make_sched(1, ACT_CA, 0, 0, 0, 0, 1, pg.pasid, 0, 0));
+      add_case(with_tag(r), make_sched(1, ACT_CA, 0, 0, 0, 0, 1, pg.pasid ^ 20'h00100, 0, 0));
+      add_case(with_tag(r), make_sched(1, ACT_UR, 0, 0, 0, 0, 0, 0, 1, pg.vpn));
+      add_case(with_tag(r), make_sched(1, ACT_UR, 0, 0, 0, 0, 0, 0, 1, pg.vpn ^ 52'h1));
+      add_case(with_tag(r), make_sched(1, ACT_CA, 0, 0, 1, pg.fn, 1, pg.pasid, 1, pg.vpn));
+      add_case(with_tag(r), make_sched(1, ACT_CA, 0, 0, 1, pg.fn, 1, pg.pasid, 1, pg.vpn ^ 52'h8000));
+      add_case(with_tag(r), make_sched(1, ACT_CA, 0, 0, 1, pg.fn, 1, pg.pasid ^ 20'h1, 1, pg.vpn));
+      add_case(with_tag(r), make_sched(1, ACT_HOLD, 0, 25, 1, pg.fn, 0, 0, 1, pg.vpn));
+      // the effective PASID of a request without one is the context's default
+      r0 = rwx_req(q);
+      r0[44] = 0;
+      add_case(with_tag(r0), make_sched(1, ACT_CA, 0, 0, 0, 0, 1, ctx_value[pages[q].fn][51:32], 0, 0));
+      add_case(with_tag(r0), make_sched(1, ACT_CA, 0, 0, 0, 0, 1, r0[43:24], 0, 0));
+      add_case(with_tag(r0), make_sched(1, ACT_STRIP, 4'b0111, 0, 1, pages[q].fn, 1, ctx_value[pages[q].fn][51:32], 0, 0));
+      // a UR from the context takes precedence over every action
+      r0 = make_req(0, F_OFF, pg.pasid, 1, 1, 1, 0, pg.vpn, rnd());
+      add_case(with_tag(r0), make_sched(1, ACT_CA, 0, 0, 0, 0, 0, 0, 0, 0));
+      add_case(with_tag(r0), make_sched(1, ACT_RACE, 0, 30, 0, 0, 0, 0, 0, 0));
+      r0 = make_req(0, F_NOPASID, pg.pasid, 1, 1, 1, 0, pg.vpn, rnd());
+      add_case(with_tag(r0), make_sched(1, ACT_HOLD, 0, 50, 0, 0, 0, 0, 0, 0));
+      add_case(with_tag(r0), make_sched(1, ACT_STRIP, 4'b1111, 0, 1, F_NOPASID, 0, 0, 0, 0));
+      r0 = make_req(0, F_NONE, pg.pasid, 1, 1, 1, 0, pg.vpn, rnd());
+      add_case(with_tag(r0), make_sched(1, ACT_RACE, 0, 20, 0, 0, 0, 0, 0, 0));
+      r0 = make_req(0, F_NONE, pg.pasid, 0, 1, 1, 0, pg.vpn, rnd());
+      add_case(with_tag(r0), make_sched(1, ACT_HOLD, 0, 20, 0, 0, 0, 0, 0, 0));
+      // a request without a PASID to the function that forbids PASIDs is served
+      r0 = make_req(0, F_NOPASID, pg.pasid, 0, 1, 1, 0, vpn_in_set(pg.vpn, pg.set, seed_of(F_NOPASID)), rnd());
+      add_case(with_tag(r0), make_sched(1, ACT_STRIP, 4'b0001, 0, 0, 0, 0, 0, 0, 0));
+      // misses
+      r0 = miss_req(pages[m].fn);
+      add_case(with_tag(r0), make_sched(1, ACT_RACE, 0, 20, 0, 0, 0, 0, 0, 0));
+      add_case(with_tag(r0), make_sched(1, ACT_STRIP, 4'b1111, 0, 0, 0, 0, 0, 0, 0));
+      add_case(with_tag(r0), make_sched(1, ACT_HOLD, 0, 12, 0, 0, 0, 0, 0, 0));
+    endfunction
+
+    task test_inject();
+      int p;
+      int q;
+      int m;
+      int busy0;
+      logic [31:0] d;
+      logic [127:0] r;
+      contexts();
+      page_pool(40);
+      p = rwx_page(F_A, 2);
+      q = new_page(F_B, 3, 3, 0, 6'b001111, cycle + 1);
+      pages[q].pasid = ctx_value[F_B][51:32];
+      pages[q].entry[27:8] = pages[q].pasid;
+      fill_entry(pages[q].way, pages[q].set, pages[q].entry, cycle + 1);
+      m = rwx_page(F_C, 6);
+      wait_fills();
+      sch_all('0);
+      set_inject(1);
+      auto_icpl = 1;
+      auto_cc = 1;
+
+      injection_cases(p, q, m);
+      run_cases(16);
+      injection_cases(p, q, m);
+      run_cases(1);
+      injection_cases(p, q, m);
+      run_cases(0);
+
+      // CONTROL.inject_enable low: no entry applies
+      injection_cases(p, q, m);
+      begin
+        int s;
+        s = model.seq_next;
+        foreach (cases[k])
+          sch_program((s + k) % 256, cases[k].sched);
+        set_inject(0);
+        foreach (cases[k])
+          send(cases[k].req, cycle + 2 + 3 * k);
+        wait_idle();
+        cases.delete();
+        set_inject(1);
+      end
+
+      // a race with every ITag busy is dropped and counted; the completion is still held
+      auto_icpl = 0;
+      wait_itags_free();
+      busy0 = ireq_count;
+      for (int k = 0; k < 32; k++)
+        invalidate(rnd52(), 20'hffffe, 1, 0);
+      wait_ireq_xfers(busy0 + 32);
+      rd_check(A_ITAG_BUSY, 32'hffff_ffff, '1, "ITAG_BUSY with 32 invalidations outstanding");
+      r = rwx_req(p);
+      add_case(with_tag(r), make_sched(1, ACT_RACE, 0, 30, 0, 0, 0, 0, 0, 0));
+      add_case(with_tag(r), make_sched(1, ACT_RACE, 0, 5, 0, 0, 0, 0, 0, 0));
+      run_cases(3);
+      check_counters("after dropped races");
+      send_icpl(32'hffff_ffff, 1, cycle + 2);
+      auto_icpl = 1;
+      wait_itags_free();
+      check_counters("after the ITags were freed");
+      set_inject(0);
+    endtask
+
+    // INVALIDATION
+    task test_invalidate();
+      int ks[24] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 20, 60, 119, 120, 121, 125, 140};
+      contexts();
+      page_pool(32);
+      sch_all(make_sched(1, ACT_HOLD, 0, 120, 1, F_HOLD, 0, 0, 0, 0));
+      set_inject(1);
+      auto_icpl = 1;
+      auto_cc = 1;
+
+      // A: the invalidation waits on ireq_ready; the transfer falls k cycles after the request's acceptance
+      foreach (ks[i]) begin
+        int p;
+        longint nb;
+        int k;
+        k = ks[i];
+        p = rwx_page(k < 18 ? F_A : F_HOLD, i % 8);
+        wait_fills();
+        wait_idle();
+        set_ireq_ready(0);
+        invalidate(pages[p].vpn, pages[p].pasid, 1, 0);
+        wait_ireq_valid();
+        wait_cycles(3);
+        nb = cycle + 4;
+        send(rwx_req(p), nb);
+        // accepted at nb + 1 with treq_ready high; ireq_ready first sampled high at nb + 1 + k
+        wait_until(nb + k - 2);
+        set_ireq_ready(1);
+        set_ireq_ready(-1);
+        wait_idle();
+        if (model.invs.size())
+          $display("invalidate A: ITag transfer %0d cycles after acceptance",
+                   model.invs[model.invs.size() - 1].t_xfer - model.by_id[model.next_txn_id - 1].a);
+      end
+
+      // B and C: the command is written j cycles after the request is presented, with the completion stalled or not
+      for (int stall = 1; stall >= 0; stall--)
+        for (int j = -8; j <= 26; j++) begin
+          int p;
+          longint nb;
+          p = rwx_page(F_A, (j + 8) % 8);
+          wait_fills();
+          wait_idle();
+          inv_setup(pages[p].vpn, pages[p].pasid, 1, 0);
+          nb = cycle + 24;
+          send(rwx_req(p), nb);
+          fork
+            begin
+              if (stall)
+                tcpl_stall(nb + 5 + (j & 3), nb + 40);
+            end
+            begin
+              logic [1:0] resp;
+              wait_until(nb + j - 2);
+              inv_command(resp);
+            end
+          join
+          wait_idle();
+        end
+
+      // D: ranges, PASID valid low, several translations held in flight
+      begin
+        int orders[8] = '{0, 1, 3, 12, 20, 51, 52, 63};
+        for (int o = 0; o < 10; o++) begin
+          int order;
+          bit pv;
+          logic [51:0] base;
+          logic [19:0] pasid;
+          logic [19:0] other;
+          int ids[$];
+          order = orders[o % 8];
+          pv = (o < 8);
+          base = rnd52();
+          if (order < 52)
+            base = (base >> order) << order;
+          else
+            base = rnd52();
+          pasid = rnd();
+          other = pasid ^ 20'h40001;
+          ids.push_back(map_page(F_HOLD, base, pasid, 0, 6'b001111, -1, cycle + 1));
+          if (order > 0 && order < 52)
+            ids.push_back(map_page(F_HOLD, base + ((52'd1 << order) - 1), pasid, 0, 6'b001111, -1, cycle + 1));
+          if (order < 52) begin
+            ids.push_back(map_page(F_HOLD, base + (52'd1 << order), pasid, 0, 6'b001111, -1, cycle + 1));
+            ids.push_back(map_page(F_HOLD, base - 1, pasid, 0, 6'b001111, -1, cycle + 1));
+          end
+          ids.push_back(map_page(F_HOLD, base, other, 0, 6'b001111, -1, cycle + 1));
+          ids.push_back(map_page(F_HOLD, base ^ 52'h5_0000_0000, pasid, 1, 6'b001111, -1, cycle + 1));
+          ids.push_back(map_page(F_A, base, pasid, 0, 6'b001111, -1, cycle + 1));
+          wait_fills();
+          wait_idle();
+          foreach (ids[k])
+            if (ids[k] >= 0)
+              send(rwx_req(ids[k]), cycle + 2 + k);
+          wait_cycles(12);
+          invalidate(base, pasid, pv, order);
+          wait_idle();
+        end
+      end
+
+      // E: overlapping ranges mark under their own ITags; an ITag stays busy while its mark is held
+      for (int round = 0; round < 2; round++) begin
+        int p;
+        int t1;
+        int t2;
+        int n0;
+        logic [51:0] wide;
+        p = rwx_page(F_HOLD, 4 + round);
+        wait_fills();
+        wait_idle();
+        auto_icpl = 0;
+        n0 = ireq_count;
+        send(rwx_req(p), cycle + 2);
+        wait_cycles(4);
+        wide = (pages[p].vpn >> 4) << 4;
+        invalidate(wide, pages[p].pasid, 1, 4);
+        invalidate(pages[p].vpn, pages[p].pasid, 1, 0);
+        wait_ireq_xfers(n0 + 2);
+        t1 = model.uses[model.uses.size() - 2].itag;
+        t2 = model.uses[model.uses.size() - 1].itag;
+        if (round == 0) begin
+          send_icpl((32'd1 << t1) | (32'd1 << t2), 1, cycle + 1);
+          wait_cycles(6);
+          check_itag_busy("both answered, mark held");
+          wait_idle();
+          wait_cycles(2 * ITAG_MARGIN);
+          check_itag_busy("both answered, mark gone");
+        end else begin
+          wait_idle();
+          send_icpl(32'd1 << t1, 1, cycle + 1);
+          wait_cycles(2 * ITAG_MARGIN);
+          check_itag_busy("one of two answered");
+          send_icpl(32'd1 << t2, 1, cycle + 1);
+          wait_cycles(2 * ITAG_MARGIN);
+          check_itag_busy("both answered");
+        end
+        auto_icpl = 1;
+      end
+      check_counters("invalidate");
+      set_inject(0);
+    endtask
+
+    // ITAGS
+    task issue(input logic [51:0] vpn, input int order = 0);
+      int n0;
+      n0 = ireq_count;
+      invalidate(vpn, 20'hfeeed, 1, order);
+      wait_ireq_xfers(n0 + 1);
+    endtask
+
+    task test_itag();
+      int t;
+      int n0;
+      int s;
+      int p;
+      logic [31:0] d;
+      logic [1:0] resp;
+      contexts(0);
+      page_pool(16);
+      p = rwx_page(F_A, 1);
+      wait_fills();
+      auto_icpl = 0;
+
+      // a completion count of 3
+      issue(rnd52());
+      t = last_itag();
+      model.checks++;
+      if (t != 0)
+        bench_fail($sformatf("first ITag after reset is %0d, expected 0", t));
+      send_icpl(32'd1 << t, 3, cycle + 2);
+      send_icpl(32'd1 << t, 3, cycle + 6);
+      wait_cycles(2 * ITAG_MARGIN);
+      check_itag_busy("two of three completions");
+      send_icpl(32'd1 << t, 3, cycle + 2);
+      wait_cycles(2 * ITAG_MARGIN);
+      check_counters("three of three completions");
+
+      // CC of 0 means 8
+      issue(rnd52());
+      t = last_itag();
+      for (int k = 0; k < 7; k++)
+        send_icpl(32'd1 << t, 8, cycle + 2 + 3 * k);
+      wait_cycles(2 * ITAG_MARGIN + 24);
+      check_itag_busy("seven of eight completions");
+      send_icpl(32'd1 << t, 8, cycle + 2);
+      wait_cycles(2 * ITAG_MARGIN);
+      check_itag_busy("eight of eight completions");
+
+      // one completion answering three ITags
+      issue(rnd52());
+      issue(rnd52());
+      issue(rnd52());
+      send_icpl(32'h7 << (last_itag() - 2), 1, cycle + 2);
+      wait_cycles(2 * ITAG_MARGIN);
+      check_counters("vector of three");
+
+      // a duplicate after the ITag is free, and bits of ITags never issued
+      issue(rnd52());
+      t = last_itag();
+      send_icpl(32'd1 << t, 1, cycle + 2);
+      send_icpl(32'd1 << t, 1, cycle + 2 + 3 * ITAG_MARGIN);
+      send_icpl(32'h0030_0000, 1, cycle + 4 + 3 * ITAG_MARGIN);
+      wait_cycles(6 * ITAG_MARGIN);
+      check_counters("duplicate and unexpected");
+
+      // ITags are taken in turn even when lower ones are free, and wrap
+      auto_icpl = 1;
+      while (last_itag() != 31)
+        issue(rnd52());
+      issue(rnd52());
+      model.checks++;
+      if (last_itag() != 0)
+        bench_fail($sformatf("ITag after 31 is %0d, expected 0", last_itag()));
+      wait_cycles(2 * ITAG_MARGIN);
+
+      // a late completion while the ITag is allocated but not yet issued counts as unexpected
+      auto_icpl = 0;
+      set_ireq_ready(0);
+      invalidate(rnd52(), 20'hfeeed, 1, 0);
+      wait_ireq_valid();
+      t = ireq_data[4:0];
+      send_icpl(32'd1 << t, 1, cycle + 2);
+      wait_cycles(8);
+      set_ireq_ready(-1);
+      wait_cycles(2 * ITAG_MARGIN);
+      check_counters("late completion before the issue");
+      send_icpl(32'd1 << t, 1, cycle + 2);
+      wait_cycles(2 * ITAG_MARGIN);
+      check_counters("completion after the issue");
+
+      // duplicates while a translation holds the mark: the ITag frees when the mark goes
+      s = model.seq_next;
+      sch_program(s, make_sched(1, ACT_HOLD, 0, 200, 0, 0, 0, 0, 0, 0));
+      sch_program((s + 1) % 256, make_sched(1, ACT_RACE, 0, 40, 0, 0, 0, 0, 0, 0));
+      set_inject(1);
+      send(rwx_req(p), cycle + 2);
+      wait_cycles(6);
+      n0 = ireq_count;
+      invalidate(pages[p].vpn, pages[p].pasid, 1, 0);
+      wait_ireq_xfers(n0 + 1);
+      t = last_itag();
+      send_icpl(32'd1 << t, 1, cycle + 2);
+      send_icpl(32'd1 << t, 1, cycle + 8);
+      wait_cycles(2 * ITAG_MARGIN);
+      check_itag_busy("count met twice, mark held");
+      wait_idle();
+      wait_cycles(2 * ITAG_MARGIN);
+      check_counters("mark gone");
+
+      // a race with ITags free takes the next one ahead of the queue
+      send(rwx_req(p), cycle + 2);
+      wait_ireq_xfers(ireq_count + 1);
+      send_icpl(32'd1 << last_itag(), 1, cycle + 2);
+      wait_idle();
+      set_inject(0);
+
+      // every ITag busy, then the command queue full
+      wait_cycles(2 * ITAG_MARGIN);
+      n0 = ireq_count;
+      for (int k = 0; k < 32; k++)
+        invalidate(rnd52(), 20'hfeeed, 1, 0);
+      wait_ireq_xfers(n0 + 32);
+      rd_check(A_ITAG_BUSY, 32'hffff_ffff, '1, "ITAG_BUSY with 32 outstanding");
+      for (int k = 0; k < 8; k++)
+        invalidate(rnd52(), 20'hfeed0 + k, 1, k);
+      wait_cycles(8);
+      rd_check(A_STATUS, 32'h0000_0800, 32'h0000_0f00, "STATUS queue count with the command queue full");
+      invalidate(rnd52(), 20'hdead0, 1, 0, SLVERR);
+      invalidate(rnd52(), 20'hdead1, 1, 0, SLVERR);
+
+      // a race with no ITag free is dropped
+      s = model.seq_next;
+      sch_program(s, make_sched(1, ACT_RACE, 0, 30, 0, 0, 0, 0, 0, 0));
+      set_inject(1);
+      send(rwx_req(p), cycle + 2);
+      wait_cycles(80);
+      check_counters("race dropped");
+      set_inject(0);
+
+      // free ITags one at a time in a scattered order; each lets one queued command go
+      n0 = ireq_count;
+      for (int k = 0; k < 8; k++) begin
+        int f;
+        f = (k * 13 + 5) % 32;
+        send_icpl(32'd1 << f, 1, cycle + 2);
+        wait_ireq_xfers(n0 + k + 1);
+        model.checks++;
+        if (last_itag() != f)
+          bench_fail($sformatf("queued command took ITag %0d, the only free one is %0d", last_itag(), f));
+      end
+      rd_check(A_STATUS, 32'h0, 32'h0000_0f00, "STATUS queue count after draining");
+      auto_icpl = 1;
+      send_icpl(32'hffff_ffff, 1, cycle + 2);
+      wait_cycles(2 * ITAG_MARGIN);
+      wait_itags_free();
+      check_counters("itag end");
+    endtask
+
+    // FILL
+    task test_fill();
+      int bank;
+      int s1;
+      int s2;
+      int ways[4];
+      int others[$];
+      int target[$];
+      longint t_end;
+      contexts();
+      bank = 5;
+      s1 = {3'(bank), 8'h3c};
+      s2 = {3'(bank), 8'hc3};
+      for (int w = 0; w < 4; w++)
+        ways[w] = map_page(F_A, vpn_in_set(rnd52(), s1, seed_of(F_A)), rnd(), w == 3, 6'b111111, w, cycle + 1);
+      for (int w = 0; w < 3; w++)
+        others.push_back(map_page(F_B, vpn_in_set(rnd52(), s2, seed_of(F_B)), rnd(), 0, rnd(), w, cycle + 1));
+      page_pool(24);
+      wait_fills();
+      wait_idle();
+
+      // steady lookups of one bank; fills of that bank land within the window
+      fill_wait_max = 0;
+      for (int round = 0; round < 4; round++) begin
+        longint t0;
+        t0 = cycle + 2;
+        for (int i = 0; i < 420; i++) begin
+          int idx;
+          idx = (i % 3 == 0) ? others[urange(0, others.size() - 1)] : ways[urange(0, 3)];
+          send(any_page_req(idx), t0 + i);
+        end
+        for (int f = 0; f < 8; f++) begin
+          longint tv;
+          int w;
+          w = (f + round) % 4;
+          wait_until(t0 + 20 + 48 * f);
+          case (f)
+            2: begin
+              // a lower way takes the same page: the lowest hit wins
+              page_t p;
+              p = pages[ways[3]];
+              if (w != 3) begin
+                pt_shadow[w][s1] = p.entry;
+                pt_shadow[w][s1][127:80] = {rnd(), rnd()};
+                fill_entry(w, s1, pt_shadow[w][s1], cycle + 1);
+              end
+            end
+            3: begin
+              // the way goes invalid, then comes back
+              pt_shadow[w][s1][0] = 1'b0;
+              fill_entry(w, s1, pt_shadow[w][s1], cycle + 1);
+            end
+            5: begin
+              // three fills of the bank queued back to back
+              for (int k = 0; k < 3; k++)
+                refresh_page(ways[(w + k) % 4], cycle + 1);
+              refresh_page(others[0], cycle + 1);
+            end
+            6: refresh_page(pages.size() - 1, cycle + 1);
+            default: begin
+              int idx;
+              idx = ways[w];
+              pages[idx].entry[0] = 1'b1;
+              refresh_page(idx, cycle + 1);
+            end
+          endcase
+          tv = cycle;
+          wait_fills(400, 0);
+          if (cycle - tv > fill_wait_max)
+            fill_wait_max = cycle - tv;
+        end
+        wait_idle();
+        for (int w = 0; w < 4; w++) begin
+          pages[ways[w]].entry[0] = 1'b1;
+          pt_shadow[w][s1] = pages[ways[w]].entry;
+          fill_entry(w, s1, pages[ways[w]].entry, cycle + 1);
+        end
+        wait_fills();
+      end
+      $display("FIGURE fill_accept_wait_max_cycles %0d", fill_wait_max);
+
+      // the translation rules over a mixed pool
+      for (int i = 0; i < 12; i++)
+        void'(new_page(F_NOEXEC, i % 8, i % 8, chance(20), rnd(), cycle + 1));
+      wait_fills();
+      wait_idle();
+      begin
+        longint t;
+        t = cycle + 2;
+        for (int i = 0; i < 600; i++) begin
+          if (chance(10))
+            send(miss_req(pick_fn()), t);
+          else
+            send(any_page_req(random_page()), t);
+          t += chance(70) ? 1 : urange(2, 12);
+        end
+      end
+      wait_idle();
+    endtask
+
+    // CONFIGURATION
+    task test_config();
+      logic [31:0] d;
+      logic [1:0] resp;
+      bit ok;
+      logic [15:0] rw_regs[10] = '{A_CONTROL, A_INV_ADDR_LO, A_INV_ADDR_HI, A_INV_CONTROL, A_CTX_LO, A_CTX_HI,
+                                    16'h050, 16'h054, 16'h058, 16'h05C};
+      logic [15:0] ro_regs[9] = '{A_ID, A_PARAMS, A_STATUS, A_ITAG_BUSY, A_UNEXPECTED, A_RACE_DROP, A_RETIRED,
+                                   A_SEQUENCE, A_STATUS};
+      logic [15:0] holes[14] = '{16'h034, 16'h038, 16'h03C, 16'h04C, 16'h064, 16'h068, 16'h07C, 16'h080, 16'h100,
+                                 16'h400, 16'h1000, 16'h8000, 16'hFFFC, 16'h0FC};
+      int n0;
+
+      // reset values
+      rd_check(A_CONTROL, 0, '1, "CONTROL reset value");
+      rd_check(A_STATUS, 0, 32'h0003_0fff, "STATUS when idle");
+      foreach (rw_regs[k])
+        rd_check(rw_regs[k], 0, '1, $sformatf("register %h reset value", rw_regs[k]));
+      rd_check(A_ITAG_BUSY, 0, '1, "ITAG_BUSY reset value");
+      rd_check(A_UNEXPECTED, 0, '1, "UNEXPECTED_COUNT reset value");
+      rd_check(A_RACE_DROP, 0, '1, "RACE_DROP_COUNT reset value");
+      rd_check(A_RETIRED, 0, '1, "RETIRED_COUNT reset value");
+      rd_check(A_SEQUENCE, 0, '1, "SEQUENCE reset value");
+      rd_check(A_INV_COMMAND, 0, '1, "INV_COMMAND reads zero");
+      rd_check(A_CTX_COMMAND, 0, '1, "CTX_COMMAND reads zero");
+      rd_check(A_SCH_COMMAND, 0, '1, "SCH_COMMAND reads zero");
+
+      // read-write registers, reserved bits and byte strobes
+      foreach (rw_regs[k]) begin
+        logic [31:0] m;
+        m = rw_mask(rw_regs[k]);
+        wr(rw_regs[k], 32'hffff_ffff);
+        rd_check(rw_regs[k], m, '1, $sformatf("register %h all ones", rw_regs[k]));
+        wr(rw_regs[k], 32'h0000_0000, 4'b0101);
+        rd_check(rw_regs[k], m & 32'hff00_ff00, '1, $sformatf("register %h after strobes 0101", rw_regs[k]));
+        wr(rw_regs[k], 32'h0000_0000, 4'b0000);
+        rd_check(rw_regs[k], m & 32'hff00_ff00, '1, $sformatf("register %h after strobes 0000", rw_regs[k]));
+        wr(rw_regs[k], 32'h5a3c_96e1, 4'b1010);
+        rd_check(rw_regs[k], m & 32'h5a00_9600, '1, $sformatf("register %h after strobes 1010", rw_regs[k]));
+        wr(rw_regs[k], 32'h0);
+      end
+
+      // read-only registers keep their value
+      foreach (ro_regs[k]) begin
+        logic [31:0] old_value;
+        rd(ro_regs[k], old_value);
+        axi_write(ro_regs[k], 32'hdead_beef, 4'hf, resp, ok);
+        rd_check(ro_regs[k], old_value, (ro_regs[k] == A_STATUS) ? 32'h0003_0f00 : '1,
+                 $sformatf("read-only register %h after a write", ro_regs[k]));
+      end
+
+      // addresses outside the map
+      foreach (holes[k]) begin
+        rd(holes[k], d, SLVERR);
+        wr(holes[k], 32'h1234_5678, 4'hf, SLVERR);
+      end
+
+      // channel order, late ready, a read beside a write
+      axi_write(A_INV_ADDR_HI, 32'h0000_1111, 4'hf, resp, ok, 3, 0, 0);
+      axi_write(A_INV_ADDR_HI, 32'h0000_2222, 4'hf, resp, ok, 0, 3, 0);
+      axi_write(A_INV_ADDR_HI, 32'h0000_3333, 4'hf, resp, ok, 0, 0, 5);
+      model.checks++;
+      if (resp !== OKAY)
+        bench_fail("write with a late BREADY not answered OKAY");
+      reg_mirror[A_INV_ADDR_HI] = 32'h0000_3333;
+      rd_check(A_INV_ADDR_HI, 32'h0000_3333, '1, "INV_ADDR_HI after writes in every channel order");
+      begin
+        logic [1:0] rr;
+        axi_read(A_ID, d, rr, ok, 4);
+        expect_eq(d, ID_VALUE, '1, "ID read with a late RREADY");
+      end
+      fork
+        wr(A_INV_ADDR_HI, 32'h0000_4444);
+        rd_check(A_ID, ID_VALUE, '1, "ID read beside a write");
+        rd_check(A_PARAMS, {8'd0, 8'd8, 8'd32, 8'(inflight_entries)}, '1, "PARAMS read beside a write");
+      join
+      rd_check(A_INV_ADDR_HI, 32'h0000_4444, '1, "INV_ADDR_HI after the write beside reads");
+
+      // command registers
+      contexts();
+      page_pool(32);
+      ctx_readback(F_B, "context of F_B");
+      ctx_readback(F_NOEXEC, "context of F_NOEXEC");
+      sch_program(7, {32'h0123_4567, 32'h89ab_cdef, 32'h0f1e_2d3c, 32'h4b5a_6978});
+      sch_program(9, {32'h1111_2222, 32'h3333_4444, 32'h5555_6666, 32'h7777_8888});
+      sch_readback(7, "schedule entry 7");
+      sch_readback(9, "schedule entry 9");
+      // a command acts on the whole register whatever the strobes
+      wr(A_CTX_LO, ctx_value[F_C][31:0]);
+      wr(A_CTX_HI, ctx_value[F_C][63:32]);
+      begin
+        wop_t op;
+        result_t r;
+        op = wop(OP_CTX, A_CTX_COMMAND, 32'h8000_0000 | F_D, 4'b0001);
+        op.index = F_D;
+        op.entry = {64'd0, ctx_value[F_C]};
+        post_write(op, r);
+      end
+      ctx_mem[F_D] = ctx_value[F_C];
+      ctx_value[F_D] = ctx_value[F_C];
+      wr(A_CTX_LO, 32'h0);
+      ctx_readback(F_D, "context written with strobes 0001");
+      ctx_value[F_D] = make_ctx(1, 1, 1, 1, 11'h7ff, 20'hd0d04);
+      ctx_program(F_D, ctx_value[F_D]);
+      n0 = ireq_count;
+      auto_icpl = 1;
+      inv_setup(rnd52(), 20'h12345, 1, 3);
+      inv_command(resp, 0, 4'b0000, 32'hffff_ffff);
+      inv_command(resp, 0, 4'b1000, 32'h0);
+      wait_ireq_xfers(n0 + 2);
+      wait_cycles(40);
+      model.checks++;
+      if (ireq_count != n0 + 2)
+        bench_fail($sformatf("two INV_COMMAND writes gave %0d Invalidate Requests", ireq_count - n0));
+
+      // programming during sustained hits
+      sch_all('0);
+      set_inject(1);
+      begin
+        longint t0;
+        int s;
+        t0 = cycle + 4;
+        stream(2400, t0);
+        wait_cycles(100);
+        // context: the low word changes, the high word stays from the read command
+        ctx_readback(F_A, "context of F_A under traffic");
+        ctx_value[F_A][3] = 1'b0;
+        ctx_value[F_A][2] = 1'b0;
+        ctx_program(F_A, ctx_value[F_A], 1, 0);
+        ctx_readback(F_A, "context of F_A after a low-word change");
+        wait_cycles(50);
+        // the high word changes, the low word stays
+        ctx_readback(F_B, "context of F_B under traffic");
+        ctx_value[F_B][51:32] = ctx_value[F_B][51:32] ^ 20'h00f0f;
+        ctx_program(F_B, ctx_value[F_B], 0, 1);
+        ctx_readback(F_B, "context of F_B after a high-word change");
+        // schedule entries ahead of the traffic; only the first word changes
+        s = model.seq_next;
+        sch_program((s + 200) % 256, make_sched(1, ACT_STRIP, 4'b0111, 0, 0, 0, 0, 0, 0, 0));
+        for (int k = 1; k < 24; k++)
+          sch_program((s + 200 + k) % 256, make_sched(1, (k % 3 == 0) ? ACT_CA : ACT_STRIP, k[3:0], 0, 0, 0, 0, 0, 0,
+                                                      0), 1);
+        sch_readback((s + 210) % 256, "schedule entry under traffic");
+        // invalidations under traffic, one request per write
+        n0 = ireq_count;
+        for (int k = 0; k < 4; k++)
+          invalidate(rnd52(), 20'h0beef, 1, 0);
+        wait_ireq_xfers(n0 + 4);
+        ctx_value[F_A] = make_ctx(1, 1, 1, 1, 11'h123, 20'h0a0a1);
+        ctx_program(F_A, ctx_value[F_A]);
+        ctx_value[F_B] = make_ctx(1, 1, 1, 1, 11'h4a5, 20'h0b0b2);
+        ctx_program(F_B, ctx_value[F_B]);
+        sch_all('0);
+        wait_idle();
+      end
+      set_inject(0);
+      rd_check(A_SEQUENCE, {24'd0, model.seq_next}, '1, "SEQUENCE after the traffic");
+      rd_check(A_STATUS, 0, 32'h0003_0fff, "STATUS idle after the traffic");
+    endtask
+
+    // CORE RESET
+    task after_core_reset(input string what);
+      logic [1:0] resp;
+      logic [31:0] d;
+      bit ok;
+      // the first cycle after the reset ends: a request, a fill, a completion and a write
+      if (cycle < core_low_to - 1)
+        wait (cycle == core_low_to - 1);
+      send(make_req(next_tag++, F_A, rnd(), 1, 0, 0, 0, pages[0].vpn, rnd()), core_low_to);
+      refresh_page(random_page(), core_low_to);
+      send_icpl(32'h0000_0081, 1, core_low_to);
+      @(posedge cfg_clk);
+      axi_write(A_INV_ADDR_LO, 32'h1234_5000, 4'hf, resp, ok);
+      rd(A_INV_ADDR_LO, d);
+      expect_eq(d, resp === OKAY ? 32'h1234_5000 : 32'h0, '1, {what, ": INV_ADDR_LO written just after the reset"});
+      reg_mirror[A_INV_ADDR_LO] = d;
+      wait_idle();
+      wait_cycles(2 * ITAG_MARGIN);
+      rd_check(A_SEQUENCE, {24'd0, model.seq_next}, '1, {what, ": SEQUENCE"});
+      rd_check(A_CONTROL, 0, '1, {what, ": CONTROL"});
+      rd_check(A_CTX_LO, 0, '1, {what, ": CTX_DATA_LO"});
+      rd_check(A_SCH_DATA0, 0, '1, {what, ": SCH_DATA0"});
+      rd_check(A_INV_CONTROL, 0, '1, {what, ": INV_CONTROL"});
+      rd_check(A_STATUS, 0, 32'h0003_0fff, {what, ": STATUS"});
+      check_counters(what);
+      // contexts again; the page table kept its entries
+      contexts();
+      stream(60, cycle + 2);
+      wait_idle();
+    endtask
+
+    task test_reset_core();
+      logic [31:0] d;
+      logic [1:0] resp;
+      int bank;
+      int p;
+      contexts();
+      page_pool(40);
+      auto_icpl = 1;
+
+      for (int scenario = 0; scenario < 13; scenario++) begin
+        string what;
+        int offset;
+        what = $sformatf("core reset %0d", scenario);
+        wait_idle();
+        case (scenario)
+          0, 9, 10: begin
+            // requests waiting on treq_ready behind a full pipeline; tcpl_ready rises at the
+            // first edge after rst_n falls (9), the second (0) or the third, in reset (10)
+            offset = (scenario == 9) ? -1 : (scenario == 0) ? 0 : 1;
+            set_tcpl_ready(0);
+            stream(300, cycle + 2);
+            wait_cycles(180);
+            fork
+              begin
+                if (offset < 0)
+                  wait_cycles(1);
+                core_reset(3, 0);
+              end
+              begin
+                if (offset > 0)
+                  wait_cycles(1);
+                set_tcpl_ready(1);
+              end
+            join
+            set_tcpl_ready(-1);
+          end
+          1: begin
+            // requests passing one a cycle
+            stream(120, cycle + 2);
+            wait_cycles(urange(30, 60));
+            core_reset(1, 1);
+          end
+          2: begin
+            // completions waiting on tcpl_ready
+            set_tcpl_ready(0);
+            stream(3, cycle + 2);
+            while (tcpl_valid !== 1'b1)
+              @(posedge clk);
+            wait_cycles(3);
+            core_reset(10, 0);
+            set_tcpl_ready(-1);
+          end
+          3, 11, 12: begin
+            // an Invalidate Request waiting on ireq_ready, which rises at the first, second or third
+            // edge after rst_n falls
+            offset = (scenario == 11) ? -1 : (scenario == 3) ? 0 : 1;
+            set_ireq_ready(0);
+            invalidate(rnd52(), 20'h00123, 1, 0);
+            wait_ireq_valid();
+            wait_cycles(2);
+            fork
+              begin
+                if (offset < 0)
+                  wait_cycles(1);
+                core_reset(5, 1);
+              end
+              begin
+                if (offset > 0)
+                  wait_cycles(1);
+                set_ireq_ready(1);
+              end
+            join
+            set_ireq_ready(-1);
+          end
+          4: begin
+            // a fill waiting for its bank under steady lookups
+            bank = pages[0].set[10:8];
+            stream(200, cycle + 2, bank, bank);
+            wait_cycles(40);
+            for (int k = 0; k < 4; k++)
+              refresh_page(0, cycle + 1);
+            wait (fill_valid === 1'b1 && fill_ready === 1'b1);
+            @(posedge clk);
+            core_reset(4, 0);
+          end
+          5: begin
+            // Invalidate Completions arriving
+            auto_icpl = 0;
+            invalidate(rnd52(), 20'h00456, 1, 0);
+            wait_ireq_xfers(ireq_count + 1);
+            for (int k = 0; k < 8; k++)
+              send_icpl(32'd1 << last_itag(), 8, cycle + 2 + k);
+            wait_cycles(5);
+            core_reset(6, 1);
+            auto_icpl = 1;
+          end
+          6: begin
+            // accesses while the core is in reset
+            fork
+              core_reset(70, 0);
+              begin
+                wait_cycles(8);
+                rd(A_ID, d, SLVERR);
+                expect_eq(d, 0, '1, {what, ": ID read in reset returns zero"});
+                wr(A_CONTROL, 32'h1, 4'hf, SLVERR);
+                rd(A_CONTROL, d, SLVERR);
+                expect_eq(d, 0, '1, {what, ": CONTROL read in reset returns zero"});
+                wr(A_INV_COMMAND, 32'h0, 4'hf, SLVERR);
+              end
+            join
+          end
+          7: begin
+            // completions and Invalidate Requests passing
+            stream(40, cycle + 2);
+            invalidate(rnd52(), 20'h00789, 1, 0);
+            wait (tcpl_valid === 1'b1 && tcpl_ready === 1'b1);
+            core_reset(2, 0);
+          end
+          default: begin
+            // idle
+            wait_cycles(20);
+            core_reset(1, 0);
+          end
+        endcase
+        after_core_reset(what);
+      end
+    endtask
+
+    // CONFIGURATION RESET
+    bit background_on;
+
+    task background_traffic();
+      while (background_on) begin
+        if (chance(50) && treq_q.size() < 8)
+          send(any_page_req(random_page()), cycle + 1);
+        if (chance(2))
+          refresh_page(random_page(), cycle + 1);
+        @(posedge clk);
+      end
+    endtask
+
+    task test_reset_cfg();
+      logic [31:0] d;
+      logic [1:0] resp;
+      logic [31:0] control_before;
+      contexts();
+      page_pool(32);
+      auto_icpl = 1;
+      tcpl_ready_pct = 90;
+      wr(A_INV_ADDR_LO, 32'habcd_e000);
+      wr(A_CTX_LO, ctx_value[F_B][31:0]);
+      wr(A_CTX_HI, ctx_value[F_B][63:32]);
+      wr(A_SCH_DATA0, 32'h5555_aaaa);
+      background_on = 1;
+      fork
+        background_traffic();
+        begin
+          for (int scenario = 0; scenario < 14; scenario++) begin
+            int kind;
+            int delay;
+            bit late;
+            string what;
+            kind = scenario % 7;
+            delay = scenario / 7 + (kind % 3);
+            late = scenario[0];
+            what = $sformatf("configuration reset %0d", scenario);
+            wait_cycles(urange(5, 30));
+            rd(A_CONTROL, control_before);
+            fork
+              begin
+                logic [1:0] r;
+                bit ok;
+                case (kind)
+                  0, 1: inv_command(r, 1);
+                  2: axi_write(A_CONTROL, 32'h0, 4'hf, r, ok, 0, 0, 8);
+                  3: axi_read(A_ITAG_BUSY, d, r, ok, 8);
+                  4: axi_read(A_ID, d, r, ok, 0);
+                  5: begin
+                    // the same context again, its response never taken: taken or not, nothing changes
+                    result_t rr;
+                    post_write(wop(OP_NO_RESPONSE, A_CTX_COMMAND, 32'h8000_0000 | F_B), rr);
+                  end
+                  default: ;
+                endcase
+              end
+              begin
+                repeat (delay) @(posedge cfg_clk);
+                cfg_reset(kind + 1, late);
+              end
+            join
+            // the first cycle after the reset ends
+            rd_check(A_ID, ID_VALUE, '1, {what, ": ID read in the first cycle after the reset"});
+            rd(A_CONTROL, d);
+            model.checks++;
+            if (d !== control_before && d !== 32'h0)
+              bench_fail($sformatf("%s: CONTROL %h after the reset, was %h", what, d, control_before));
+            rd_check(A_INV_ADDR_LO, 32'habcd_e000, '1, {what, ": INV_ADDR_LO kept"});
+            rd_check(A_SCH_DATA0, 32'h5555_aaaa, '1, {what, ": SCH_DATA0 kept"});
+            rd_check(A_CTX_LO, ctx_value[F_B][31:0], '1, {what, ": CTX_DATA_LO kept"});
+            wr(A_CONTROL, 32'h0);
+          end
+          background_on = 0;
+        end
+      join
+      tcpl_ready_pct = 100;
+      wait_idle();
+      // the CTX_DATA staging word and the context of F_B are whatever the core took
+      ctx_stage_known = 0;
+      ctx_program(F_B, ctx_value[F_B]);
+      wr(A_INV_ADDR_LO, 32'h0);
+      invalidate(rnd52(), 20'h77777, 1, 0);
+      wait_ireq_xfers(ireq_count + 1);
+      stream(100, cycle + 2);
+      wait_idle();
+    endtask
+
+    // BACKPRESSURE
+    task test_backpressure();
+      logic [31:0] d;
+      longint t0;
+      longint stall_end;
+      int base;
+      int n;
+      int lat3;
+      int lat4;
+      contexts();
+      page_pool(64);
+      auto_icpl = 1;
+      wait_idle();
+
+      // a long stall under full-rate traffic
+      n = 2600;
+      t0 = cycle + 4;
+      stream(n, t0);
+      stall_end = t0 + 700;
+      fork
+        tcpl_stall(t0 + 200, stall_end);
+        begin
+          wait_until(t0 + 420);
+          rd(A_STATUS, d);
+          expect_eq(d, {15'd0, 1'b1, 8'd0, 8'(inflight_entries)}, 32'h0001_0fff,
+                    "STATUS during the stall: every in-flight entry used, the request queue holding requests");
+          // slot users during the backlog: a context write and a fill must finish
+          ctx_program(F_C, ctx_value[F_C]);
+          refresh_page(random_page(), cycle + 1);
+          wait_fills(300);
+        end
+        begin
+          wait_until(stall_end + 256);
+          model.phase = 3;
+        end
+      join
+      wait_idle();
+      model.phase = 0;
+      lat3 = model.phase_lat_max.exists(3) ? model.phase_lat_max[3] : -1;
+      $display("FIGURE post_stall_latency_max_cycles %0d", lat3);
+      model.checks++;
+      if (lat3 > LATENCY_BOUND || lat3 < 0)
+        bench_fail($sformatf("full-rate hits accepted from 256 cycles after a stall took up to %0d cycles, bound %0d",
+                             lat3, LATENCY_BOUND));
+
+      // drained: the bound and the full rate again
+      wait_cycles(20);
+      base = model.next_txn_id;
+      model.phase = 4;
+      stream(400, cycle + 2);
+      wait_idle();
+      model.phase = 0;
+      lat4 = model.phase_lat_max.exists(4) ? model.phase_lat_max[4] : -1;
+      begin
+        longint w0;
+        longint w1;
+        w0 = model.by_id[base].a;
+        w1 = model.by_id[base + 399].a;
+        $display("FIGURE drained_latency_max_cycles %0d", lat4);
+        model.checks += 2;
+        if (w1 - w0 != 399)
+          bench_fail($sformatf("after draining, 400 requests took %0d cycles to accept", w1 - w0 + 1));
+        if (lat4 > LATENCY_BOUND || !model.phase_quiet.exists(4) || model.phase_quiet[4] != model.phase_count[4])
+          bench_fail($sformatf("after draining, latency up to %0d cycles (%0d of %0d with the queue known empty)", lat4,
+                               model.phase_quiet.exists(4) ? model.phase_quiet[4] : 0,
+                               model.phase_count.exists(4) ? model.phase_count[4] : 0));
+      end
+
+      // random tcpl_ready under full-rate traffic, with slot users
+      tcpl_ready_pct = 55;
+      stream(1200, cycle + 2);
+      wait_cycles(300);
+      ctx_program(F_D, ctx_value[F_D]);
+      sch_program(3, '0);
+      wait_cycles(200);
+      ctx_program(F_A, ctx_value[F_A]);
+      wait_idle();
+      tcpl_ready_pct = 100;
+      rd_check(A_STATUS, 0, 32'h0003_0fff, "STATUS idle after the backpressure");
+    endtask
+
+    // RANDOM MIX
+    task test_random();
+      int len;
+      contexts();
+      page_pool(64);
+      for (int i = 0; i < 8; i++)
+        void'(new_page(F_NOEXEC, i, i, chance(20), rnd(), cycle + 1));
+      wait_fills();
+      auto_icpl = 1;
+      auto_cc = 0;
+      auto_delay_max = 60;
+      background_on = 1;
+      len = 7000;
+      fork
+        begin
+          // requests in bursts
+          longint stop;
+          stop = cycle + len;
+          while (cycle < stop) begin
+            int burst;
+            burst = urange(1, 40);
+            for (int i = 0; i < burst; i++) begin
+              int kind;
+              kind = urange(0, 99);
+              if (kind < 80)
+                send(any_page_req(random_page()), cycle + 1 + i);
+              else if (kind < 90)
+                send(miss_req(pick_fn()), cycle + 1 + i);
+              else
+                send(special_req((kind < 93) ? F_OFF : (kind < 96) ? F_NOPASID : F_NONE), cycle + 1 + i);
+            end
+            wait_cycles(burst + urange(0, 30));
+            while (treq_q.size() > 64)
+              @(posedge clk);
+          end
+          background_on = 0;
+        end
+        begin
+          // readiness, fills and stray completions
+          while (background_on) begin
+            if (chance(1))
+              tcpl_ready_pct = (urange(0, 3) == 0) ? 100 : (urange(0, 5) == 0) ? 0 : urange(30, 100);
+            if (chance(1))
+              ireq_ready_pct = (urange(0, 2) == 0) ? 100 : urange(0, 100);
+            if (chance(3)) begin
+              int idx;
+              idx = random_page();
+              if (chance(15)) begin
+                pages[idx].entry[0] = ~pages[idx].entry[0];
+                fill_entry(pages[idx].way, pages[idx].set, pages[idx].entry, cycle + 1);
+              end else
+                refresh_page(idx, cycle + 1);
+            end
+            if (chance(1) && chance(20))
+              send_icpl(rnd(), urange(1, 8), cycle + 1);
+            @(posedge clk);
+          end
+        end
+        begin
+          // the bus: schedule clear, then injection, invalidations, context and schedule writes, reads
+          logic [31:0] d;
+          sch_all('0);
+          set_inject(1);
+          while (background_on) begin
+            int kind;
+            kind = urange(0, 11);
+            case (kind)
+              0, 1, 2: begin
+                logic [127:0] v;
+                page_t pg;
+                pg = pages[random_page()];
+                v = make_sched(chance(70), urange(0, 5), rnd(), chance(50) ? urange(0, 40) : urange(0, 250),
+                               chance(20), pg.fn, chance(15), pg.pasid, chance(15), pg.vpn);
+                sch_program(urange(0, 255), v, chance(50));
+              end
+              3, 4, 10, 11: begin
+                page_t pg;
+                pg = pages[random_page()];
+                invalidate(pg.vpn, chance(70) ? pg.pasid : rnd(), chance(80), chance(60) ? 0 : urange(0, 63));
+              end
+              5: begin
+                int fn;
+                fn = pick_fn();
+                ctx_value[fn][3:2] = rnd();
+                ctx_program(fn, ctx_value[fn]);
+              end
+              6: rd(A_STATUS, d);
+              7: rd(A_ITAG_BUSY, d);
+              8: rd(A_SEQUENCE, d);
+              default: wait_cycles(urange(1, 60));
+            endcase
+          end
+          tcpl_ready_pct = 100;
+          ireq_ready_pct = 100;
+          wait_idle(60000);
+          set_inject(0);
+        end
+      join
+    endtask
