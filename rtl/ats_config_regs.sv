@@ -433,7 +433,7 @@ module ats_config_regs #(
 
   // CHECKS
   // The slave waits for an idle core before it issues, even after a configuration reset alone.
-  assert property (@(posedge clk) disable iff (core_rst) !(take && core_busy));
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0) !(take && core_busy));
 
   // OUTPUTS
   assign rsp_valid = rsp_valid_q;

@@ -293,7 +293,7 @@ module ats_inject (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) !(issue_valid && sch_slot_gnt));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(issue_valid && sch_slot_gnt));
 
   // OUTPUTS
   assign act_valid = act_valid_q;

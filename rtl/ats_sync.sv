@@ -1,7 +1,5 @@
 // Two-stage synchronizer of one signal into the domain of clk.
-module ats_sync #(
-  parameter logic RESET_VALUE = 1'b0  // level of d that holds the logic behind q in reset
-) (
+module ats_sync (
   input  logic clk,
   input  logic d,
   output logic q
