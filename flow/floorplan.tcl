@@ -1,20 +1,28 @@
 # OUTLINE
 # The core is solved for the placeable area, which is the core less the
 # macros, their keep-outs and the channel mouths. cell_area counts standard
-# cells with taps, scan, clock tree and repair cells, without fill: replace the
-# first estimate with the measured area at RTL freeze.
+# cells with taps, scan, clock tree and repair cells, without fill.
 #
-# First estimate at 64 in-flight entries: 17,000 / 0.66 = 25,758 um2 placeable.
-# The 39 macros take 48,080 um2. Keep-outs take about 7,540 um2: 17 channels
-# of 4.144 um beside 84 or 42 um of pins (5,744), 2.16 um halos where a macro
-# side faces rows (810), 0.54 um halos above and below (363) and 17 soft
-# channel mouths of 8.464 x 4.32 um (622). The core is then 81,380 um2, or
-# 225.5 um high at 1.6:1. Its height goes in steps of 2.16 um, where rows
-# (0.27) and M4 tracks (0.048) meet, so that both bank rows lie on the tracks:
-# 224.64 um, which leaves a band of 56.64 um between the 84 um bank rows. The
-# width follows as 362.448 um: a west strip of 61.776 um beside eight bank
-# pairs of 37.584 um (1.61:1).
-set cell_area 17000.0
+# Measured at RTL freeze (E = 96): 14,433 um2 of cells and taps after
+# placement, before the clock tree. A trial tree on that placement, with hold
+# repair at SS and FF in both modes, took it to 16,569 um2 (+14.8%: tree
+# 3.4%, setup repair 0.4%, hold 11%). Repair after routing comes on top and
+# a better tree saves some hold buffers, so the outline allows 15%:
+# 14,433 x 1.15 = 16,598, taken as 16,600 um2. Placement then sits near 57%
+# of the placeable area, 9 points below the target.
+#
+# 16,600 / 0.66 = 25,152 um2 placeable. The 39 macros take 48,080 um2.
+# Keep-outs take about 7,370 um2: 16 bank channels of 4.144 x 84 um (5,570),
+# the channels between the register files' backs and the tables' pins over
+# 56 and 25.2 um (337), 2.16 um halos where a pin side or a back faces rows
+# (454), 0.54 um halos above and below (356) and 18 soft channel mouths of
+# 8.464 x 4.32 um (658). The core is then 80,606 um2, or 224.4 um high at
+# 1.6:1. Its height goes in steps of 2.16 um, where rows (0.27) and M4
+# tracks (0.048) meet, so that both bank rows lie on the tracks: 224.64 um,
+# which leaves a band of 56.64 um between the 84 um bank rows. The width
+# follows as 358.992 um: a west strip of 41.472 um, the table column of
+# 16.848 um and eight bank pairs of 37.584 um (1.60:1).
+set cell_area 16600.0
 set utilization 0.66
 set aspect_ratio 1.6
 set core_margin 2.16    ;# core to die, room for the pins
@@ -64,9 +72,15 @@ set bank_height [um [[[lindex $banks 0] getMaster] getHeight]]
 set table_width [um [[[lindex $tables 0] getMaster] getWidth]]
 set table_height [um [[[lindex $tables 0] getMaster] getHeight]]
 set regfile_width [um [[[lindex $regfiles 0] getMaster] getWidth]]
-set regfile_heights 0.0
+set queue_height 0.0
+set hold_height 0.0
 foreach inst $regfiles {
-  set regfile_heights [expr {$regfile_heights + [um [[$inst getMaster] getHeight]]}]
+  set height [um [[$inst getMaster] getHeight]]
+  if {[string match *u_queue_* [$inst getName]]} {
+    set queue_height [expr {$queue_height + $height}]
+  } else {
+    set hold_height [expr {$hold_height + $height}]
+  }
 }
 
 # KEEP-OUTS
@@ -74,9 +88,10 @@ foreach inst $regfiles {
 # macro grid, and two rows above and below. A facing pair's channel is
 # narrower than its two halos, so it holds no rows. It only has to take the
 # M4 stubs and first vias of 534 pins: their wires climb to M6 and run over
-# the banks on M5 and M7, which the macros leave free. A soft blockage covers
-# each channel and its mouth in the band, so that global placement leaves the
-# fan-out free, while repair and hold buffers may still go there.
+# the banks on M5 and M7, which the macros leave free. The register files
+# stand a channel's width from the tables' pins, backs to them. A soft
+# blockage covers each channel and its open end, so that global placement
+# leaves the fan-out free, while repair and hold buffers may still go there.
 set channel_min 4.0
 set pin_halo 2.16
 set edge_halo 0.54
@@ -87,23 +102,28 @@ set pairs_per_row [expr {[llength $banks] / 4}]
 set pair_pitch [snap_up [expr {2 * $bank_width + $channel_min}] $x_step]
 set channel [expr {$pair_pitch - 2 * $bank_width}]
 set bank_row_width [expr {$pairs_per_row * $pair_pitch}]
-set channels [expr {2 * $pairs_per_row + 1}]
+set table_column [snap_up $table_width $x_step]
+set hold_facing [expr {$table_height - ($bank_height - $hold_height)}]   ;# beside the context table
+set tables_open [expr {3 * $table_height - $queue_height - $hold_facing}]  ;# table pins facing rows
+set channels [expr {2 * $pairs_per_row + 2}]
 
-set keepout_area [expr {$channel * (2 * $pairs_per_row * $bank_height + $table_height) \
-  + $pin_halo * (2 * $bank_height + 2 * $table_height + $regfile_heights) \
-  + $edge_halo * (2 * $bank_row_width + 3 * $table_width + $channel + 2 * $regfile_width) \
+# Channels; pin sides of the register files, table pins facing rows and the
+# hold buffer's back above the context table; halos above and below; mouths.
+set keepout_area [expr {$channel * (2 * $pairs_per_row * $bank_height + $queue_height + $hold_facing) \
+  + $pin_halo * ($queue_height + $hold_height + $tables_open + $hold_height - $hold_facing) \
+  + $edge_halo * (2 * $bank_row_width + 2 * $table_width + 3 * $regfile_width) \
   + $channels * ($channel + 2 * $mouth_flare) * $mouth_depth}]
 
 # CORE AND DIE
 set core_area [expr {$cell_area / $utilization + $macro_area + $keepout_area}]
 set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $y_step) * $y_step}]
 set band_height [expr {$core_height - 2 * $bank_height}]
-set strip_width [snap_up [expr {$core_area / $core_height - $bank_row_width}] $x_step]
-set core_width [expr {$strip_width + $bank_row_width}]
+set strip_width [snap_up [expr {$core_area / $core_height - $table_column - $bank_row_width}] $x_step]
+set core_width [expr {$strip_width + $table_column + $bank_row_width}]
 if {$channel >= 2 * $pin_halo} {
   error "floorplan: channel of [format %.3f $channel] um would hold rows"
 }
-if {$band_height < $table_height + 14.0 || $strip_width < $regfile_width + $pin_halo + 14.0} {
+if {$band_height < 14.0 || $strip_width < $regfile_width + $channel + $pin_halo + 14.0} {
   error "floorplan: band of [format %.2f $band_height] um or west strip of\
     [format %.2f $strip_width] um too small for the macros beside them"
 }
@@ -149,17 +169,38 @@ proc place_on_track {inst x y orient direction} {
     -location [list [format %.3f $x] [format %.3f [um $y_dbu]]]
 }
 
+# Tables: the table column stands at the west end of the bank rows, so that
+# the band is open to the west strip over its whole height. The schedule
+# halves fill the north row's end, low half on top, and the context table
+# sits at the south row's end, flush with the core's bottom, under a bay of
+# rows that opens onto the band. All face the west strip.
+set strip_edge [expr {$core_lx + $strip_width}]
+set bank_edge [expr {$strip_edge + $table_column}]
+set north_row_y [expr {$core_uy - $bank_height}]
+set south_row_top [expr {$core_ly + $bank_height}]
+foreach inst $tables {
+  set name [$inst getName]
+  if {[string match *u_sched_lo* $name]} {
+    place_on_track $inst $strip_edge [expr {$core_uy - $table_height}] R0 down
+  } elseif {[string match *u_sched_hi* $name]} {
+    place_on_track $inst $strip_edge [expr {$core_uy - 2 * $table_height}] R0 down
+  } elseif {[string match *u_context* $name]} {
+    place_on_track $inst $strip_edge $core_ly R0 up
+  } else {
+    error "floorplan: unknown table $name"
+  }
+}
+
 # Bank rows: banks 0 to 3 of way w in the north row, 4 to 7 in the south, in
 # pairs 2w and 2w+1 of the row. Each pair is FN then N (MY then R0), pins
-# facing the channel, and pairs abut back to back.
-set strip_edge [expr {$core_lx + $strip_width}]
-set north_row_y [expr {$core_uy - $bank_height}]
+# facing the channel, and pairs abut back to back. The first pair's back
+# meets the table column's.
 foreach inst $banks {
   if {![regexp {g_way\\?\[(\d+)\\?\].*g_bank\\?\[(\d+)\\?\]} [$inst getName] -> way bank]} {
     error "floorplan: no way and bank in [$inst getName]"
   }
   set pair [expr {2 * $way + ($bank % 4) / 2}]
-  set x [expr {$strip_edge + $pair * $pair_pitch}]
+  set x [expr {$bank_edge + $pair * $pair_pitch}]
   set orient MY
   if {$bank % 2} {
     set x [expr {$x + $bank_width + $channel}]
@@ -172,37 +213,22 @@ foreach inst $banks {
   }
 }
 
-# Tables at the band's west end, under the north bank row: the context table
-# faces the west strip, the two schedule halves face each other.
-foreach inst $tables {
-  set name [$inst getName]
-  set y [expr {$north_row_y - $table_height}]
-  if {[string match *u_context* $name]} {
-    place_on_track $inst $strip_edge $y R0 down
-  } elseif {[string match *u_sched_lo* $name]} {
-    place_on_track $inst [expr {$strip_edge + $table_width}] $y MY down
-  } elseif {[string match *u_sched_hi* $name]} {
-    place_on_track $inst [expr {$strip_edge + 2 * $table_width + $channel}] $y R0 down
-  } else {
-    error "floorplan: unknown table $name"
-  }
-}
-
-# Register files in the west strip, backs against the bank rows and pins
-# facing west: request queue from the north corner down, hold buffer from
-# the south corner up.
+# Register files in the west strip, pins facing west and backs a channel
+# away from the tables' pins: the request queue from the north corner down,
+# the hold buffer from the band's edge down. The hold buffer stays off the
+# south edge, whose west end takes the icpl_ pins in the ECO.
+set regfile_x [expr {$strip_edge - $channel - $regfile_width}]
 set queue_top $core_uy
-set hold_bottom $core_ly
+set hold_top $south_row_top
 foreach name [lsort [lmap inst $regfiles {$inst getName}]] {
   set inst [$block findInst $name]
   set height [um [[$inst getMaster] getHeight]]
-  set x [expr {$strip_edge - $regfile_width}]
   if {[string match *u_queue_* $name]} {
-    place_on_track $inst $x [expr {$queue_top - $height}] R0 down
+    place_on_track $inst $regfile_x [expr {$queue_top - $height}] R0 down
     set queue_top [um [lindex [$inst getLocation] 1]]
   } elseif {[string match *u_hold_* $name]} {
-    place_on_track $inst $x $hold_bottom R0 up
-    set hold_bottom [expr {[um [lindex [$inst getLocation] 1]] + $height}]
+    place_on_track $inst $regfile_x [expr {$hold_top - $height}] R0 down
+    set hold_top [um [lindex [$inst getLocation] 1]]
   } else {
     error "floorplan: unknown register file $name"
   }
@@ -226,30 +252,53 @@ tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -distance $tap_distance -row_min_width 14
 
 # CHANNEL BLOCKAGES
-# Every FN macro has its channel to its right. The mouth lies on the side of
-# the band.
-set core_mid_y [expr {($core_ly + $core_uy) / 2}]
-foreach inst [concat $banks $tables] {
-  if {[$inst getOrient] ne "MY"} continue
+# Every FN bank has its channel to its right, with its mouth on the side of
+# the band. A register file's channel runs from its back to the tables' pins,
+# with the mouth at its south end, where the tables go on past it.
+proc box_of {inst} {
   set box [$inst getBBox]
-  set x0 [expr {[um [$box xMax]] - $mouth_flare}]
-  set x1 [expr {[um [$box xMax]] + $channel + $mouth_flare}]
-  if {[um [$box yMin]] > $core_mid_y} {
-    set y0 [expr {[um [$box yMin]] - $mouth_depth}]
-    set y1 [um [$box yMax]]
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+set core_mid_y [expr {($core_ly + $core_uy) / 2}]
+foreach inst $banks {
+  if {[$inst getOrient] ne "MY"} continue
+  lassign [box_of $inst] x0 y0 x1 y1
+  set region [list [expr {$x1 - $mouth_flare}] $y0 [expr {$x1 + $channel + $mouth_flare}] $y1]
+  if {$y0 > $core_mid_y} {
+    lset region 1 [expr {$y0 - $mouth_depth}]
   } else {
-    set y0 [um [$box yMin]]
-    set y1 [expr {[um [$box yMax]] + $mouth_depth}]
+    lset region 3 [expr {$y1 + $mouth_depth}]
   }
-  create_blockage -soft -region [list $x0 $y0 $x1 $y1]
+  create_blockage -soft -region $region
+}
+foreach stack {u_queue_ u_hold_} {
+  set boxes {}
+  foreach inst $regfiles {
+    if {[string match *${stack}* [$inst getName]]} { lappend boxes [box_of $inst] }
+  }
+  set x1 [lindex $boxes 0 2]
+  set facing {}
+  foreach box $boxes {
+    foreach table $tables {
+      lassign [box_of $table] tx0 ty0 tx1 ty1
+      set low [expr {max([lindex $box 1], $ty0)}]
+      set high [expr {min([lindex $box 3], $ty1)}]
+      if {$high > $low} { lappend facing $low $high }
+    }
+  }
+  set low [tcl::mathfunc::min {*}$facing]
+  set high [tcl::mathfunc::max {*}$facing]
+  create_blockage -soft -region [list $x1 $low $strip_edge $high]
+  create_blockage -soft -region [list [expr {$x1 - $mouth_flare}] [expr {$low - $mouth_depth}] \
+    [expr {$strip_edge + $mouth_flare}] $low]
 }
 
 # PINS
 # Ports are found by prefix and spread evenly over a stretch of their edge,
 # on the tracks of their layer: west and east on M4, north on M5. The west
-# edge holds 456 pins over 224.64 um (0.49 um, ten M4 tracks apart), icpl_ at
-# its south end; the north edge 376 pins, the clocks and resets at its middle;
-# the east edge the 66 scan and test pins beside the band.
+# edge holds 456 pins, the north edge 376 and the east edge the 66 scan and
+# test pins beside the band.
 proc ports_matching {pattern} {
   set ports {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -297,19 +346,36 @@ proc place_edge_pins {ports edge layer from to} {
   }
 }
 
-# West, north to south.
-set west_ports [concat [ports_matching {^treq_}] [ports_matching {^ireq_}] \
-  [ports_matching {^tcpl_}] [ports_matching {^icpl_}]]
-place_edge_pins [lreverse $west_ports] west M4 $core_ly $core_uy
+# West, north to south. Going north from the south-west corner the icpl_ pins
+# run from icpl_data[63] down to icpl_data[0], then icpl_valid and icpl_ready,
+# ten tracks (0.48 um) apart. The ECO mirrors them onto the south edge, ten
+# M5 tracks apart, so that every pin stays exactly as far from the corner.
+set icpl_ports [ports_matching {^icpl_}]
+set icpl_pitch 0.48
+set icpl_top [expr {$core_ly + [llength $icpl_ports] * $icpl_pitch}]
+set west_ports [concat [ports_matching {^treq_}] [ports_matching {^ireq_}] [ports_matching {^tcpl_}]]
+if {$icpl_top - $core_ly > $strip_width - $pin_halo} {
+  error "floorplan: the ECO's icpl_ pins would reach past the west strip"
+}
+place_edge_pins [lreverse $icpl_ports] west M4 $core_ly $icpl_top
+place_edge_pins [lreverse $west_ports] west M4 $icpl_top $core_uy
 
+# North: the AXI4-Lite pins over the west strip. Every way takes every bit of
+# the fill port, so its pins are gathered over the middle of the bank rows,
+# ten tracks apart, around the clocks and resets.
 set clock_ports [concat [ports_matching {^(clk|cfg_clk)$}] [ports_matching {^(rst_n|cfg_rst_n)$}]]
 set fill_ports [ports_matching {^fill_}]
+set fill_pitch 0.48
+set fill_split [expr {[llength $fill_ports] / 2}]
 set core_mid_x [expr {($core_lx + $core_ux) / 2}]
-set fill_split [expr {round([llength $fill_ports] * ($core_mid_x - $strip_edge) / $bank_row_width)}]
+set clock_west [expr {$core_mid_x - 4}]
+set clock_east [expr {$core_mid_x + 4}]
 place_edge_pins [ports_matching {^axi_}] north M5 $core_lx $strip_edge
-place_edge_pins [lrange $fill_ports 0 [expr {$fill_split - 1}]] north M5 $strip_edge [expr {$core_mid_x - 4}]
-place_edge_pins $clock_ports north M5 [expr {$core_mid_x - 4}] [expr {$core_mid_x + 4}]
-place_edge_pins [lrange $fill_ports $fill_split end] north M5 [expr {$core_mid_x + 4}] $core_ux
+place_edge_pins [lrange $fill_ports 0 [expr {$fill_split - 1}]] north M5 \
+  [expr {$clock_west - $fill_split * $fill_pitch}] $clock_west
+place_edge_pins $clock_ports north M5 $clock_west $clock_east
+place_edge_pins [lrange $fill_ports $fill_split end] north M5 \
+  $clock_east [expr {$clock_east + ([llength $fill_ports] - $fill_split) * $fill_pitch}]
 
 # East: scan_in[k] beside scan_out[k], with the test controls in the middle.
 set scan_ports {}
@@ -320,7 +386,7 @@ foreach scan_in [ports_matching {^scan_in\[}] {
 set half [expr {[llength $scan_ports] / 2}]
 set east_ports [concat [lrange $scan_ports 0 [expr {$half - 1}]] [ports_matching {^(test_mode|scan_en)$}] \
   [lrange $scan_ports $half end]]
-place_edge_pins $east_ports east M4 [expr {$core_ly + $bank_height}] $north_row_y
+place_edge_pins $east_ports east M4 $south_row_top $north_row_y
 
 # ROUTING LAYERS
 # Signals stay on M1 to M7, M1 for pin access only; M8 and M9 carry supply.

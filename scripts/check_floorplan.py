@@ -15,12 +15,26 @@ KIT_LEFS = [
     "fakeregfile_128x64.lef",
 ]
 
-# Port prefix or name, and the edge it belongs on.
-PIN_EDGES = [
-    (r"^(treq|tcpl|ireq|icpl)_", "west"),
-    (r"^(fill_|axi_)|^(clk|cfg_clk|rst_n|cfg_rst_n)$", "north"),
-    (r"^scan_|^test_mode$", "east"),
-]
+# Port prefix or name, and the edge it belongs on in each revision. The ECO
+# moves icpl_ from the south end of the west edge to the west end of the
+# south edge.
+PIN_EDGES = {
+    "base": [
+        (r"^(treq|tcpl|ireq|icpl)_", "west"),
+        (r"^(fill_|axi_)|^(clk|cfg_clk|rst_n|cfg_rst_n)$", "north"),
+        (r"^scan_|^test_mode$", "east"),
+    ],
+    "eco": [
+        (r"^(treq|tcpl|ireq)_", "west"),
+        (r"^icpl_", "south"),
+        (r"^(fill_|axi_)|^(clk|cfg_clk|rst_n|cfg_rst_n)$", "north"),
+        (r"^scan_|^test_mode$", "east"),
+    ],
+}
+
+# icpl_ pins from the south-west corner outwards, in both revisions.
+ICPL_ORDER = [f"icpl_data[{bit}]" for bit in range(63, -1, -1)] + ["icpl_valid", "icpl_ready"]
+ECO_PITCH_UM = 0.48
 
 failures = []
 
@@ -219,26 +233,42 @@ def check_pairs(banks, tables, regfiles, core):
             elif int(match.group(1)) != index // 4:
                 bad.append(f"{bank.getName()} sits in the slice of way {index // 4}")
 
-    schedule = sorted((t for t in tables if "u_sched" in t.getName()), key=lambda t: t.getBBox().xMin())
+    # Tables: one column at the west end of the bank rows, facing the west strip,
+    # the schedule halves stacked in the north row and the context table in the
+    # south row, each flush with the core's edge.
+    schedule = sorted((t for t in tables if "u_sched" in t.getName()), key=lambda t: -t.getBBox().yMax())
     context = [t for t in tables if "u_context" in t.getName()]
+    strip_edge = min(t.getBBox().xMin() for t in tables)
     if len(schedule) != 2 or len(context) != 1:
         bad.append("tables are not one context table and two schedule halves")
     else:
-        if [t.getOrient() for t in schedule] != ["MY", "R0"] \
-                or schedule[1].getBBox().xMin() <= schedule[0].getBBox().xMax():
-            bad.append("schedule halves are not a facing pair")
-        else:
-            channels.append((schedule[0].getBBox().xMax(), schedule[0].getBBox().yMin(),
-                             schedule[1].getBBox().xMin(), schedule[0].getBBox().yMax()))
-        if context[0].getOrient() != "R0":
-            bad.append("context table does not face the west strip")
-    strip_edge = min(b.getBBox().xMin() for b in banks)
+        if any(t.getOrient() != "R0" or t.getBBox().xMin() != strip_edge for t in tables):
+            bad.append("tables do not stand in one column facing the west strip")
+        if schedule[0].getBBox().yMax() != core[3] or schedule[1].getBBox().yMax() != schedule[0].getBBox().yMin():
+            bad.append("schedule halves are not stacked from the core's top")
+        if context[0].getBBox().yMin() != core[1]:
+            bad.append("context table not flush with the core's bottom")
+        for label, row, group in (("north", north, schedule), ("south", south, context)):
+            if row and any(t.getBBox().xMax() > row[0].getBBox().xMin() or t.getBBox().yMin() < row[0].getBBox().yMin()
+                           or t.getBBox().yMax() > row[0].getBBox().yMax() for t in group):
+                bad.append(f"{' and '.join(t.getName() for t in group)} not at the west end of the {label} bank row")
     for inst in regfiles:
         if inst.getOrient() != "R0" or inst.getBBox().xMax() > strip_edge:
             bad.append(f"{inst.getName()} not in the west strip facing west")
+            continue
+        # The channel between a register file's back and the tables' pins.
+        for table in tables:
+            low = max(inst.getBBox().yMin(), table.getBBox().yMin())
+            high = min(inst.getBBox().yMax(), table.getBBox().yMax())
+            if high > low:
+                channels.append((inst.getBBox().xMax(), low, strip_edge, high))
+                if strip_edge - inst.getBBox().xMax() not in widths:
+                    bad.append(f"{inst.getName()} stands {(strip_edge - inst.getBBox().xMax()) / 1000:.3f} um "
+                               "from the tables' pins, not a channel's width")
     report(not bad, "macros:orientation", "; ".join(bad[:8]) if bad else
            f"16 facing pairs (FN N), back to back, flush with the core, ways in slices; "
-           f"channel {min(widths) / 1000:.3f} um")
+           f"channel {min(widths) / 1000:.3f} um; tables in one column at the rows' west end, "
+           f"register files a channel away from them")
     return channels, strip_edge, north, south
 
 
@@ -285,7 +315,7 @@ def is_counted(inst):
     return not re.match(r"(FILLER|DECAP)", master.getName())
 
 
-def check_utilization(block, std_cells, soft, strip_edge, band, limits):
+def check_utilization(block, std_cells, soft, strip_edge, bank_edge, band, limits):
     dbu = block.getDbUnitsPerMicron()
     unplaced = [i.getName() for i in std_cells if i.getPlacementStatus() in ("NONE", "UNPLACED")]
     if unplaced:
@@ -293,23 +323,29 @@ def check_utilization(block, std_cells, soft, strip_edge, band, limits):
                "regions need a placed layout")
         return
 
-    def region(point):
-        if any(inside(point, blockage) for blockage in soft):
+    # The bay above the context table, beside the table column, opens onto the band.
+    def region(point, blocked=True):
+        if blocked and any(inside(point, blockage) for blockage in soft):
             return "channels"
         if point[0] < strip_edge:
             return "west strip"
-        if band[1] <= point[1] < band[3]:
+        if band[1] <= point[1] < band[3] or point[0] < bank_edge:
             return "band"
         return "elsewhere"
 
+    # Rows in the band's height run on into the west strip: each is split at its edge.
     placeable = dict.fromkeys(("band", "west strip", "channels", "elsewhere"), 0.0)
     cells = dict.fromkeys(placeable, 0.0)
     for row in block.getRows():
-        box = box_of(row.getBBox())
-        blocked = sum(overlap_area(box, blockage) for blockage in soft)
-        center = ((box[0] + box[2]) // 2, (box[1] + box[3]) // 2)
-        placeable[region(center)] += (box[2] - box[0]) * (box[3] - box[1]) - blocked
-        placeable["channels"] += blocked
+        whole = box_of(row.getBBox())
+        pieces = [whole]
+        if whole[0] < strip_edge < whole[2]:
+            pieces = [(whole[0], whole[1], strip_edge, whole[3]), (strip_edge, whole[1], whole[2], whole[3])]
+        for box in pieces:
+            blocked = sum(overlap_area(box, blockage) for blockage in soft)
+            center = ((box[0] + box[2]) // 2, (box[1] + box[3]) // 2)
+            placeable[region(center, blocked=False)] += (box[2] - box[0]) * (box[3] - box[1]) - blocked
+            placeable["channels"] += blocked
     for inst in std_cells:
         box = box_of(inst.getBBox())
         center = ((box[0] + box[2]) // 2, (box[1] + box[3]) // 2)
@@ -335,15 +371,16 @@ def check_utilization(block, std_cells, soft, strip_edge, band, limits):
 
 # PINS
 
-def check_pins(tech, block, die, top_layer):
+def check_pins(tech, block, die, top_layer, revision, strip_edge):
     top_level = tech.getDB().getTech().findLayer(top_layer).getRoutingLevel()
+    dbu = block.getDbUnitsPerMicron()
     bad = []
     sides = {"west": [], "north": [], "east": [], "south": []}
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
         name = bterm.getName()
-        edges = [edge for pattern, edge in PIN_EDGES if re.search(pattern, name)]
+        edges = [edge for pattern, edge in PIN_EDGES[revision] if re.search(pattern, name)]
         boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
         if not edges:
             bad.append(f"{name} has no edge in the plan")
@@ -360,17 +397,44 @@ def check_pins(tech, block, die, top_layer):
         if level > top_level or level == 0:
             bad.append(f"{name} on {boxes[0].getTechLayer().getName()}")
         for edge in touching:
-            sides[edge].append((name, box))
-    if sides["south"]:
-        bad.append(f"{len(sides['south'])} pins on the south edge, which is empty in the base")
-    icpl = [box[3] for name, box in sides["west"] if name.startswith("icpl_")]
-    others = [box[1] for name, box in sides["west"] if not name.startswith("icpl_")]
-    if icpl and others and max(icpl) > min(others):
-        bad.append("icpl_ pins are not at the south end of the west edge")
+            sides[edge].append((name, box, boxes[0].getTechLayer().getName()))
+
+    # icpl_ from the south-west corner outwards: north along the west edge in
+    # the base, east along the south edge after the ECO.
+    edge = "west" if revision == "base" else "south"
+    axis = 1 if edge == "west" else 0
+    icpl = sorted(((box[axis] + box[axis + 2]) / 2, name, layer) for name, box, layer in sides[edge]
+                  if name.startswith("icpl_"))
+    order = [name for _, name, _ in icpl]
+    if order != ICPL_ORDER:
+        first = next((k for k, (a, b) in enumerate(zip(order, ICPL_ORDER)) if a != b), min(len(order), len(ICPL_ORDER)))
+        bad.append(f"icpl_ pins out of order on the {edge} edge from the corner: position {first + 1} holds "
+                   f"{order[first] if first < len(order) else 'nothing'}, not "
+                   f"{ICPL_ORDER[first] if first < len(ICPL_ORDER) else 'nothing'}")
+    others = [box for name, box, _ in sides[edge] if not name.startswith("icpl_")]
+    if icpl and others and icpl[-1][0] > min((box[axis] + box[axis + 2]) / 2 for box in others):
+        bad.append(f"icpl_ pins are not at the {'south' if edge == 'west' else 'west'} end of the {edge} edge")
+    if revision == "base":
+        if sides["south"]:
+            bad.append(f"{len(sides['south'])} pins on the south edge, which is empty in the base")
+        where = "icpl_ at the south end of the west edge"
+    else:
+        pitch = round(ECO_PITCH_UM * dbu)
+        gaps = {round(b[0] - a[0]) for a, b in zip(icpl, icpl[1:])}
+        if gaps and gaps != {pitch}:
+            bad.append(f"icpl_ pins on the south edge stand {sorted(g / dbu for g in gaps)} um apart, "
+                       f"not {ECO_PITCH_UM}")
+        if any(layer != "M5" for _, _, layer in icpl):
+            bad.append("icpl_ pins on the south edge are not on M5")
+        if strip_edge is None:
+            bad.append("no west strip to hold the icpl_ pins (the bank rows are incomplete)")
+        elif icpl and icpl[-1][0] >= strip_edge:
+            bad.append(f"icpl_ pins reach {icpl[-1][0] / dbu:.2f} um, past the west strip ({strip_edge / dbu:.2f} um)")
+        where = f"icpl_ at the west end of the south edge, {ECO_PITCH_UM} um apart"
     counts = ", ".join(f"{edge} {len(pins)}" for edge, pins in sides.items())
     report(not bad, "pins", "; ".join(bad[:8]) if bad else
-           f"every port on its edge ({counts}), icpl_ at the south end of the west edge, "
-           f"none above {top_layer}")
+           f"every port on its edge ({counts}), {where}, from icpl_data[63] to icpl_ready "
+           f"outwards from the south-west corner, none above {top_layer}")
 
 
 # ROUTING LAYERS
@@ -548,6 +612,8 @@ def main():
     parser.add_argument("layout", help="placed layout, DEF (or an .odb that OpenROAD can read)")
     parser.add_argument("--platform", help="ASAP7 platform folder, default $FLOW_HOME/platforms/asap7")
     parser.add_argument("--lef", action="append", help="LEF files in place of the kit's (repeat)")
+    parser.add_argument("--revision", choices=("base", "eco"), default="base",
+                        help="base layout, or the ECO with icpl_ on the south edge")
     parser.add_argument("--limits", default="signoff/ats.limits.toml", help="limits with [routing] top_layer")
     parser.add_argument("--settings", action="append", default=[],
                         help="flow settings file whose top signal layer is held to the limit (repeat)")
@@ -574,16 +640,18 @@ def main():
     banks, tables, regfiles = find_macros(block)
     std_cells = [i for i in block.getInsts() if is_counted(i)]
     check_macros(tech, block, banks, tables, regfiles, core)
+    strip_edge = None
     if len(banks) == 32 and len(tables) == 3:
         channels, strip_edge, north, south = check_pairs(banks, tables, regfiles, core)
         band = (strip_edge, max(b.getBBox().yMax() for b in south), core[2],
                 min(b.getBBox().yMin() for b in north))
         soft = check_keepouts(block, banks + tables + regfiles, channels, std_cells)
-        check_utilization(block, std_cells, soft, strip_edge, band,
+        bank_edge = min(b.getBBox().xMin() for b in banks)
+        check_utilization(block, std_cells, soft, strip_edge, bank_edge, band,
                           (args.target, args.tolerance, args.region_max))
     else:
         report(False, "regions", "the bank rows are incomplete, so regions cannot be drawn")
-    check_pins(tech, block, die, top_layer)
+    check_pins(tech, block, die, top_layer, args.revision, strip_edge)
     check_routing(tech, block, top_layer, top_supply, settings)
     check_scan(block, args.chains, args.chain_max)
 
