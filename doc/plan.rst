@@ -225,75 +225,74 @@ Floorplan
 ---------
 
 Utilization is the standard-cell area, with taps, scan, clock and repair cells and without fill, over the placeable
-core area, which is the core less the macros and their keep-outs. The target is 66% at about 1.6:1. The outline is
-fixed at RTL freeze from the measured cell area. The figures below are the first estimate, made by hand before any
-synthesis.
+core area, which is the core less the macros and their keep-outs. The target is 66% at about 1.6:1.
+
+The first estimate, made before any synthesis, took 17,000 um2 of cells and gave a core of about 356 x 223 um. The
+outline now comes from the measured area. The placed block at E = 96 has 14,433 um2 of cells with taps (run
+place-e96), and a trial clock tree with hold repair at both corners added 14.8%, mostly hold buffers. We allow 15%.
 
 .. code-block:: text
 
-   macros      32 x 1,404.5 = 44,943 um2
-                3 x   702.2 =  2,107 um2
-                2 x   234.1 =    468 um2
-                2 x   280.9 =    562 um2
-               total          48,080 um2
-   cells       about 17,000 um2 at E = 64 (estimate)
-   placeable   17,000 / 0.66 = 25,758, about 25,800 um2
-   keep-outs   16 bank channels x 4 um x 84 um = 5,376, about 5,400 um2
-   core        25,758 + 48,080 + 5,376 = 79,214, about 79,200 um2
-   outline     height = sqrt(79,200 / 1.6) = 222.5 um, so 356 x 223 um (79,388 um2, 1.60:1)
+   macros      32 x 1,404.5 + 3 x 702.2 + 2 x 234.1 + 2 x 280.9 = 48,080 um2
+   cells       14,433 x 1.15 = 16,600 um2
+   placeable   16,600 / 0.66 = 25,152 um2
+   keep-outs   16 bank channels 5,570, register file channels 337, side halos 454,
+               edge halos 356, 18 channel mouths 658: 7,374 um2
+   core        25,152 + 48,080 + 7,374 = 80,606 um2
+   height      sqrt(80,606 / 1.6) = 224.45 um, snapped to 224.64 um (steps of 2.16 um, where rows and M4 tracks meet)
+   width       358.992 um: a 41.472 um west strip, a 16.848 um table column and 8 bank pairs of 37.584 um
+   core        358.992 x 224.640 um = 80,644 um2, 1.60:1; die 363.312 x 228.960 um
 
-The bank rows fix the rest of the geometry. A row of 16 banks in 8 facing pairs is 16 x 16.72 + 8 x 4 = 299.5 um
-wide, so the west strip is 356 - 299.5 = 56.5 um wide, and the band is 223 - 2 x 84 = 55 um high. Each region has its
-own budget, so that neither runs far above 66%.
+Each region has its own budget. The figures below are the floorplan step's, with the placed cells of run place-e96
+and the same cells with the 15% allowance.
 
-=============  ==============  ==========  ==========================  ===============
-region         size (um)       area (um2)  macros and keep-outs (um2)  placeable (um2)
-=============  ==============  ==========  ==========================  ===============
-two bank rows  2 x 299.5 x 84  50,316      44,943 + 5,376              none
-band           299.5 x 55      16,474      2,107                       14,367
-west strip     56.5 x 223      12,595      1,030                       11,565
-core           356 x 223       79,388      53,456                      25,932
-=============  ==============  ==========  ==========================  ===============
+=============  ===============  ============  ======  ===========
+region         placeable (um2)  placed (um2)  placed  with +15%
+=============  ===============  ============  ======  ===========
+band           17,628           9,859         55.9%   64.3%
+west strip     7,432            4,482         60.3%   69.4%
+channels       510              62            12.1%
+core           25,060           14,403        57.5%   66.2%
+=============  ===============  ============  ======  ===========
 
-At 17,000 um2 this gives 65.6% overall. At RTL freeze we take the measured cell area A, keep the bank rows, and choose
-the strip width s and band height b so that 299.5 b + s (168 + b) - 3,137 = A / 0.66 and 299.5 + s = 1.6 (168 + b).
-The floorplan step also counts the macros' halos and the channel mouths, and snaps the outline to the row and track
-grid, so the outline that it builds is slightly larger than this estimate. The channel width and the band height are
-checked against the first global route before the outline is fixed.
+The band is 224.64 - 2 x 84 = 56.64 um high. The first floorplan put the three 256x64 tables at the band's west end,
+which left a mouth of about 14 um between the west strip and the band. A global route of the placed block at E = 96
+then overflowed by 2,660 tracks on 2,611 gcell edges, most on M6 at that mouth. With the tables at the west ends of
+the bank rows, the same placement overflowed by 28 tracks on 28 edges, and wire length fell by 9.3%.
 
 .. code-block:: text
 
-          north: axi_ over the west strip, fill_ over the banks, clocks and resets in the middle
-          0      56.5                                                    356 um
-      223 +-------+--------------------------------------------------------+
-          | AXI   | north bank row, 8 facing pairs (FN, N)                 |
-          | slave | way 0         way 1         way 2         way 3        |
-          | queue |                                                        |
-      139 |       +--------------------------------------------------------+
-          | west  | ctx, | band: bank select and tag compare under         |
-          | strip | sched| each way, in-flight table, ITag tracker,        |
-          |       |      | injection, completion builder, fill register    |
-       84 |       +--------------------------------------------------------+
-          | hold  | south bank row, 8 facing pairs (FN, N)                 |
-          | buffer| way 0         way 1         way 2         way 3        |
-          | icpl  |                                                        |
-        0 +-------+--------------------------------------------------------+
+          north: axi_ over the west strip, fill_ over the middle of the rows, clocks and resets
+          0      41.5  58.3                                              359 um
+      225 +-------+----+---------------------------------------------------+
+          | AXI   |sch | north bank row, 8 facing pairs (FN, N)            |
+          | slave |lo, | way 0        way 1        way 2        way 3      |
+          | queue |hi  |                                                   |
+      141 |       +----+---------------------------------------------------+
+          | west  | band: bank select and tag compare under each way,      |
+          | strip | in-flight table, ITag tracker, injection, completion   |
+          | hold  | builder, fill register                                 |
+       84 |       +----+---------------------------------------------------+
+          | icpl  |ctx | south bank row, 8 facing pairs (FN, N)            |
+          |       |    | way 0        way 1        way 2        way 3      |
+        0 +-------+----+---------------------------------------------------+
             west, north to south: treq_, ireq_, tcpl_, icpl_
             east: scan_in, scan_out, scan_en, test_mode
             south: empty in the base, icpl_ at the west end after the ECO
 
 * The banks stand in two rows along the north and south edges. Their pins are on the left edge, so they are placed in
-  facing pairs (FN then N) with a channel of about 4 um between the two, and the pairs abut back to back. Each way is a
-  vertical slice of two pairs in each row, 74.9 um wide, and its bank select and tag compare sit in the band under its
-  banks, so the 1,024 bits of a way travel at most one bank height. Only each way's 128-bit result and hit bit cross
-  the band.
-* The band holds the in-flight table and the way results. The context table and the schedule memories sit at its west
-  end, under the north bank row. The fill register sits in the middle of the band, below the fill pins.
+  facing pairs (FN then N) with a channel of 4.144 um between the two, and the pairs abut back to back. Each way is a
+  vertical slice of two pairs in each row, and its bank select and tag compare sit in the band under its banks, so the
+  1,024 bits of a way travel at most one bank height. Only each way's 128-bit result and hit bit cross the band.
+* The two schedule halves are stacked at the west end of the north row and the context table at the west end of the
+  south row, all with their pins facing the west strip. The band is open to the strip over its whole height.
 * The west strip holds the port registers of the four transaction-layer interfaces, the request queue and the hold
-  buffer, the queue from the north end down and the hold buffer from the south end up, with their pins facing west.
-  The ``icpl`` capture registers sit at its south end, and the ``tcpl`` outputs come from flops beside their pins. The
-  AXI4-Lite slave sits at the north end, under the ``axi_`` pins.
+  buffer. The request queue's register files stand a channel from the schedule's pins, and the hold buffer's top is
+  flush with the band's south edge, which leaves the south-west corner free for the ECO's pins. The ``icpl`` capture
+  registers sit at the strip's south end, and the ``tcpl`` outputs come from flops beside their pins.
+* Soft blockages over the channels keep the placer out of the channel mouths.
 * Wires from the north pins to the band run over the north bank row on M5 to M7, since the macros block only M1 to M4.
+  The fill pins are gathered over the middle of the rows, since every way takes every fill bit.
 
 Pins are on M4 on the west and east edges and on M5 on the north and south edges.
 
@@ -309,15 +308,19 @@ south  none (``icpl_`` 66 after the ECO)                            0
 Power grid
 ----------
 
-* M1 and M2 rails follow the standard-cell rows.
-* M5 and M6 straps tie the rows together and reach the macros' M4 supply pins.
-* Wide M8 and M9 straps carry the current from the block's supply pins, which are on M9.
+* M1 and M2 rails follow the standard-cell rows and feed M5 straps (0.12 um wide, every 5.376 um per net).
+* The M5 straps join M6 (0.288 um, 5.376 um), M7 (0.544 um, 21.504 um), M8 (1.6 um, 10.8 um) and M9 (1.6 um,
+  10.8 um). The M9 straps are the block's supply pins.
+* M5 straps over the macros pick up their M4 supply bars, every 4.32 um over the SRAMs and every 2.16 um over the
+  register files.
 * Vias between M6 and M7 and between M8 and M9 use the cut pitches that the ASAP7 rule deck needs.
 
 The limit is a static drop of 3% per rail, 21 mV at the 0.7 V typical supply. The macros alone draw
-32 x 2.0 + 7 x 1.0 = 71 mW, about 101 mA, of which 64 mW is in the bank rows. The standard-cell power comes from the
-workload run's activity on the routed netlist and has not been estimated here. The bank rows carry most of the
-current, so the M8 and M9 straps are densest over them.
+32 x 2.0 + 7 x 1.0 = 71 mW. We sized each layer by J x (width collected) x (resistance per um) x (half the feeding
+pitch) squared / 2 at 1.6 W/mm2 in the rows, which gives about 2.6 mV (0.4%). The flow's own grid analysis, fed over
+all the M9 straps, gave 2.02% on VDD and 1.28% on VSS with 150 mW of cell power spread by area beside the macros'
+71 mW, and 1.35% on VDD at 100 mW. The worst VDD spots are at the core's east and west edges, 16 to 20 um from the
+nearest VDD M7 strap. These figures are estimates until the workload's power on the routed netlist is known.
 
 Scan
 ----
@@ -333,22 +336,23 @@ Scan
 Sizing
 ------
 
-We synthesize first at E = 64. The in-flight table's cells per entry, read from the same run, scale the count to other
-E. We take the E in 16 to 96 whose count comes nearest 85,000 instances and confirm it with a second synthesis. If even
-E = 16 gives more than 110,000 cells, E goes below its range.
+We synthesized the whole RTL at E = 64 and at E = 96 and scaled by the cells per in-flight entry. We take the E in 16
+to 96 whose count comes nearest 85,000 instances.
 
-==================================================  ============  ================
+==================================================  ============  ==========================
 figure                                              value         run
-==================================================  ============  ================
-instances at E = 64                                 to be filled  first synthesis
-cells per in-flight entry                           to be filled  first synthesis
-chosen E                                            to be filled  first synthesis
-instances at the chosen E                           to be filled  second synthesis
-standard-cell area with taps, scan and clock cells  to be filled  first placement
-core outline                                        to be filled  RTL freeze
-==================================================  ============  ================
+==================================================  ============  ==========================
+instances at E = 64                                 54,214        synth-e64
+instances at E = 96                                 70,050        synth-e96
+cells per in-flight entry                           about 494     synth-e64 and synth-e96
+E for 85,000 instances                              126           from the two runs
+chosen E                                            96            top of the accepted range
+instances placed at E = 96                          83,584        place-e96
+standard-cell area with taps, placed at E = 96      14,433 um2    place-e96
+==================================================  ============  ==========================
 
-No synthesis has run yet, so every figure on this page is a hand estimate.
+Reaching 85,000 synthesized instances would need E = 126, outside the accepted range of 16 to 96, so E is 96. The
+run names are those of the run table. The areas rest on the memories' typical-only views and are estimates.
 
 ECO readiness
 -------------
@@ -386,7 +390,7 @@ south edge going east from the same corner, in the same order, 0.48 um apart (te
 The order mirrors the base about the corner. Every bit stays about as far from the corner as before, so the new
 routes to the capture registers, which the base placed beside the old pins, nest inside each other without crossing.
 The plain order with ``icpl_valid`` and ``icpl_ready`` first would reverse the bits and cross every data route. The
-first and last pins are 31.2 um apart, well inside the 56.5 um width of the west strip.
+first and last pins are 31.2 um apart, inside the 41.5 um width of the west strip.
 
 Frozen in the ECO:
 
