@@ -344,8 +344,10 @@ The actions:
 * Hold: the completion is held and leaves at its release time.
 * Strip: the permissions named by the mask are cleared.
 * Race: an invalidation of the request's page (the effective PASID with PASID valid set, order 0) is issued ahead of
-  the completion, which is held like a hold. The race invalidation takes the next free ITag ahead of the command queue.
-  If no ITag is free it is dropped and RACE_DROP_COUNT counts it, and the completion is still held.
+  the completion, which is held like a hold. The race invalidation takes the next free ITag ahead of the command queue,
+  and the completion leaves only after that invalidation's ``ireq`` transfer, so the bounds below count from the later
+  of its release time and that transfer. If no ITag is free the invalidation is dropped and RACE_DROP_COUNT counts it,
+  and the completion is still held.
 
 A UR from the context (disabled function, or a PASID not allowed) takes precedence over every action.
 

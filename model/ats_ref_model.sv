@@ -222,6 +222,7 @@ package ats_ref_pkg;
     bit           order_reported;
     int           race_inv;   // invalidation id of its race, -1 if none seen
     int           phase;      // bench phase tag for figures
+    logic [127:0] cpl;        // the completion as transferred
 
     function new(int id, logic [127:0] req, logic [7:0] seq, longint a);
       this.id = id;
@@ -359,6 +360,7 @@ package ats_ref_pkg;
     txn_c          outstanding[$];
     txn_c          by_id[int];
     longint        done_tag[int];   // cycle each tag last completed
+    txn_c          last_of_tag[int];   // latest translation accepted with each tag
 
     // invalidations
     int            next_inv_id;
@@ -930,6 +932,7 @@ package ats_ref_pkg;
         fail($sformatf("bench reused tag %0d while outstanding", tag));
       by_tag[tag] = x;
       by_id[x.id] = x;
+      last_of_tag[tag] = x;
       outstanding.push_back(x);
       x.quiet_pre = (backlog == 0) && !event_open(t);
       // held releases take issue slots around their release
@@ -1008,6 +1011,7 @@ package ats_ref_pkg;
           break;
         end
       x.c = t;
+      x.cpl = d;
       x.done = 1;
       completed++;
       if (x.v == NEVER)
@@ -1140,11 +1144,22 @@ package ats_ref_pkg;
           fail($sformatf("held tag %0h left %0d cycles after acceptance, before an undelayed hit could", x.req[15:0],
                          t - x.a));
         if (last_tcpl_low < rel && t - rel < 4096) begin
+          longint from;
           longint others;
-          others = cum_xfer[(t - 1) % 4096] - cum_xfer[rel % 4096];
-          if (t > rel + RELEASE_SLACK + others)
-            fail($sformatf("held tag %0h (D=%0d) left %0d cycles after its release with %0d others between (bound %0d + others)",
-                           x.req[15:0], d, t - rel, others, RELEASE_SLACK));
+          // A race completion also follows its own invalidation, which can wait on ireq behind another one, so its
+          // bound runs from the later of its release and that transfer.
+          from = rel;
+          if (x.race_inv >= 0) begin
+            inv_c r;
+            r = find_inv(x.race_inv);
+            if (r != null && r.t_xfer != NEVER && r.t_xfer > from)
+              from = r.t_xfer;
+          end
+          others = cum_xfer[(t - 1) % 4096] - cum_xfer[from % 4096];
+          if (t > from + RELEASE_SLACK + others)
+            fail($sformatf("held tag %0h (D=%0d) left %0d cycles after its release (%0d after %s) with %0d others between (bound %0d + others)",
+                           x.req[15:0], d, t - rel, t - from, from == rel ? "the release" : "its race transfer", others,
+                           RELEASE_SLACK));
         end
       end
       if (x.maybe_held)

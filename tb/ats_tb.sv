@@ -36,6 +36,7 @@ module ats_tb;
   localparam int F_OFF = 8'h77;       // written, disabled
   localparam int F_NONE = 8'h88;      // never written
   localparam int F_HOLD = 8'h99;      // matched by hold entries
+  localparam int F_RACE = 8'hAA;      // matched by race entries
 
   // CLOCKS AND RESETS
   real           period_ns;

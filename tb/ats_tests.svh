@@ -95,6 +95,57 @@
       check_itag_busy(what);
     endtask
 
+    // A set of the given bank that no page of the bench uses yet.
+    function int fresh_set(int bank);
+      int set;
+      do
+        set = {3'(bank), 8'(urange(0, 255))};
+      while (pt_known[0][set] || pt_known[1][set] || pt_known[2][set] || pt_known[3][set]);
+      return set;
+    endfunction
+
+    // A request with the page's own PASID that asks for every permission.
+    function logic [127:0] page_rwx(int idx);
+      return make_req(next_tag++, pages[idx].fn, pages[idx].pasid, 1, 1, 1, 0, pages[idx].vpn, rnd());
+    endfunction
+
+    task wait_accepted(input logic [15:0] tag, output txn_c x, input int limit = 2000);
+      int n;
+      n = 0;
+      while (!model.last_of_tag.exists(int'(tag)) && n < limit) begin
+        @(posedge clk);
+        n++;
+      end
+      x = model.last_of_tag.exists(int'(tag)) ? model.last_of_tag[int'(tag)] : null;
+      if (x == null)
+        bench_fail($sformatf("tag %0h not accepted within %0d cycles", tag, limit));
+    endtask
+
+    task wait_completed(input logic [15:0] tag, output txn_c x, input int limit = 2000);
+      int n;
+      wait_accepted(tag, x, limit);
+      n = 0;
+      while (x != null && !x.done && n < limit) begin
+        @(posedge clk);
+        n++;
+      end
+      if (x != null && !x.done)
+        bench_fail($sformatf("tag %0h not completed within %0d cycles of its acceptance", tag, limit));
+    endtask
+
+    // A race invalidation is transferred ahead of its completion whenever an ITag is free.
+    function void race_ahead_check(txn_c x, string what);
+      inv_c u;
+      model.checks++;
+      u = (x.race_inv >= 0) ? model.find_inv(x.race_inv) : null;
+      if (u == null)
+        bench_fail($sformatf("%s: race of tag %0h left at %0d without its Invalidate Request, with ITags free", what,
+                             x.req[15:0], x.c));
+      else if (u.t_xfer >= x.c)
+        bench_fail($sformatf("%s: race of tag %0h left at %0d, its Invalidate Request (ITag %0d) transferred at %0d", what,
+                             x.req[15:0], x.c, u.itag, u.t_xfer));
+    endfunction
+
     // tcpl_ready low at the edges from to to.
     task tcpl_stall(input longint from, input longint to);
       wait_until(from - 3);
@@ -293,6 +344,25 @@
       end
       wait_idle();
       tcpl_ready_pct = 100;
+
+      // holds released when an undelayed completion would leave: among back-to-back undelayed hits they take no
+      // issue slot
+      sch_all(make_sched(1, ACT_HOLD, 0, HIT_LATENCY, 1, F_A, 0, 0, 0, 0));
+      wait_idle();
+      begin
+        int base;
+        longint w0;
+        longint w1;
+        base = model.next_txn_id;
+        stream(400, cycle + 2);
+        wait_idle();
+        w0 = model.by_id[base].a;
+        w1 = model.by_id[base + 399].a;
+        model.checks++;
+        if (w1 - w0 != 399)
+          bench_fail($sformatf("400 hits, those of function %0h held for %0d cycles, took %0d cycles to accept", F_A,
+                               HIT_LATENCY, w1 - w0 + 1));
+      end
       set_inject(0);
     endtask
 
@@ -597,6 +667,151 @@
       end
       check_counters("invalidate");
       set_inject(0);
+      entry_sweep();
+    endtask
+
+    // EVERY IN-FLIGHT ENTRY
+    // Long holds fill the table one at a time. Between two holds a request has its Invalidate Request transferred
+    // two or three cycles after its acceptance, and two races run back to back. Once the table is full the holds
+    // leave in turn, and each time requests are served with a single entry free before a new hold takes it. A core
+    // reset ends the sweep with every entry in use and marked.
+    task entry_sweep();
+      int n_entries;
+      int hold_d;
+      int hp;
+      int ap[4];
+      int rp[2];
+      int sole;
+      logic [31:0] hi;
+      logic [15:0] tag;
+      txn_c holds[$];
+      txn_c x;
+      longint t_start;
+      n_entries = inflight_entries;
+      hold_d = 110 * n_entries;     // outlasts the fill below
+      ctx_value[F_RACE] = make_ctx(1, 1, 1, 1, 11'h5b1, 20'h0aaaa);
+      ctx_program(F_RACE, ctx_value[F_RACE]);
+      hi = rnd();
+      for (int k = 0; k < 4; k++)
+        ap[k] = map_page(F_A, vpn_in_set({hi, 9'(400 + k), 11'd0}, fresh_set(k), seed_of(F_A)), 20'h3a3a3, 0,
+                         6'b001111, -1, cycle + 1);
+      for (int k = 0; k < 2; k++)
+        rp[k] = map_page(F_RACE, vpn_in_set(rnd52(), fresh_set(4 + k), seed_of(F_RACE)), rnd(), 0, 6'b001111, -1,
+                         cycle + 1);
+      hp = map_page(F_HOLD, vpn_in_set(rnd52(), fresh_set(6), seed_of(F_HOLD)), rnd(), 0, 6'b001111, -1, cycle + 1);
+      wait_fills();
+
+      // sequence numbers 3 mod 4 hold F_HOLD, the others race F_RACE
+      for (int s = 0; s < 256; s++)
+        if (s % 4 != 3)
+          sch_program(s, make_sched(1, ACT_RACE, 0, 2, 1, F_RACE, 0, 0, 0, 0));
+      for (int s = 3; s < 256; s += 4)
+        sch_program(s, make_sched(1, ACT_HOLD, 0, hold_d, 1, F_HOLD, 0, 0, 0, 0));
+      set_inject(1);
+      auto_icpl = 1;
+      auto_cc = 1;
+      wait_idle();
+      while (model.seq_next % 4 != 0) begin
+        tag = next_tag;
+        send(page_rwx(ap[0]), cycle + 2);
+        wait_completed(tag, x);
+      end
+
+      // fill
+      t_start = cycle;
+      for (int e = 0; e < n_entries; e++) begin
+        int k;
+        int a;
+        longint nb;
+        logic [15:0] race_tags[2];
+        inv_c u;
+        k = 2 + e % 2;
+        a = ap[e % 4];
+        set_ireq_ready(0);
+        invalidate(pages[a].vpn, pages[a].pasid, 1, 0);
+        wait_ireq_valid();
+        wait_cycles(3);
+        nb = cycle + 4;
+        tag = next_tag;
+        send(page_rwx(a), nb);
+        wait_until(nb + k - 2);
+        set_ireq_ready(1);
+        set_ireq_ready(-1);
+        wait_completed(tag, x);
+        u = model.uses[model.uses.size() - 1];
+        model.checks += 2;
+        if (x.a != nb + 1 || u.t_xfer != x.a + k)
+          bench_fail($sformatf("entry sweep %0d: accepted at %0d, Invalidate Request transferred at %0d, planned %0d and %0d",
+                               e, x.a, u.t_xfer, nb + 1, nb + 1 + k));
+        if (x.cpl[50:48] != 3'b000)
+          bench_fail($sformatf("entry sweep %0d: tag %0h in flight from %0d left with RWX=%b after ITag %0d transferred at %0d",
+                               e, tag, x.a + 2, x.cpl[50:48], u.itag, u.t_xfer));
+        for (int q = 0; q < 2; q++) begin
+          race_tags[q] = next_tag;
+          send(page_rwx(rp[q]), cycle + 2);
+        end
+        for (int q = 0; q < 2; q++) begin
+          wait_completed(race_tags[q], x);
+          race_ahead_check(x, $sformatf("entry sweep %0d", e));
+        end
+        tag = next_tag;
+        send(page_rwx(hp), cycle + 2);
+        wait_accepted(tag, x);
+        holds.push_back(x);
+        model.checks++;
+        if (!x.maybe_held)
+          bench_fail($sformatf("entry sweep %0d: sequence number %0d does not hold", e, x.seq));
+        wait_cycles(4);
+      end
+      $display("entry sweep: %0d entries filled in %0d cycles", n_entries, cycle - t_start);
+      rd_check(A_STATUS, {24'd0, 8'(n_entries)}, 32'h0001_00ff, "STATUS with every entry held");
+
+      // drain
+      sole = 0;
+      for (int j = 0; j < n_entries; j++) begin
+        while (!holds[j].done)
+          @(posedge clk);
+        do begin
+          tag = next_tag;
+          send(page_rwx(ap[j % 4]), cycle + 2);
+          wait_completed(tag, x, 4 * hold_d);
+          model.checks++;
+          if (x.v - x.a > LATENCY_BOUND)
+            bench_fail($sformatf("entry sweep: tag %0h accepted at %0d with the entry of tag %0h free, tcpl_valid after %0d cycles",
+                                 tag, x.a, holds[j].req[15:0], x.v - x.a));
+          if (j + 1 == n_entries || holds[j + 1].c > x.c)
+            sole++;
+        end while (model.seq_next % 4 != 3);
+        tag = next_tag;
+        send(page_rwx(hp), cycle + 2);
+        wait_accepted(tag, x);
+        model.checks++;
+        if (!x.maybe_held)
+          bench_fail($sformatf("entry sweep: sequence number %0d does not hold", x.seq));
+      end
+      $display("entry sweep: %0d requests served with a single entry free, %0d cycles in all", sole, cycle - t_start);
+
+      // every entry marked when the core reset comes; afterwards each ITag is used again and must free
+      begin
+        int n0;
+        n0 = ireq_count;
+        invalidate(pages[hp].vpn, pages[hp].pasid, 1, 0);
+        wait_ireq_xfers(n0 + 1);
+        wait_cycles(4);
+      end
+      core_reset(2, 0);
+      wait_cycles(4);
+      rd_check(A_STATUS, 0, 32'h0003_0fff, "STATUS after the reset that ended the entry sweep");
+      rd_check(A_ITAG_BUSY, 0, '1, "ITAG_BUSY after the reset that ended the entry sweep");
+      begin
+        int n0;
+        n0 = ireq_count;
+        for (int k = 0; k < 32; k++)
+          invalidate({pages[hp].vpn[51:20], 20'(k)}, 20'h0f0f0, 1, 0);
+        wait_ireq_xfers(n0 + 32);
+        wait_cycles(auto_delay_max + 2 * ITAG_MARGIN);
+        check_itag_busy("every ITag used once after the reset that ended the entry sweep");
+      end
     endtask
 
     // ITAGS
@@ -753,6 +968,117 @@
       wait_cycles(2 * ITAG_MARGIN);
       wait_itags_free();
       check_counters("itag end");
+      entry_marks();
+    endtask
+
+    // MARKS ON EVERY ENTRY
+    // First one invalidation marks a held translation in every entry. Then, in each round, one translation for every
+    // entry waits behind tcpl_ready low and each ITag marks a single one of them. Over the rounds every ITag is carried
+    // alone by the first translation of every group of eight.
+    task entry_marks();
+      int n_entries;
+      int groups;
+      int tp[$];
+      int n0;
+      int itag;
+      int s;
+      logic [31:0] hi;
+      logic [31:0] d;
+      logic [19:0] pasid;
+      logic [19:0] other;
+      logic [15:0] tags[$];
+      longint t0;
+      txn_c x;
+      n_entries = inflight_entries;
+      groups = (n_entries + 7) / 8;
+      pasid = 20'h5a5a5;
+      other = 20'h3c3c3;
+      hi = rnd();
+      ctx_program(F_HOLD, ctx_value[F_HOLD]);
+      while (tp.size() < n_entries) begin
+        int set;
+        set = fresh_set(tp.size() % 8);
+        for (int w = 0; w < 4 && tp.size() < n_entries; w++)
+          tp.push_back(map_page(F_HOLD, vpn_in_set({hi, 9'(tp.size()), 11'd0}, set, seed_of(F_HOLD)), pasid, 0,
+                                6'b001111, w, cycle + 1));
+      end
+      wait_fills();
+      auto_icpl = 1;
+      auto_cc = 1;
+      wait_idle();
+      wait_itags_free();
+
+      // one ITag over every entry
+      s = model.seq_next;
+      for (int j = 0; j < n_entries; j++)
+        sch_program((s + j) % 256, make_sched(1, ACT_HOLD, 0, 400 + 2 * n_entries, 0, 0, 0, 0, 0, 0));
+      set_inject(1);
+      t0 = cycle + 2;
+      for (int j = 0; j < n_entries; j++) begin
+        tags.push_back(next_tag);
+        send(make_req(next_tag++, F_HOLD, pasid, 1, 1, 1, 0, pages[tp[j]].vpn, rnd()), t0 + j);
+      end
+      wait_accepted(tags[n_entries - 1], x);
+      wait_cycles(4);
+      n0 = ireq_count;
+      invalidate(rnd52(), 20'h00000, 0, 63);
+      wait_ireq_xfers(n0 + 1);
+      itag = last_itag();
+      wait_cycles(auto_delay_max + 2 * ITAG_MARGIN);
+      rd(A_ITAG_BUSY, d);
+      model.checks++;
+      if (d[itag] !== 1'b1)
+        bench_fail($sformatf("ITag %0d free while %0d held translations carry its mark", itag, n_entries));
+      foreach (tags[j]) begin
+        wait_completed(tags[j], x, 2000);
+        model.checks++;
+        if (x != null && x.cpl[50:48] != 3'b000)
+          bench_fail($sformatf("held translation %0d of %0d (tag %0h) left with RWX=%b under the mark of ITag %0d", j,
+                               n_entries, tags[j], x.cpl[50:48], itag));
+      end
+      set_inject(0);
+      wait_cycles(2 * ITAG_MARGIN);
+      check_itag_busy("every entry marked, every translation gone");
+
+      // each ITag held by one entry
+      for (int r = 0; r < groups; r++) begin
+        int first;
+        wait_idle();
+        wait_itags_free();
+        set_tcpl_ready(0);
+        tags.delete();
+        t0 = cycle + 2;
+        for (int j = 0; j < n_entries; j++) begin
+          tags.push_back(next_tag);
+          send(make_req(next_tag++, F_HOLD, other, 1, 0, 0, 0, pages[tp[j]].vpn, rnd()), t0 + j);
+        end
+        wait_accepted(tags[n_entries - 1], x);
+        wait_cycles(4);
+        first = (model.last_itag + 1) % 32;
+        n0 = ireq_count;
+        for (int k = 0; k < 32; k++) begin
+          int i;
+          i = (first + k) % 32;
+          invalidate(pages[tp[8 * ((i / 8 + r) % groups)]].vpn, other, 1, 0);
+        end
+        wait_ireq_xfers(n0 + 32);
+        for (int k = 0; k < 32; k++) begin
+          model.checks++;
+          if (model.uses[model.uses.size() - 32 + k].itag != (first + k) % 32)
+            bench_fail($sformatf("mark round %0d: invalidation %0d took ITag %0d, expected %0d", r, k,
+                                 model.uses[model.uses.size() - 32 + k].itag, (first + k) % 32));
+        end
+        wait_cycles(auto_delay_max + 2 * ITAG_MARGIN);
+        rd(A_ITAG_BUSY, d);
+        model.checks++;
+        if (d !== 32'hffff_ffff)
+          bench_fail($sformatf("mark round %0d: ITAG_BUSY %h while each ITag marks a translation still in flight", r, d));
+        set_tcpl_ready(1);
+        set_tcpl_ready(-1);
+      end
+      wait_idle();
+      wait_itags_free();
+      check_counters("marks on every entry");
     endtask
 
     // FILL
@@ -835,6 +1161,27 @@
         wait_fills();
       end
       $display("FIGURE fill_accept_wait_max_cycles %0d", fill_wait_max);
+
+      // every way and bank: one fill of each way while lookups read its bank in every cycle, before and long after
+      for (int b = 0; b < 8; b++) begin
+        int set;
+        int tp[4];
+        longint t0;
+        set = fresh_set(b);
+        for (int w = 0; w < 4; w++)
+          tp[w] = map_page(F_C, vpn_in_set(rnd52(), set, seed_of(F_C)), rnd(), 0, 6'b111111, w, cycle + 1);
+        wait_fills();
+        wait_idle();
+        t0 = cycle + 2;
+        for (int i = 0; i < 4 * 75; i++)
+          send(any_page_req(tp[i % 4]), t0 + i);
+        for (int w = 0; w < 4; w++) begin
+          wait_until(t0 + 20 + 70 * w);
+          refresh_page(tp[w], cycle + 1);
+          wait_fills(100, 0);
+        end
+        wait_idle();
+      end
 
       // the translation rules over a mixed pool
       for (int i = 0; i < 12; i++)
@@ -1044,6 +1391,14 @@
       contexts();
       stream(60, cycle + 2);
       wait_idle();
+      // the command queue starts empty: two invalidations go out as written
+      begin
+        int n0;
+        n0 = ireq_count;
+        invalidate(rnd52(), 20'h0c0de, 1, 0);
+        invalidate(rnd52(), 20'h0c0df, 1, 5);
+        wait_ireq_xfers(n0 + 2);
+      end
     endtask
 
     task test_reset_core();
@@ -1055,7 +1410,7 @@
       page_pool(40);
       auto_icpl = 1;
 
-      for (int scenario = 0; scenario < 13; scenario++) begin
+      for (int scenario = 0; scenario < 16; scenario++) begin
         string what;
         int offset;
         what = $sformatf("core reset %0d", scenario);
@@ -1163,6 +1518,37 @@
             invalidate(rnd52(), 20'h00789, 1, 0);
             wait (tcpl_valid === 1'b1 && tcpl_ready === 1'b1);
             core_reset(2, 0);
+          end
+          13, 14: begin
+            // invalidations waiting in the command queue; the reset ends on either phase of cfg_clk
+            set_ireq_ready(0);
+            for (int k = 0; k < 3; k++)
+              invalidate(rnd52(), 20'h00321 + k, 1, k);
+            wait_ireq_valid();
+            @(posedge cfg_clk);
+            core_reset(scenario == 13 ? 2 : 3, 0);
+            set_ireq_ready(-1);
+          end
+          15: begin
+            // reads back to back while the reset ends at every clk cycle of a read: SLVERR reads zero
+            for (int off = 0; off < 12; off++)
+              fork
+                begin
+                  @(posedge cfg_clk);
+                  core_reset(3 + off, 0);
+                end
+                begin
+                  @(posedge cfg_clk);
+                  for (int k = 0; k < 4; k++) begin
+                    logic [1:0] r;
+                    bit ok;
+                    axi_read(A_ID, d, r, ok);
+                    model.checks++;
+                    if (ok && !(r === SLVERR && d === 32'd0) && !(r === OKAY && d === ID_VALUE))
+                      bench_fail($sformatf("%s: ID read at the end of the reset answered %b with %h", what, r, d));
+                  end
+                end
+              join
           end
           default: begin
             // idle
