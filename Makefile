@@ -4,6 +4,7 @@ THREADS ?= 8
 BUILD_DIR ?= build/$(DESIGN)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC_FILE ?= constraints/ats_func.sdc
+SHIFT_SDC_FILE ?= constraints/ats_shift.sdc
 FLOORPLAN_TCL ?= flow/floorplan.tcl
 PDN_TCL ?= flow/pdn.tcl
 PYTHON ?= python3
@@ -15,36 +16,41 @@ RTL_FILES ?= $(filter-out rtl/macros/%,$(or $(call design_key,files),$(wildcard 
 RTL_INCLUDES ?= $(call design_key,inc)
 
 include tools/tools.mk
+include tools/checks.mk
 
 STAMPS = $(BUILD_DIR)/stamps
-SETUP = flow/setup.tcl flow/config.tcl
+SETUP = flow/setup.tcl
 CONSTRAINTS = $(SDC_FILE) constraints/ats_common.sdc
+MODES = $(CONSTRAINTS) $(SHIFT_SDC_FILE)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route finish clean clean_layout FORCE
+.PHONY: all synth floorplan place cts global_route route finish handoff flow-check clean clean_layout FORCE
 FORCE:
 
-all: place
+all: finish
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place.png $(BUILD_DIR)/reports/3_place.timing.rpt
-
-# Later stages are stubs yet.
-cts route finish:
-	@echo "$@: flow/$@.tcl is a stub, so the flow ends at placement"; exit 1
+cts: $(BUILD_DIR)/4_cts.odb
+global_route: $(BUILD_DIR)/5_1_global_route.odb
+route: $(BUILD_DIR)/5_route.odb
+finish: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.png $(BUILD_DIR)/reports/6_final.timing.rpt
 
 # CONTENT SUMS
-# A stage runs again when the sum of its inputs' content changes, whatever the files' dates.
-# $(1) stage, $(2) files whose content counts, $(3) stages that must exist first, $(4) settings that count
+# A stage runs again when the sum of its inputs' content changes, whatever the files' dates. Of
+# flow/config.tcl only the sections ahead of $(5) count, since the settings come in the order of the
+# stages that read them; the stages up to placement stop at the clock tree's.
+# $(1) stage, $(2) files whose content counts, $(3) stages that must exist first, $(4) settings that count,
+# $(5) the first section of flow/config.tcl that the stage does not read
 define content_sum
 $(STAMPS)/$(1).sum: FORCE | $(3)
 	@mkdir -p $$(@D) $(BUILD_DIR)/logs $(BUILD_DIR)/reports
-	@{ sha256sum $(2); printf '%s\n' '$(4)'; } > $$@.new
+	@{ sha256sum $(2); printf '%s\n' '$(4)'; sed -n '/^# $(or $(5),CLOCK TREE)$$$$/q;p' flow/config.tcl | sha256sum; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
 # SYNTHESIS
-$(eval $(call content_sum,synth,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) flow/config.tcl,,$(SYNTH_ENV) $(ELAB_ARGS)))
+$(eval $(call content_sum,synth,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT),,$(SYNTH_ENV) $(ELAB_ARGS),SCAN))
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sum
 	@echo "elaborate > $(BUILD_DIR)/logs/1_synth.hier.log"
 	@$(ELAB_CMD) > $(BUILD_DIR)/logs/1_synth.hier.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/1_synth.hier.log; exit 1; }
@@ -105,8 +111,81 @@ $(eval $(call content_sum,3_place_image,$(BUILD_DIR)/3_place.def flow/image.tcl,
 $(BUILD_DIR)/3_place.png: $(STAMPS)/3_place_image.sum
 	$(call image,$(BUILD_DIR)/3_place.def,$@)
 
+# CLOCK TREE
+# 4_1 builds the trees and hangs the memories on them; 4_2 reads the constraints on the tree and repairs
+# setup and hold in both modes at both corners.
+$(eval $(call content_sum,4_1_cts,$(BUILD_DIR)/3_place.odb $(SETUP) $(MODES) flow/cts.tcl,$(BUILD_DIR)/3_place.odb,$(LAYOUT_ENV),ROUTING))
+$(BUILD_DIR)/4_1_cts.odb: $(STAMPS)/4_1_cts.sum
+	$(call layout,flow/cts.tcl,4_1_cts)
+
+$(eval $(call content_sum,4_2_cts_repair,$(BUILD_DIR)/4_1_cts.odb $(SETUP) $(MODES) flow/cts_repair.tcl,$(BUILD_DIR)/4_1_cts.odb,$(LAYOUT_ENV),ROUTING))
+$(BUILD_DIR)/4_2_cts_repair.odb: $(STAMPS)/4_2_cts_repair.sum
+	$(call layout,flow/cts_repair.tcl,4_2_cts_repair)
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_2_cts_repair.odb
+	cp $(<:.odb=.def) $(@:.odb=.def)
+	cp $< $@
+
+# ROUTING
+# 5_1 routes globally and repairs on the global routes; it stops the flow on overflow or a clear timing miss.
+# 5_2 routes in detail, checks antennas and repairs on extracted wires.
+$(eval $(call content_sum,5_1_global_route,$(BUILD_DIR)/4_cts.odb $(SETUP) $(MODES) flow/global_route.tcl,$(BUILD_DIR)/4_cts.odb,$(LAYOUT_ENV),FINISH))
+$(BUILD_DIR)/5_1_global_route.odb: $(STAMPS)/5_1_global_route.sum
+	$(call layout,flow/global_route.tcl,5_1_global_route)
+
+$(eval $(call content_sum,5_2_route,$(BUILD_DIR)/5_1_global_route.odb $(SETUP) $(MODES) flow/timing.tcl flow/route.tcl,$(BUILD_DIR)/5_1_global_route.odb,$(LAYOUT_ENV),FINISH))
+$(BUILD_DIR)/5_2_route.odb: $(STAMPS)/5_2_route.sum
+	$(call layout,flow/route.tcl,5_2_route)
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_2_route.odb
+	cp $(<:.odb=.def) $(@:.odb=.def)
+	cp $< $@
+
+# FINISH
+# Fill, final checks and the netlists; then the final timing on extracted wires, the merged GDS and a picture.
+$(eval $(call content_sum,6_final,$(BUILD_DIR)/5_route.odb $(SETUP) $(MODES) flow/finish.tcl,$(BUILD_DIR)/5_route.odb,$(LAYOUT_ENV),HAND-OFF))
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/6_final.sum
+	$(call layout,flow/finish.tcl,6_final)
+
+$(eval $(call content_sum,6_final_timing,$(BUILD_DIR)/6_final.odb $(SETUP) $(MODES) flow/timing.tcl flow/final_report.tcl,$(BUILD_DIR)/6_final.odb,$(LAYOUT_ENV),HAND-OFF))
+$(BUILD_DIR)/reports/6_final.timing.rpt: $(STAMPS)/6_final_timing.sum
+	$(call layout,flow/final_report.tcl,6_final_timing)
+	@grep -E "^(slack|router)" $@
+
+$(eval $(call content_sum,6_final_gds,$(BUILD_DIR)/6_final.def flow/merge_gds.py,$(BUILD_DIR)/6_final.odb,$(GDS_ARGS)))
+$(BUILD_DIR)/6_final.gds: $(STAMPS)/6_final_gds.sum
+	$(call merge_gds,$(BUILD_DIR)/6_final.def,$@)
+
+$(eval $(call content_sum,6_final_image,$(BUILD_DIR)/6_final.def flow/image.tcl,$(BUILD_DIR)/6_final.odb,$(LAYOUT_ENV)))
+$(BUILD_DIR)/6_final.png: $(STAMPS)/6_final_image.sum
+	$(call image,$(BUILD_DIR)/6_final.def,$@)
+
+# HAND-OFF VIEWS
+# Each corner's timing view and parasitics come from a session that loads that corner alone.
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+HANDOFF_CORNERS = SS FF
+handoff: $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.lib) $(HANDOFF_DIR)/$(TOP).lef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call content_sum,handoff_$(corner),$(BUILD_DIR)/6_final.odb \
+    $(SETUP) $(MODES) flow/timing.tcl flow/handoff_timing.tcl,$(BUILD_DIR)/6_final.odb,$(LAYOUT_ENV) CORNER=$(corner),END)))
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(STAMPS)/handoff_%.sum
+	@mkdir -p $(@D)
+	$(call layout,flow/handoff_timing.tcl,handoff_$*,CORNER=$*)
+
+$(eval $(call content_sum,handoff_views,$(BUILD_DIR)/6_final.odb $(SETUP) $(MODES) flow/handoff_views.tcl,$(BUILD_DIR)/6_final.odb,$(LAYOUT_ENV),END))
+$(HANDOFF_DIR)/$(TOP).lef: $(STAMPS)/handoff_views.sum $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	$(call layout,flow/handoff_views.tcl,handoff_views)
+	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
+
+# FLOW CHECK
+# The routed layout passes when the final report shows no router violation and no negative slack, or
+# when signoff/pending lists what fails.
+flow-check: $(BUILD_DIR)/reports/6_final.timing.rpt
+	$(PYTHON) flow/flow_check.py --design $(DESIGN) --report $< --pending signoff/pending
+
 clean_layout:
-	rm -rf $(BUILD_DIR)/2_* $(BUILD_DIR)/3_* $(STAMPS)/2_* $(STAMPS)/3_*
+	rm -rf $(BUILD_DIR)/[2-6]_* $(HANDOFF_DIR) $(STAMPS)/[2-6]_* $(STAMPS)/handoff_*
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -82,7 +82,8 @@ the agent, and the agent expects it of every input).
      - in, out
      - 32
      -
-     - scan chains; ``scan_out`` is low in functional operation
+     - scan chains; in functional operation ``scan_in`` is ignored and ``scan_out`` shows the last register of
+       each chain, with no meaning
 
 Reserved input bits are ignored. Reserved output bits are zero.
 

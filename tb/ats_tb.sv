@@ -266,8 +266,6 @@ module ats_tb;
       end else if (cycle > core_low_to) begin
         if (icpl_ready !== 1'b1)
           bench.bench_fail($sformatf("icpl_ready=%b outside reset", icpl_ready));
-        if (scan_out !== 32'd0)
-          bench.bench_fail($sformatf("scan_out=%h in functional operation", scan_out));
       end
       if (cycle == core_low_to + 1)
         core_sva_off <= 1'b0;

@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+HEADER = r"^module\s+{top}\s*\((?P<ports>[^;]*)\)\s*;"
+DECLARATION = r"^(?P<indent>\s*)output\s+(?P<range>\[[^\]]*\]\s*)?{port}\s*;"
+PHYSICAL = re.compile(r"^\s*(?!module\b)[A-Za-z_][\w$]*\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(\s*\)\s*;\s*$\n?", re.M)
+
+
+def fail(message):
+    print(f"strip_netlist: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="copy of a netlist for equivalence, without the given outputs "
+                                                 "of the top and without cells that connect nothing")
+    parser.add_argument("netlist")
+    parser.add_argument("copy")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--remove-port", action="append", default=[], dest="ports", help="output of the top")
+    args = parser.parse_args()
+
+    try:
+        text = open(args.netlist).read()
+    except OSError as error:
+        fail(f"cannot read the netlist: {error}")
+
+    # PORTS
+    # A removed output stays as a wire, so that the cells which drove it keep their connections.
+    header = re.search(HEADER.format(top=re.escape(args.top)), text, re.M)
+    if not header:
+        fail(f"no module {args.top} in {args.netlist}")
+    ports = [port.strip() for port in header.group("ports").split(",")]
+    for port in args.ports:
+        if port not in ports:
+            fail(f"{args.top} has no port {port}")
+        ports.remove(port)
+        declaration = re.compile(DECLARATION.format(port=re.escape(port)), re.M)
+        found = declaration.findall(text)
+        if len(found) != 1:
+            fail(f"{len(found)} output declarations of {port}, not one")
+        text = declaration.sub(lambda match: f"{match.group('indent')}wire {match.group('range') or ''}{port};",
+                               text)
+    joined = ",\n    ".join(ports)
+    start = header.start("ports")
+    text = text[:start] + joined + text[header.end("ports"):]
+
+    # PHYSICAL CELLS
+    # Taps, fill and decaps have no signal pins and no logic.
+    text, physical = PHYSICAL.subn("", text)
+
+    with open(args.copy, "w") as copy:
+        copy.write(text)
+    print(f"strip_netlist: {len(args.ports)} ports and {physical} cells without connections removed")
+
+
+if __name__ == "__main__":
+    main()
