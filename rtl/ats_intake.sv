@@ -162,27 +162,43 @@ module ats_intake #(
   end
 
   // ENTRY ALLOCATION
-  // A returned entry can be taken in the cycle of its return, which keeps the hold rate at E/D.
+  // Idle entries are taken first, by a priority encoder on the busy flops alone. A returned entry is taken in the
+  // cycle of its return only when no entry is idle, which keeps the hold rate at E/D without putting the completion
+  // builder's output select in front of the encoder.
   logic [E-1:0]           busy_q;
-  logic [E-1:0]           available;
+  logic [E-1:0]           idle;
+  logic                   any_idle;
+  logic [INDEX_WIDTH-1:0] idle_index;
+  logic [INDEX_WIDTH-1:0] free_index;
   logic [E-1:0]           alloc_onehot;
   logic [INDEX_WIDTH-1:0] alloc_index;
   logic                   any_available;
   logic [7:0]             used_q;
 
-  assign available     = ~busy_q | free_onehot;
-  assign any_available = (|(~busy_q)) | free_valid;
+  assign idle          = ~busy_q;
+  assign any_idle      = |idle;
+  assign any_available = any_idle | free_valid;
 
   always_comb begin
-    alloc_index = '0;
+    idle_index = '0;
     for (int e = E - 1; e >= 0; e--) begin
-      if (available[e]) begin
-        alloc_index = INDEX_WIDTH'(e);
+      if (idle[e]) begin
+        idle_index = INDEX_WIDTH'(e);
       end
     end
   end
 
-  assign alloc_onehot = E'(1) << alloc_index;
+  always_comb begin
+    free_index = '0;
+    for (int e = 0; e < E; e++) begin
+      if (free_onehot[e]) begin
+        free_index = free_index | INDEX_WIDTH'(e);
+      end
+    end
+  end
+
+  assign alloc_index  = any_idle ? idle_index : free_index;
+  assign alloc_onehot = any_idle ? (E'(1) << idle_index) : free_onehot;
 
   // ISSUE SLOT STATE
   logic slot_q;
