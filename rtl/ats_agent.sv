@@ -327,6 +327,7 @@ module ats_agent #(
     .inv_cmd_order       (inv_cmd_order),
     .inv_cmd_full        (inv_cmd_full),
     .cmdq_count          (cmdq_count),
+    .fill_waiting        (fill_waiting),
     .race_valid          (race_valid),
     .race_index          (race_index),
     .race_vpn            (race_vpn),

@@ -15,6 +15,7 @@ module ats_itag #(
   input  logic [5:0]             inv_cmd_order,
   output logic                   inv_cmd_full,
   output logic [3:0]             cmdq_count,
+  input  logic                   fill_waiting,      // a table fill is held, not yet written
 
   // RACE INVALIDATION
   input  logic                   race_valid,
@@ -176,7 +177,9 @@ module ats_itag #(
   assign any_free   = |free_vec;
   assign pend_busy  = pend_count_q != '0;
   assign race_alloc = race_valid & any_free;
-  assign cmd_alloc  = ~race_valid & any_free & (cmd_count_q != '0) & present_idle & ~pend_busy;
+  // A command waits while a fill is held, so that a fill accepted before the command is in the table before any
+  // translation is compared with the invalidation.
+  assign cmd_alloc  = ~race_valid & any_free & (cmd_count_q != '0) & present_idle & ~pend_busy & ~fill_waiting;
   assign alloc      = race_alloc | cmd_alloc;
   assign cmd_pop    = cmd_alloc;
   assign race_taken = race_alloc;
