@@ -189,3 +189,11 @@ clean_layout:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# PROTOCOL MODELS
+# Run outside CI: the rumur model checker (Debian package rumur) and a C compiler.
+.PHONY: model model-broken
+model:
+	model/murphi/run.sh
+model-broken:
+	model/murphi/run.sh broken

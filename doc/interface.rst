@@ -377,15 +377,31 @@ Each of the 32 ITags is free, allocated or issued:
 #. At the ``ireq`` transfer the ITag becomes issued.
 #. Each Invalidate Completion adds one to the count of every issued ITag set in its vector, and sets that ITag's
    target to its CC. A bit for an ITag that is not issued is dropped and counted in UNEXPECTED_COUNT.
-#. An issued ITag is freed when its count has reached its target and no translation holds its mark. RETIRED_COUNT
-   counts each freed ITag.
+#. An issued ITag is freed when at least one completion has been counted since its issue, its count is equal to or
+   greater than its target, and no translation holds its mark. RETIRED_COUNT counts each freed ITag. A duplicate
+   completion can take the count past the target, so the comparison is not one of equality.
 
 A translation is in flight from the cycle that it leaves the request queue, two cycles after acceptance when the queue
 is empty, until its completion leaves. A marked translation, and every translation that matches the invalidation
 between its compare and its ``ireq`` transfer, completes with R, W and X cleared. The rest of its completion is
-unchanged. So no completion of a matching translation that was in flight when ``ireq_valid`` first rose leaves with R, W
-or X set after that cycle. Invalidations are issued in the order of the queue, and two invalidations with overlapping
-ranges each mark the translations of their own range under their own ITag.
+unchanged. A completion that ``tcpl_valid`` already offers when its match shows is the exception: it leaves unchanged,
+and ``ireq_valid`` is not raised until it has left. So no completion of a matching translation that was in flight when
+``ireq_valid`` first rose leaves with R, W or X set after that cycle. Invalidations are issued in the order of the
+queue, one at a time from allocation to the ``ireq`` transfer, and two invalidations with overlapping ranges each mark
+the translations of their own range under their own ITag.
+
+A queued command is not allocated while a table fill is waiting to be written, so every fill accepted before the write
+to INV_COMMAND is in the table before any translation is compared with the invalidation. The host writes INV_COMMAND
+only after the fills that the invalidation covers have been accepted.
+
+The device must accept an Invalidate Request without waiting for a Translation Completion, and must accept a
+Translation Completion without waiting for an Invalidate Request, since ``ireq_valid`` can wait for an offered
+completion and a race completion waits for its own invalidation.
+
+After a core reset the ITags restart at 0, and a completion that the device still owes for an ITag issued before the
+reset counts toward that ITag's next use. The host therefore writes no INV_COMMAND and leaves inject_enable clear after a
+core reset until the device has answered every Invalidate Request taken before it (UNEXPECTED_COUNT shows those
+answers), or until the device has been reset too.
 
 A completion for an ITag that was freed and has been allocated again counts toward the new use once that use is issued.
 ITags are allocated in turn to make this unlikely.

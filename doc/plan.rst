@@ -408,6 +408,36 @@ the same limits, lists what is frozen and carries the 425 ps budgets.
 Model checking
 --------------
 
-The ITag and marking rules are checked in two Murphi models before the in-flight table and the ITag tracker are
-written, the message model and the pipeline model (``make model``). Their sizes, run times, what they leave out and
-what they found are entered here once they have run. They have not run yet.
+The ITag and marking rules were checked in two Murphi models before the in-flight table and the ITag tracker were
+written (``make model``, about 7.5 minutes on 4 threads).
+
+* The pipeline model follows the in-flight entries with their match and mark bits, the build stage, the hold buffer
+  and its read stage, the output register, the compare register, the head of the command queue, the ITag states,
+  counts and targets and the registered mark reduction, one clock at a time. It runs at 2 entries with 2 ITags
+  (1,452,542 states) and at 3 entries with 1 ITag (774,223 states), since only three entries can park an undelayed
+  completion behind another. It checks that an offered completion or Invalidate Request never changes, that no
+  completion with R, W or X leaves after ``ireq_valid`` first rose for a translation in flight and in range then, that
+  undelayed completions stay in order, that no ITag is freed while a translation holds its mark, and that every state
+  drains within 16 cycles with the readies high.
+* The message model follows the device, the agent and the host: requests and completions, Invalidate Requests and
+  Completions with counts of 1 or 2, races, one fill, one core reset and one duplicate completion (4,140,116 states).
+  It checks ITag ownership, that the device is never given a translation older than one it has invalidated, the order
+  of commands, and that every state comes to rest.
+* Left out: the lookup stages, the request queue, ``treq_ready``, issue slots and latency, UR, CA and strip, PASIDs and
+  ranges (one page an invalidation), counts above 2, the AXI4-Lite side and the configuration reset. A third entry
+  with two ITags passed ten million states without finishing, and rumur's own liveness check did not finish, so
+  progress is checked by drain invariants. Each check was seen to fail on a deliberately broken copy
+  (``make model-broken``, 24 copies).
+
+What the models found, and what it changed:
+
+* Invalidating before a waiting fill was written let a queued request read the old entry and return it after the
+  invalidation. Commands now wait while a fill is held.
+* After a core reset the ITags restart at 0, so an answer that the device still owes retires the new use. The
+  interface specification now gives the host's rule.
+* A completion already offered when its match shows leaves unchanged, and ``ireq_valid`` waits for it. The
+  specification's wording now says so.
+* "Count reached target" must mean equal or greater, with a target set only by a counted completion, or a duplicate
+  leaves the ITag busy for ever. The RTL already did this, and the specification now says it.
+* The device must not make ``ireq_ready`` wait for a translation completion, nor ``tcpl_ready`` for an Invalidate
+  Request, or the agent and the device can deadlock.
