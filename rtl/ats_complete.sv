@@ -488,23 +488,33 @@ module ats_complete #(
   for (genvar r = 0; r < 2; r++) begin : g_out
     logic         out_clk;
     logic         out_load;
+    logic         out_clear;
     logic [111:0] data_q;
     logic [E-1:0] onehot_q;
     logic         rwx_q;
 
     assign out_load = load & (load_target == 1'(r));
 
+    // A completion that waits behind the offered one is not on the port yet, so its R, W and X can still be cleared
+    // when its entry's match shows after it was loaded.
+    assign out_clear = out_valid_q[r] & (select_q != 1'(r)) & rwx_q & (|(onehot_q & entry_clear));
+
     ats_icg u_icg_out (
       .clk         (clk),
-      .enable      (out_load),
+      .enable      (out_load | out_clear),
       .test_enable (test_mode_i),
       .gated_clk   (out_clk)
     );
 
     always_ff @(posedge out_clk) begin
-      data_q   <= load_data;
-      onehot_q <= load_onehot;
-      rwx_q    <= |load_data[X_BIT:R_BIT];
+      if (out_load) begin
+        data_q   <= load_data;
+        onehot_q <= load_onehot;
+        rwx_q    <= |load_data[X_BIT:R_BIT];
+      end else if (out_clear) begin
+        data_q[X_BIT:R_BIT] <= 3'b000;
+        rwx_q               <= 1'b0;
+      end
     end
 
     assign out_data[r]   = data_q;
