@@ -390,6 +390,7 @@ package ats_ref_pkg;
     event_t        events[$];
     longint        backlog;         // bound on requests held back in the request queue
     bit            fills_quiet;     // fills of this phase never meet a lookup of their bank
+    longint        fill_wait_from;  // transfer of the fill that fill_ready low shows waiting, NEVER if none
 
     // figures
     int            lat_checked;
@@ -477,6 +478,7 @@ package ats_ref_pkg;
       race_drop_hi = 0;
       tcpl_pending = 0;
       ireq_pending = 0;
+      fill_wait_from = NEVER;
       events.delete();
       backlog = 0;
     endfunction
@@ -795,28 +797,32 @@ package ats_ref_pkg;
       return s;
     endfunction
 
+    // An offered completion never changes, so an invalidation written after the first offer leaves it as it was.
     function int rwx_rule(txn_c t, logic [19:0] eff, longint c);
       int rule;
       longint s_hi;
+      longint v;
       rule = RWX_EXACT;
       s_hi = entry_bound(t);
+      v = (t.v < c) ? t.v : c;
       foreach (invs[k]) begin
         inv_c x;
         x = invs[k];
         if (!inv_matches_txn(x, t, eff))
           continue;
+        // The compare itself is not seen at the ports, so the clearing is required from the first ireq_valid on.
         if (c >= x.t_rise && s_hi <= x.t_xfer)
           return RWX_MUST;
-        if (t.a + 2 <= x.t_xfer && c >= x.t_cmd)
+        if (t.a + 2 <= x.t_xfer && v >= x.t_cmd)
           rule = RWX_MAY;
       end
       foreach (cmd_q[k])
-        if (inv_matches_txn(cmd_q[k], t, eff) && c >= cmd_q[k].t_cmd)
+        if (inv_matches_txn(cmd_q[k], t, eff) && v >= cmd_q[k].t_cmd)
           rule = RWX_MAY;
       // A race not yet presented may already have been compared.
       foreach (outstanding[k])
         if (outstanding[k] != t && outstanding[k].maybe_race && outstanding[k].race_inv < 0 &&
-            c >= outstanding[k].a && req_vpn(outstanding[k].req) == req_vpn(t.req))
+            v >= outstanding[k].a && req_vpn(outstanding[k].req) == req_vpn(t.req))
           rule = RWX_MAY;
       return rule;
     endfunction
@@ -841,6 +847,10 @@ package ats_ref_pkg;
       // Invalidate Request presented, then transferred
       if (ireq_valid === 1'b1 && !ireq_pending)
         ireq_rise(t, ireq_data);
+      if (fill_ready === 1'b1)
+        fill_wait_from = NEVER;
+      if (fill_valid === 1'b1 && fill_ready === 1'b1)
+        fill_wait_from = t;
       if (tcpl_valid === 1'b1 && ireq_valid === 1'b1 && ireq_now != null)
         same_cycle_check(tcpl_data);
       if (ireq_valid === 1'b1 && ireq_ready === 1'b1) begin
@@ -1269,10 +1279,24 @@ package ats_ref_pkg;
       end
       x.itag = j;
       x.t_rise = t;
+      if (!x.race)
+        fill_order(x, t);
       alloc_check(x, t);
       ireq_now = x;
       invs.push_back(x);
       uses.push_back(x);
+    endfunction
+
+    // A command is not allocated while a fill accepted before its write waits, and every translation that leaves the
+    // request queue after the compare reads the filled entry.
+    function void fill_order(inv_c x, longint t);
+      if (fill_wait_from < x.t_cmd)
+        fail($sformatf("ireq presents ITag %0d for the command written at %0d while the fill accepted at %0d still waits (fill_ready low since)",
+                       x.itag, x.t_cmd, fill_wait_from));
+      foreach (pt[key])
+        foreach (pt[key].h[k])
+          if (pt[key].h[k].lo < x.t_cmd && pt[key].h[k].hi != NEVER && pt[key].h[k].hi > t - 2)
+            pt[key].h[k].hi = (pt[key].h[k].lo > t - 2) ? pt[key].h[k].lo : t - 2;
     endfunction
 
     // ITags are allocated in turn from the last one allocated.
@@ -1320,7 +1344,8 @@ package ats_ref_pkg;
         if (!m)
           continue;
         x.may_marks.push_back(r);
-        if (entry_bound(r) <= t && outs.size() == 1)
+        // a race is found after its translation has left the request queue, so the race invalidation marks it
+        if ((entry_bound(r) <= t && outs.size() == 1) || (x.race && x.race_txn == r.id))
           x.must_marks.push_back(r);
       end
     endfunction

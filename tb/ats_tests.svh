@@ -146,6 +146,31 @@
                              x.req[15:0], x.c, u.itag, u.t_xfer));
     endfunction
 
+    // INV_COMMAND with its handshake at the cfg_clk edge t, or the one after when t falls between two. The bus must
+    // be idle: the write server drives the channels at the cfg_clk edge after the post and they are taken at the next.
+    task inv_command_at(input longint t);
+      logic [1:0] resp;
+      @(posedge cfg_clk);
+      if ((t - cycle) % 2 != 0)
+        t++;
+      if (t - 4 < cycle)
+        bench_fail($sformatf("INV_COMMAND planned for cycle %0d, too late at %0d", t, cycle));
+      wait_until(t - 4);
+      #(period_ns * 0.5);
+      inv_command(resp);
+      model.checks++;
+      if (resp !== OKAY)
+        bench_fail($sformatf("INV_COMMAND answered %b", resp));
+    endtask
+
+    // The ITag use of the latest queued command.
+    function inv_c last_command();
+      for (int k = model.uses.size() - 1; k >= 0; k--)
+        if (!model.uses[k].race)
+          return model.uses[k];
+      return null;
+    endfunction
+
     // tcpl_ready low at the edges from to to.
     task tcpl_stall(input longint from, input longint to);
       wait_until(from - 3);
@@ -204,10 +229,18 @@
           end
         end
         begin
-          // invalidations that cover no request of the workload, and register reads
+          // invalidations that cover no request of the workload, one every few cycles, and register reads
           for (int k = 0; k < 6; k++) begin
-            wait_cycles(300);
-            invalidate(rnd52(), 20'hfff00 + k, 1, urange(0, 20));
+            longint t_stop;
+            logic [51:0] vpn;
+            int order;
+            t_stop = cycle + 300;
+            vpn = rnd52();
+            order = urange(0, 20);
+            while (cycle < t_stop) begin
+              invalidate(vpn, 20'hfff00 + k, 1, order);
+              wait_cycles(urange(4, 24));
+            end
             rd(A_STATUS, d);
             rd(A_SEQUENCE, d);
           end
@@ -665,9 +698,185 @@
         end
         auto_icpl = 1;
       end
+
+      // F: one page under two PASIDs; the second command is queued while the first waits on ireq_ready, and
+      // translations of both PASIDs enter flight meanwhile
+      begin
+        logic [51:0] vpn;
+        int pa;
+        int pb;
+        int n0;
+        vpn = rnd52();
+        pa = map_page(F_A, vpn, 20'h1a1a1, 0, 6'b001111, -1, cycle + 1);
+        pb = map_page(F_A, vpn, 20'h2b2b2, 0, 6'b001111, -1, cycle + 1);
+        wait_fills();
+        wait_idle();
+        n0 = ireq_count;
+        set_ireq_ready(0);
+        invalidate(vpn, pages[pa].pasid, 1, 0);
+        wait_ireq_valid();
+        invalidate(vpn, pages[pb].pasid, 1, 0);
+        for (int k = 0; k < 8; k++) begin
+          send(page_rwx(pa), cycle + 2 + 3 * k);
+          send(page_rwx(pb), cycle + 3 + 3 * k);
+        end
+        wait_cycles(40);
+        set_ireq_ready(-1);
+        wait_ireq_xfers(n0 + 2);
+        wait_idle();
+      end
+
+      offered_sweep();
+      race_pair();
       check_counters("invalidate");
       set_inject(0);
       entry_sweep();
+    endtask
+
+    // OFFERED COMPLETION AND THE COMPARE
+    // An undelayed hit X of page P waits on tcpl_ready low from its acceptance to 20 cycles after the command for P.
+    // The command's write moves a cycle at a time from 8 cycles before X's acceptance to 14 after, so the compare
+    // passes X's lookup, its build cycle and its offer. Hits of P follow X every three cycles.
+    task offered_sweep();
+      int n_cleared;
+      int n_kept;
+      int n_early;
+      n_cleared = 0;
+      n_kept = 0;
+      n_early = 0;
+      for (int j = -8; j <= 14; j++) begin
+        int p;
+        longint a;
+        longint stall_to;
+        logic [15:0] tag_x;
+        logic [15:0] tags_y[$];
+        txn_c x;
+        inv_c u;
+        p = rwx_page(F_A, (j + 8) % 8);
+        wait_fills();
+        wait_idle();
+        inv_setup(pages[p].vpn, pages[p].pasid, 1, 0);
+        @(posedge cfg_clk);
+        a = cycle + 30 + (j & 1);
+        stall_to = a + ((j > HIT_LATENCY) ? j : HIT_LATENCY) + 24;
+        tag_x = next_tag;
+        send(page_rwx(p), a - 1);
+        for (int k = 0; k < 12; k++) begin
+          tags_y.push_back(next_tag);
+          send(page_rwx(p), a + 1 + 3 * k);
+        end
+        fork
+          tcpl_stall(a, stall_to);
+          inv_command_at(a + j);
+        join
+        wait_idle();
+
+        x = model.last_of_tag[int'(tag_x)];
+        u = last_command();
+        model.checks += 4;
+        if (x.a != a || u == null || u.t_cmd != a + j)
+          bench_fail($sformatf("offered sweep %0d: X accepted at %0d, command at %0d, planned %0d and %0d", j, x.a,
+                               u == null ? -1 : u.t_cmd, a, a + j));
+        else begin
+          $display("offered sweep: command at X+%0d, X offered at X+%0d with RWX=%b and left at X+%0d, ireq_valid at X+%0d, transfer at X+%0d",
+                   j, x.v - a, x.cpl[50:48], x.c - a, u.t_rise - a, u.t_xfer - a);
+          if (x.a + 2 > u.t_xfer)
+            n_early++;
+          else if (x.cpl[50:48] == 3'b000)
+            n_cleared++;
+          else if (x.cpl[50:48] == 3'b111) begin
+            n_kept++;
+            // the offered completion stays as it is and holds ireq_valid back
+            if (u.t_rise <= x.c || u.t_rise < u.t_cmd + 20)
+              bench_fail($sformatf("offered sweep %0d: ireq_valid rose at %0d while tag %0h was offered from %0d to %0d with RWX set",
+                                   j, u.t_rise, tag_x, x.v, x.c));
+          end else
+            bench_fail($sformatf("offered sweep %0d: tag %0h left with RWX=%b", j, tag_x, x.cpl[50:48]));
+          if (u.t_cmd > x.v && x.cpl[50:48] != 3'b111)
+            bench_fail($sformatf("offered sweep %0d: tag %0h offered at %0d changed by the command written at %0d (RWX=%b)",
+                                 j, tag_x, x.v, u.t_cmd, x.cpl[50:48]));
+          foreach (tags_y[k]) begin
+            txn_c y;
+            y = model.last_of_tag[int'(tags_y[k])];
+            model.checks++;
+            if (y.a + 2 <= u.t_xfer && y.cpl[50:48] != 3'b000)
+              bench_fail($sformatf("offered sweep %0d: tag %0h in flight from %0d left at %0d with RWX=%b, ITag %0d of its page written at %0d and transferred at %0d",
+                                   j, tags_y[k], y.a + 2, y.c, y.cpl[50:48], u.itag, u.t_cmd, u.t_xfer));
+          end
+        end
+      end
+      $display("offered sweep: X cleared %0d times, offered unchanged %0d times, out of range %0d times", n_cleared,
+               n_kept, n_early);
+      model.checks++;
+      if (n_cleared == 0 || n_kept == 0)
+        bench_fail("offered sweep: the command never fell both before and after the offer of X");
+    endtask
+
+    // TWO RACES BEHIND A SLOW IREQ_READY
+    // Consecutive sequence numbers race with D = 16 on two pages while ireq_ready is low for 40 cycles from the first
+    // ireq_valid. Each race completion waits for its own invalidation, whose transfers keep the request order.
+    // Further hits of the first page come in while its invalidation is presented.
+    task race_pair();
+      int s;
+      int p[2];
+      logic [15:0] tags[2];
+      txn_c x[2];
+      inv_c u[2];
+      longint t_first;
+      for (int k = 0; k < 2; k++)
+        p[k] = rwx_page(F_A, 1 + 4 * k);
+      wait_fills();
+      wait_idle();
+      s = model.seq_next;
+      for (int k = 0; k < 2; k++)
+        sch_program((s + k) % 256, make_sched(1, ACT_RACE, 0, 16, 0, 0, 0, 0, 0, 0));
+      set_ireq_ready(0);
+      for (int k = 0; k < 2; k++) begin
+        tags[k] = next_tag;
+        send(page_rwx(p[k]), cycle + 2 + k);
+      end
+      wait_ireq_valid();
+      t_first = cycle;
+      // hits of the first page enter flight while its race invalidation is presented
+      for (int k = 0; k < 6; k++)
+        send(page_rwx(p[0]), t_first + 2 + 4 * k);
+      wait_until(t_first + 37);
+      set_ireq_ready(1);
+      set_ireq_ready(-1);
+      for (int k = 0; k < 2; k++)
+        wait_completed(tags[k], x[k]);
+      wait_idle();
+
+      for (int k = 0; k < 2; k++) begin
+        race_ahead_check(x[k], "race pair");
+        u[k] = (x[k].race_inv >= 0) ? model.find_inv(x[k].race_inv) : null;
+      end
+      model.checks += 4;
+      if (u[0] == null || u[1] == null || x[1].a != x[0].a + 1)
+        bench_fail($sformatf("race pair: requests accepted at %0d and %0d, race invalidations %0s and %0s", x[0].a, x[1].a,
+                             u[0] == null ? "missing" : "seen", u[1] == null ? "missing" : "seen"));
+      else begin
+        $display("race pair: accepted at %0d and %0d, ireq_valid from %0d, transfers at %0d and %0d, completions at %0d and %0d",
+                 x[0].a, x[1].a, t_first, u[0].t_xfer, u[1].t_xfer, x[0].c, x[1].c);
+        if (u[0].t_xfer != t_first + 40 || u[1].t_xfer <= u[0].t_xfer)
+          bench_fail($sformatf("race pair: Invalidate Requests transferred at %0d and %0d, the first expected at %0d",
+                               u[0].t_xfer, u[1].t_xfer, t_first + 40));
+        if (u[1].itag != (u[0].itag + 1) % 32)
+          bench_fail($sformatf("race pair: ITags %0d and %0d, not in turn", u[0].itag, u[1].itag));
+        for (int k = 0; k < 2; k++) begin
+          longint from;
+          int others;
+          from = x[k].a + 16;
+          if (u[k].t_xfer > from)
+            from = u[k].t_xfer;
+          others = (x[1 - k].c > from && x[1 - k].c < x[k].c) ? 1 : 0;
+          if (x[k].c > from + RELEASE_SLACK + others)
+            bench_fail($sformatf("race pair: tag %0h left at %0d, its bound from %0d is %0d", tags[k], x[k].c, from,
+                                 from + RELEASE_SLACK + others));
+        end
+      end
+      for (int k = 0; k < 2; k++)
+        sch_program((s + k) % 256, make_sched(1, ACT_HOLD, 0, 120, 1, F_HOLD, 0, 0, 0, 0));
     endtask
 
     // EVERY IN-FLIGHT ENTRY
@@ -968,7 +1177,174 @@
       wait_cycles(2 * ITAG_MARGIN);
       wait_itags_free();
       check_counters("itag end");
+      itag_reuse();
       entry_marks();
+    endtask
+
+    // ITAG REUSE
+    task read_counts(output logic [31:0] unexpected, output logic [31:0] retired, output logic [31:0] busy);
+      rd(A_UNEXPECTED, unexpected);
+      rd(A_RETIRED, retired);
+      rd(A_ITAG_BUSY, busy);
+    endtask
+
+    task expect_counts(input string what, input logic [31:0] unexpected, input logic [31:0] retired,
+                       input int itag, input bit busy);
+      logic [31:0] u;
+      logic [31:0] r;
+      logic [31:0] b;
+      read_counts(u, r, b);
+      expect_eq(u, unexpected, 32'h0000_ffff, {what, ": UNEXPECTED_COUNT"});
+      expect_eq(r, retired, '1, {what, ": RETIRED_COUNT"});
+      expect_eq(b, {31'd0, busy} << itag, 32'd1 << itag, $sformatf("%s: ITAG_BUSY bit %0d", what, itag));
+    endtask
+
+    // Answers held back or sent twice, and ITags that come round again. Every answer here is sent by the test.
+    task itag_reuse();
+      int t;
+      int s;
+      int p;
+      int n0;
+      logic [31:0] unexpected0;
+      logic [31:0] retired0;
+      logic [31:0] busy;
+      logic [15:0] tag;
+      txn_c x;
+      longint t_read;
+      logic [51:0] vpn;
+      vpn = rnd52();
+      p = rwx_page(F_A, 6);
+      wait_fills();
+      auto_icpl = 1;
+      auto_cc = 1;
+      wait_idle();
+      wait_itags_free();
+      auto_icpl = 0;
+
+      // count past the target: a race held for 30 cycles, answered twice with CC 1 before its release
+      s = model.seq_next;
+      sch_program(s, make_sched(1, ACT_RACE, 0, 30, 0, 0, 0, 0, 0, 0));
+      set_inject(1);
+      read_counts(unexpected0, retired0, busy);
+      n0 = ireq_count;
+      tag = next_tag;
+      send(page_rwx(p), cycle + 2);
+      wait_ireq_xfers(n0 + 1);
+      t = last_itag();
+      send_icpl(32'd1 << t, 1, cycle + 1);
+      send_icpl(32'd1 << t, 1, cycle + 3);
+      wait_accepted(tag, x);
+      wait_cycles(5);
+      rd(A_ITAG_BUSY, busy);
+      t_read = cycle;
+      model.checks += 2;
+      if (x.done || icpl_q.size())
+        bench_fail($sformatf("count past the target: ITAG_BUSY read at %0d, answers %0s, race completion %0s", cycle,
+                             icpl_q.size() ? "still to send" : "in", x.done ? "gone" : "held"));
+      if (busy[t] !== 1'b1)
+        bench_fail($sformatf("count past the target: ITAG_BUSY %h at %0d, ITag %0d free while the race of tag %0h accepted at %0d still holds its mark",
+                             busy, cycle, t, tag, x.a));
+      wait_completed(tag, x);
+      $display("count past the target: race accepted at %0d, ITag %0d transferred at %0d, ITAG_BUSY read by %0d, completion at %0d",
+               x.a, t, model.uses[model.uses.size() - 1].t_xfer, t_read, x.c);
+      wait_cycles(ITAG_MARGIN);
+      expect_counts("count 2 of target 1, completion gone", unexpected0, retired0 + 1, t, 0);
+      check_counters("count past the target");
+      sch_program(s, '0);
+      set_inject(0);
+
+      // ITag t comes round again after a count past the target, and ITag t + 1 after a plain answer: neither is
+      // free before its own answer
+      auto_icpl = 1;
+      for (int k = 0; k < 31; k++)
+        issue(vpn);
+      wait_cycles(auto_delay_max + 2 * ITAG_MARGIN);
+      auto_icpl = 0;
+      read_counts(unexpected0, retired0, busy);
+      issue(vpn);
+      issue(vpn);
+      model.checks++;
+      if (last_itag() != (t + 1) % 32)
+        bench_fail($sformatf("ITags %0d and %0d taken, expected %0d and %0d", model.uses[model.uses.size() - 2].itag,
+                             last_itag(), t, (t + 1) % 32));
+      wait_cycles(50);
+      expect_counts("answers held 50 cycles after a count past the target", unexpected0, retired0, t, 1);
+      expect_counts("answers held 50 cycles after a plain answer", unexpected0, retired0, (t + 1) % 32, 1);
+      send_icpl((32'd1 << t) | (32'd1 << ((t + 1) % 32)), 1, cycle + 2);
+      wait_cycles(2 * ITAG_MARGIN);
+      expect_counts("both answered", unexpected0, retired0 + 2, t, 0);
+      check_counters("target before the first completion");
+
+      // ITag 0: its first use answered, then the same answer again while it is free, while it is allocated and not
+      // yet issued, and while its next use waits for its own answer, which it then retires
+      auto_icpl = 1;
+      while (last_itag() != 31)
+        issue(vpn);
+      wait_cycles(auto_delay_max + 2 * ITAG_MARGIN);
+      auto_icpl = 0;
+      issue(vpn);
+      model.checks++;
+      if (last_itag() != 0)
+        bench_fail($sformatf("ITag %0d taken after 31, expected 0", last_itag()));
+      read_counts(unexpected0, retired0, busy);
+      send_icpl(32'd1, 1, cycle + 2);
+      wait_cycles(2 * ITAG_MARGIN);
+      expect_counts("ITag 0 answered", unexpected0, retired0 + 1, 0, 0);
+      send_icpl(32'd1, 1, cycle + 2);
+      wait_cycles(2 * ITAG_MARGIN);
+      expect_counts("ITag 0 answered again while free", unexpected0 + 1, retired0 + 1, 0, 0);
+      auto_icpl = 1;
+      for (int k = 0; k < 31; k++)
+        issue(vpn);
+      wait_cycles(auto_delay_max + 2 * ITAG_MARGIN);
+      auto_icpl = 0;
+      read_counts(unexpected0, retired0, busy);
+      set_ireq_ready(0);
+      invalidate(vpn, 20'hfeeed, 1, 0);
+      wait_ireq_valid();
+      model.checks++;
+      if (ireq_data[4:0] !== 5'd0)
+        bench_fail($sformatf("ireq presents ITag %0d, expected 0 after 32 more invalidations", ireq_data[4:0]));
+      send_icpl(32'd1, 1, cycle + 2);
+      wait_cycles(2 * ITAG_MARGIN);
+      expect_counts("old answer while ITag 0 is allocated", unexpected0 + 1, retired0, 0, 1);
+      set_ireq_ready(-1);
+      wait_ireq_xfers(ireq_count + 1);
+      wait_cycles(50);
+      expect_counts("ITag 0 issued again, no answer", unexpected0 + 1, retired0, 0, 1);
+      // the old answer once more: it counts toward the new use and frees it
+      send_icpl(32'd1, 1, cycle + 2);
+      wait_cycles(2 * ITAG_MARGIN);
+      expect_counts("old answer after ITag 0 was issued again", unexpected0 + 1, retired0 + 1, 0, 0);
+      // the device's own answer to the new use then finds ITag 0 free
+      send_icpl(32'd1, 1, cycle + 2);
+      wait_cycles(2 * ITAG_MARGIN);
+      expect_counts("own answer after the old one", unexpected0 + 2, retired0 + 1, 0, 0);
+      check_counters("ITag 0 used again");
+
+      // held translations that enter flight in every entry while an invalidation of another page is presented never
+      // hold its ITag
+      s = model.seq_next;
+      for (int k = 0; k < inflight_entries; k++)
+        sch_program((s + k) % 256, make_sched(1, ACT_HOLD, 0, 400, 0, 0, 0, 0, 0, 0));
+      set_inject(1);
+      set_ireq_ready(0);
+      invalidate(rnd52(), 20'hfeeed, 1, 0);
+      wait_ireq_valid();
+      for (int k = 0; k < inflight_entries; k++)
+        send(any_page_req(random_page()), cycle + 2 + k);
+      wait_cycles(inflight_entries + 12);
+      set_ireq_ready(-1);
+      wait_ireq_xfers(ireq_count + 1);
+      t = last_itag();
+      send_icpl(32'd1 << t, 1, cycle + 2);
+      wait_cycles(2 * ITAG_MARGIN);
+      check_itag_busy("every entry held by a translation of another page");
+      wait_idle();
+      for (int k = 0; k < inflight_entries; k++)
+        sch_program((s + k) % 256, '0);
+      set_inject(0);
+      auto_icpl = 1;
     endtask
 
     // MARKS ON EVERY ENTRY
@@ -1200,6 +1576,106 @@
         end
       end
       wait_idle();
+      fill_then_invalidate();
+    endtask
+
+    // INVALIDATION BEHIND A WAITING FILL
+    // Lookups read the bank of page P in every cycle, so a fill of P with a new PPN and new permissions waits for the
+    // bank. The command for P is written k cycles after the fill's transfer, with requests for P in every cycle
+    // around it and in every third cycle otherwise.
+    task fill_then_invalidate();
+      int bank;
+      int p;
+      int fillers[3];
+      int n_waited;
+      int n_after;
+      bank = 2;
+      p = map_page(F_A, vpn_in_set(rnd52(), fresh_set(bank), seed_of(F_A)), 20'h1f1f1, 0, 6'b001111, 1, cycle + 1);
+      for (int k = 0; k < 3; k++)
+        fillers[k] = map_page(F_A, vpn_in_set(rnd52(), fresh_set(bank), seed_of(F_A)), rnd(), 0, 6'b000011, 0,
+                              cycle + 1);
+      wait_fills();
+      auto_icpl = 1;
+      auto_cc = 1;
+      wait_idle();
+      inv_setup(pages[p].vpn, pages[p].pasid, 1, 0);
+      n_waited = 0;
+      n_after = 0;
+      for (int k = 1; k <= 8; k++) begin
+        longint t0;
+        longint tf_plan;
+        longint tf;
+        longint tw;
+        logic [127:0] fresh;
+        logic [15:0] tags[$];
+        inv_c u;
+        wait_idle();
+        fresh = pages[p].entry;
+        fresh[4:1] = fresh[3] ? 4'b0011 : 4'b1111;
+        fresh[127:80] = {rnd(), rnd()};
+        @(posedge cfg_clk);
+        t0 = cycle + 4 + (k & 1);
+        tf_plan = t0 + 40;
+        for (int i = 0; i < 120; i++)
+          if (i % 3 == 0 || (t0 + i >= tf_plan - 3 && t0 + i <= tf_plan + k)) begin
+            tags.push_back(next_tag);
+            send(page_rwx(p), t0 + i);
+          end else
+            send(page_rwx(fillers[i % 3]), t0 + i);
+        pages[p].entry = fresh;
+        fill_entry(pages[p].way, pages[p].set, fresh, tf_plan - 1);
+        tf = -1;
+        tw = -1;
+        fork
+          inv_command_at(tf_plan + k);
+          begin
+            while (!(fill_valid === 1'b1 && fill_ready === 1'b1))
+              @(posedge clk);
+            tf = cycle;
+            do
+              @(posedge clk);
+            while (fill_ready !== 1'b1);
+            tw = cycle;
+          end
+        join
+        wait_idle();
+
+        u = last_command();
+        model.checks += 2;
+        if (u == null || tf != tf_plan || u.t_cmd <= tf)
+          bench_fail($sformatf("fill then invalidation %0d: fill transferred at %0d (planned %0d), command written at %0d",
+                               k, tf, tf_plan, u == null ? -1 : u.t_cmd));
+        else begin
+          $display("fill then invalidation: fill transferred at F, fill_ready high again at F+%0d, command at F+%0d, ireq_valid at F+%0d, transfer at F+%0d",
+                   tw - tf, u.t_cmd - tf, u.t_rise - tf, u.t_xfer - tf);
+          if (u.t_cmd < tw)
+            n_waited++;
+          if (u.t_rise <= tw)
+            bench_fail($sformatf("fill then invalidation %0d: ireq_valid at %0d, and the fill accepted at %0d ahead of the command written at %0d waited until %0d",
+                                 k, u.t_rise, tf, u.t_cmd, tw));
+          foreach (tags[i]) begin
+            txn_c y;
+            bit fresh_cpl;
+            y = model.last_of_tag[int'(tags[i])];
+            fresh_cpl = (y.cpl[111:64] == fresh[127:80] && y.cpl[51:48] == fresh[4:1]);
+            model.checks++;
+            if (y.c > u.t_xfer && y.cpl[50:48] != 3'b000 && !fresh_cpl)
+              bench_fail($sformatf("fill then invalidation %0d: tag %0h accepted at %0d left at %0d with the old entry (PPN %h, RWX=%b), ITag %0d transferred at %0d",
+                                   k, tags[i], y.a, y.c, y.cpl[111:64], y.cpl[50:48], u.itag, u.t_xfer));
+            if (y.a >= u.t_xfer + 2) begin
+              n_after++;
+              if (!fresh_cpl)
+                bench_fail($sformatf("fill then invalidation %0d: tag %0h accepted at %0d, after the transfer at %0d, left without the new entry (PPN %h, permissions %b)",
+                                     k, tags[i], y.a, u.t_xfer, y.cpl[111:64], y.cpl[51:48]));
+            end
+          end
+        end
+      end
+      $display("fill then invalidation: %0d of 8 commands written while the fill waited, %0d lookups after the transfer",
+               n_waited, n_after);
+      model.checks++;
+      if (n_waited == 0 || n_after == 0)
+        bench_fail("fill then invalidation: no command was written while the fill waited");
     endtask
 
     // CONFIGURATION
@@ -1410,7 +1886,7 @@
       page_pool(40);
       auto_icpl = 1;
 
-      for (int scenario = 0; scenario < 16; scenario++) begin
+      for (int scenario = 0; scenario < 18; scenario++) begin
         string what;
         int offset;
         what = $sformatf("core reset %0d", scenario);
@@ -1549,6 +2025,54 @@
                   end
                 end
               join
+          end
+          16, 17: begin
+            // ITag 0 issued after a reset and its answer held across a second reset. Against the host's rule a
+            // command is written as the reset ends, takes ITag 0 again and is retired by the old answer (16). By the
+            // rule the old answer comes first and is unexpected, and the new use waits for its own (17).
+            int n0;
+            auto_icpl = 0;
+            core_reset(2, 0);
+            wait_until(core_low_to + 1);
+            n0 = ireq_count;
+            invalidate(rnd52(), 20'h0beef, 1, 0);
+            wait_ireq_xfers(n0 + 1);
+            model.checks++;
+            if (last_itag() != 0)
+              bench_fail($sformatf("%s: first ITag after the reset is %0d", what, last_itag()));
+            wait_cycles(6);
+            core_reset(3, 0);
+            if (scenario == 16) begin
+              // a write that the core still sees in reset is answered SLVERR and dropped
+              for (int k = 0; k < 8; k++) begin
+                inv_command(resp);
+                if (resp !== SLVERR)
+                  break;
+              end
+              model.checks++;
+              if (resp !== OKAY)
+                bench_fail($sformatf("%s: INV_COMMAND after the reset answered %b", what, resp));
+            end else begin
+              wait_until(core_low_to + 1);
+              send_icpl(32'd1, 1, cycle + 1);
+              wait_cycles(2 * ITAG_MARGIN);
+              expect_counts({what, ": old answer after the reset"}, 1, 0, 0, 0);
+              invalidate(rnd52(), 20'h0beef, 1, 0);
+            end
+            wait_ireq_xfers(n0 + 2);
+            model.checks++;
+            if (last_itag() != 0)
+              bench_fail($sformatf("%s: ireq presents ITag %0d after the second reset, expected 0", what, last_itag()));
+            wait_cycles(50);
+            expect_counts({what, ": new use of ITag 0 unanswered"}, scenario == 17, 0, 0, 1);
+            send_icpl(32'd1, 1, cycle + 2);
+            wait_cycles(2 * ITAG_MARGIN);
+            expect_counts({what, ": ITag 0 answered"}, scenario == 17, 1, 0, 0);
+            check_counters(what);
+            $display("%s: command written %0d cycles after the reset window, ITag 0 retired", what,
+                     model.uses[model.uses.size() - 1].t_cmd - core_low_to);
+            wr(A_INV_CONTROL, 32'h0);
+            auto_icpl = 1;
           end
           default: begin
             // idle
