@@ -35,12 +35,25 @@ ELAB_ARGS = --top $(TOP) --keep-hier $(addprefix --lib ,$(SLOW_LIB_FILES)) $(add
 ELAB_CMD = $(GATESYN) elab --threads $(THREADS) $(ELAB_ARGS)
 
 # LAYOUT
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 LAYOUT_ENV = TOP=$(TOP) BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_FILE) \
-             FLOORPLAN_TCL=$(FLOORPLAN_TCL) PDN_TCL=$(PDN_TCL) \
+             SHIFT_SDC_FILE=$(SHIFT_SDC_FILE) FLOORPLAN_TCL=$(FLOORPLAN_TCL) PDN_TCL=$(PDN_TCL) \
              LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
-             TECH_LEF=$(TECH_LEF) SC_LEF="$(CELL_LEFS)"
-layout = @echo "$(LAYPNR) $(1) > $(BUILD_DIR)/logs/$(2).log"; $(LAYOUT_ENV) $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(BUILD_DIR)/logs/$(2).log $(1) > /dev/null \
+             TECH_LEF=$(TECH_LEF) SC_LEF="$(CELL_LEFS)" RCX_RULES=$(RCX_RULES) THREADS=$(THREADS)
+# $(1) script, $(2) log, $(3) further settings
+layout = @echo "$(LAYPNR) $(1) > $(BUILD_DIR)/logs/$(2).log"; $(LAYOUT_ENV) $(3) $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(BUILD_DIR)/logs/$(2).log $(1) > /dev/null \
          || { grep -B2 -A2 -E 'ERROR|Error' $(BUILD_DIR)/logs/$(2).log | tail -20; exit 1; }
+
+# GDS
+# KLayout merges the cells' layouts into the routed DEF. The memories have no layout and stay empty cells.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_GDS = $(foreach vt,$(SYNTH_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+GDS_ARGS = --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) --gds $(CELL_GDS) \
+           --allow-empty 'fake.*' --top $(TOP)
+# $(1) DEF, $(2) GDS
+merge_gds = @echo "klayout flow/merge_gds.py > $(BUILD_DIR)/logs/$(notdir $(2)).log"; \
+            $(KLAYOUT_PYTHON) flow/merge_gds.py $(GDS_ARGS) --def $(1) --out $(2) > $(BUILD_DIR)/logs/$(notdir $(2)).log 2>&1 \
+            || { tail -20 $(BUILD_DIR)/logs/$(notdir $(2)).log; exit 1; }
 
 # PICTURES
 # $(1) DEF, $(2) picture
