@@ -114,11 +114,11 @@ $(BUILD_DIR)/3_place.png: $(STAMPS)/3_place_image.sum
 # CLOCK TREE
 # 4_1 builds the trees and hangs the memories on them; 4_2 reads the constraints on the tree and repairs
 # setup and hold in both modes at both corners.
-$(eval $(call content_sum,4_1_cts,$(BUILD_DIR)/3_place.odb $(SETUP) $(MODES) flow/cts.tcl,$(BUILD_DIR)/3_place.odb,$(LAYOUT_ENV),ROUTING))
+$(eval $(call content_sum,4_1_cts,$(BUILD_DIR)/3_place.odb $(SETUP) $(MODES) flow/test_controls.tcl flow/cts.tcl,$(BUILD_DIR)/3_place.odb,$(LAYOUT_ENV),ROUTING))
 $(BUILD_DIR)/4_1_cts.odb: $(STAMPS)/4_1_cts.sum
 	$(call layout,flow/cts.tcl,4_1_cts)
 
-$(eval $(call content_sum,4_2_cts_repair,$(BUILD_DIR)/4_1_cts.odb $(SETUP) $(MODES) flow/cts_repair.tcl,$(BUILD_DIR)/4_1_cts.odb,$(LAYOUT_ENV),ROUTING))
+$(eval $(call content_sum,4_2_cts_repair,$(BUILD_DIR)/4_1_cts.odb $(SETUP) $(MODES) flow/test_controls.tcl flow/cts_repair.tcl,$(BUILD_DIR)/4_1_cts.odb,$(LAYOUT_ENV),ROUTING))
 $(BUILD_DIR)/4_2_cts_repair.odb: $(STAMPS)/4_2_cts_repair.sum
 	$(call layout,flow/cts_repair.tcl,4_2_cts_repair)
 
@@ -127,13 +127,14 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_2_cts_repair.odb
 	cp $< $@
 
 # ROUTING
-# 5_1 routes globally and repairs on the global routes; it stops the flow on overflow or a clear timing miss.
-# 5_2 routes in detail, checks antennas and repairs on extracted wires.
-$(eval $(call content_sum,5_1_global_route,$(BUILD_DIR)/4_cts.odb $(SETUP) $(MODES) flow/global_route.tcl,$(BUILD_DIR)/4_cts.odb,$(LAYOUT_ENV),FINISH))
+# 5_1 routes globally and repairs on the global routes; overflow stops it. 5_2 starts detailed routing
+# only when the timing at global route passes its gate, then repairs on extracted wires and checks
+# antennas and the router's rules.
+$(eval $(call content_sum,5_1_global_route,$(BUILD_DIR)/4_cts.odb $(SETUP) $(MODES) flow/test_controls.tcl flow/global_route.tcl,$(BUILD_DIR)/4_cts.odb,$(LAYOUT_ENV),FINISH))
 $(BUILD_DIR)/5_1_global_route.odb: $(STAMPS)/5_1_global_route.sum
 	$(call layout,flow/global_route.tcl,5_1_global_route)
 
-$(eval $(call content_sum,5_2_route,$(BUILD_DIR)/5_1_global_route.odb $(SETUP) $(MODES) flow/timing.tcl flow/route.tcl,$(BUILD_DIR)/5_1_global_route.odb,$(LAYOUT_ENV),FINISH))
+$(eval $(call content_sum,5_2_route,$(BUILD_DIR)/5_1_global_route.odb $(SETUP) $(MODES) flow/timing.tcl flow/test_controls.tcl flow/route.tcl,$(BUILD_DIR)/5_1_global_route.odb,$(LAYOUT_ENV),FINISH))
 $(BUILD_DIR)/5_2_route.odb: $(STAMPS)/5_2_route.sum
 	$(call layout,flow/route.tcl,5_2_route)
 
@@ -143,14 +144,14 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_2_route.odb
 
 # FINISH
 # Fill, final checks and the netlists; then the final timing on extracted wires, the merged GDS and a picture.
-$(eval $(call content_sum,6_final,$(BUILD_DIR)/5_route.odb $(SETUP) $(MODES) flow/finish.tcl,$(BUILD_DIR)/5_route.odb,$(LAYOUT_ENV),HAND-OFF))
+$(eval $(call content_sum,6_final,$(BUILD_DIR)/5_route.odb $(SETUP) $(MODES) flow/test_controls.tcl flow/finish.tcl,$(BUILD_DIR)/5_route.odb,$(LAYOUT_ENV),HAND-OFF))
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/6_final.sum
 	$(call layout,flow/finish.tcl,6_final)
 
-$(eval $(call content_sum,6_final_timing,$(BUILD_DIR)/6_final.odb $(SETUP) $(MODES) flow/timing.tcl flow/final_report.tcl,$(BUILD_DIR)/6_final.odb,$(LAYOUT_ENV),HAND-OFF))
+$(eval $(call content_sum,6_final_timing,$(BUILD_DIR)/6_final.odb $(SETUP) $(MODES) flow/timing.tcl flow/test_controls.tcl flow/final_report.tcl,$(BUILD_DIR)/6_final.odb,$(LAYOUT_ENV),HAND-OFF))
 $(BUILD_DIR)/reports/6_final.timing.rpt: $(STAMPS)/6_final_timing.sum
 	$(call layout,flow/final_report.tcl,6_final_timing)
-	@grep -E "^(slack|router)" $@
+	@grep -E "^(slack|slew|router)" $@
 
 $(eval $(call content_sum,6_final_gds,$(BUILD_DIR)/6_final.def flow/merge_gds.py,$(BUILD_DIR)/6_final.odb,$(GDS_ARGS)))
 $(BUILD_DIR)/6_final.gds: $(STAMPS)/6_final_gds.sum
@@ -161,7 +162,8 @@ $(BUILD_DIR)/6_final.png: $(STAMPS)/6_final_image.sum
 	$(call image,$(BUILD_DIR)/6_final.def,$@)
 
 # HAND-OFF VIEWS
-# Each corner's timing view and parasitics come from a session that loads that corner alone.
+# Each corner's timing view and parasitics come from a session that loads that corner alone; the views
+# read all of flow/config.tcl.
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 HANDOFF_CORNERS = SS FF
 handoff: $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.lib) $(HANDOFF_DIR)/$(TOP).lef
@@ -197,3 +199,24 @@ model:
 	model/murphi/run.sh
 model-broken:
 	model/murphi/run.sh broken
+
+# OWN LAYOUT CHECKS
+# The placed layout against the floorplan and scan targets, and the final layout against the SLVT bound.
+FLOORPLAN_REVISION ?= base
+floorplan-check: $(BUILD_DIR)/3_place.def
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py $< \
+	  --settings flow/config.tcl --revision $(FLOORPLAN_REVISION)
+
+vt-check: $(BUILD_DIR)/6_final.def
+	$(PYTHON) scripts/check_vt.py $<
+
+# INTEGRATION AND SIGN-OFF
+# test is what CI runs. signoff rebuilds the layout and its views and runs the whole sign-off and the own checks.
+.PHONY: test signoff floorplan-check vt-check
+test:
+	scripts/run_tests.sh
+
+signoff:
+	$(MAKE) finish handoff THREADS=$(THREADS)
+	signoff run signoff/ats.toml -j 4
+	$(MAKE) checks floorplan-check vt-check THREADS=$(THREADS)

@@ -1,7 +1,226 @@
-# CLOCK TREE (stub)
-# The stage will read 3_place, take the memories' clock pins off the tree builder's macro tree and hang them
-# on the register tree, estimate clock wires on M5 (set_wire_rc -clock -layer M5), build BUFx12 trees for
-# clk and cfg_clk with a bound on skew, then set clock_tree_built 1, read the SDC again so that the port
-# budgets count from the mean clock arrival, repair setup and hold at the slow and fast corners, and
-# legalize, writing 4_cts.
-error "flow/cts.tcl: the clock tree stage is not written yet"
+set stage_input 3_place
+set both_corners 1
+source flow/setup.tcl
+set block [ord::get_db_block]
+
+# CLOCK WIRES
+# The platform prices clock wires at the resistance of the lowest layers; the trunks run on M5 and above.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# TEST CONTROLS
+source flow/test_controls.tcl
+check_test_controls
+
+# CLOCK GATES
+# The duty-cycle gates need 75 to 85 ps of enable setup at SS, twice the plain ones' 40 to 46, and the
+# tree clocks a gate well ahead of its registers. Placement repair may have chosen them; they go back to
+# the plain gate of the same threshold voltage.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[regexp {^ICGx[0-9p]+DC_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> vt]} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_$vt]
+    incr swapped
+  }
+}
+puts "duty-cycle clock gates replaced: $swapped"
+
+# MEMORY CLOCK PINS
+# The tree builder puts the memories on a macro tree of its own, balanced apart from the registers, so that
+# their arrival follows no register and each corner moves it differently, which costs hold buffers at the
+# memory inputs. Their clock pins leave the clock nets for the build and are hung on the register tree
+# after it.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} continue
+    lappend memory_clocks [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "memory clock pins taken off: [llength $memory_clocks]"
+
+# TREE
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -max_skew $cts_max_skew -max_slew $cts_max_slew -apply_ndr none
+
+# MEMORY CLOCK PINS BACK
+# Each memory gets a clock buffer of its own beside the leaf buffer of the register tree that lies nearest
+# its clock pins, fed by the net that feeds that leaf. The north banks have their clock pins at the core's
+# top edge, some 85 um from the nearest rows, so their nets keep to M4 and above on the clock rule. A memory
+# that is still later than the registers' mean arrival takes its feed one level further up the tree.
+proc register_leaves {root} {
+  set leaves {}
+  set nets [list $root]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[regexp {^(SDF|DFF)} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$registers && $driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      lappend leaves [list [$driver getInst] {*}[[$driver getInst] getLocation]]
+    }
+  }
+  return $leaves
+}
+
+# The net that feeds a buffer of the tree, and the net that feeds its driver in turn
+proc feed_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+    return NULL
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
+# Mid-point of early and late arrival of the rising clock at a pin
+proc pin_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner [get_pins $pin]}
+  if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "no rising clock arrival at $pin"
+  }
+  expr {($early + $late) / 2}
+}
+
+create_ndr -name $clock_ndr_name -width $clock_ndr_width -spacing $clock_ndr_spacing
+set memories [dict create]
+foreach item $memory_clocks {
+  lassign $item iterm root_name
+  dict lappend memories [list [$iterm getInst] $root_name] $iterm
+}
+set leaves [dict create]
+set memory_buffers {}
+foreach key [dict keys $memories] {
+  lassign $key memory root_name
+  if {![dict exists $leaves $root_name]} {
+    dict set leaves $root_name [register_leaves [$block findNet $root_name]]
+  }
+  lassign [[lindex [dict get $memories $key] 0] getAvgXY] found x y
+  set best ""
+  foreach leaf [dict get $leaves $root_name] {
+    lassign $leaf inst leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no register leaf of $root_name for [$memory getName]"
+  }
+  set name "[$memory getName]_clock"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm [dict get $memories $key] {
+    $iterm connect $net
+  }
+  $buffer setLocation {*}[$best getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend memory_buffers [list $buffer $memory [[lindex [dict get $memories $key] 0] getMTerm]]
+  set_net_routing -layers $memory_clock_layers [get_nets $name]
+  assign_ndr -ndr $clock_ndr_name -net $name
+  puts [format "%s: clock buffer beside %s, %.1f um from its clock pins" [$memory getName] \
+    [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+global_connect
+
+set clock_tree_built 1
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk SS]
+  set raised 0
+  foreach item $memory_buffers {
+    lassign $item buffer memory mterm
+    set late [expr {[pin_arrival "[$memory getName]/[$mterm getName]" SS] - $mean}]
+    set higher [feed_net [[$buffer findITerm A] getNet]]
+    if {$late > $memory_clock_lag && $higher ne "NULL"} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $higher
+      incr raised
+    }
+  }
+  puts "memory clocks fed one level higher: $raised"
+  if {!$raised} break
+}
+foreach item $memory_buffers {
+  lassign $item buffer memory mterm
+  puts [format "%s: clocked %.1f ps after the registers' mean at SS" [$memory getName] \
+    [expr {[pin_arrival "[$memory getName]/[$mterm getName]" SS] - $mean}]]
+}
+
+# CLOCK BALANCE
+# cfg_clk is clk divided by two outside the block, and the configuration registers meet core registers
+# every cfg_clk cycle, on paths timed at one clk period. Its tree is small and so early: a chain of
+# buffers at its root delays it until its registers see the mean arrival of the clk registers at SS.
+estimate_parasitics -placement
+set late [expr {[mean_clock_arrival clk SS] - [mean_clock_arrival cfg_clk SS]}]
+puts [format "cfg_clk registers %.1f ps ahead of clk registers" $late]
+set root [[$block findBTerm cfg_clk] getNet]
+lassign [[lindex [$root getITerms] 0] getAvgXY] found x y
+set micron [$block getDbUnitsPerMicron]
+set delays 0
+set step $cts_balance_step
+while {$late > $step / 2} {
+  insert_buffer -net [$root getName] -buffer_cell $cts_delay_buffer -buffer_name cfg_clk_delay \
+    -net_name cfg_clk_delay -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+  incr delays
+  estimate_parasitics -placement
+  set before $late
+  set late [expr {[mean_clock_arrival clk SS] - [mean_clock_arrival cfg_clk SS]}]
+  set step [expr {$before - $late}]
+  if {$step <= 0 || $delays > 20} {
+    error "cfg_clk balance: a buffer at the root gained [format %.1f $step] ps"
+  }
+}
+puts [format "cfg_clk: %d delay buffers at the root, %.1f ps from the clk registers' mean" $delays $late]
+
+# TRUNK RULE
+# Nets of the tree that reach no register or memory take the clock rule; the leaf nets keep the default
+# rule, so that they reach their pins on the lower layers.
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 1
+      break
+    }
+  }
+  if {!$leaf && [llength [$net getITerms]] > 1} {
+    assign_ndr -ndr $clock_ndr_name -net [$net getName]
+    incr trunks
+  }
+}
+puts "trunk nets on $clock_ndr_name: $trunks"
+
+# TREE AS BUILT
+# The memory feeds, the delay chain and the trunk rule are taken into the tree, so that timing repair may
+# still move it within the skew limit.
+clock_tree_synthesis -keep_tree -max_skew $cts_max_skew -apply_ndr none
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_cts -out_file $build/reports/4_1_cts.rpt
+report_clock_skew -scenes SS -digits 1
+report_clock_skew -hold -scenes FF -digits 1
+puts [format "mean arrival at SS: clk %.1f ps, cfg_clk %.1f ps" [mean_clock_arrival clk SS] [mean_clock_arrival cfg_clk SS]]
+puts [format "mean arrival at FF: clk %.1f ps, cfg_clk %.1f ps" [mean_clock_arrival clk FF] [mean_clock_arrival cfg_clk FF]]
+report_design_area
+save_stage 4_1_cts

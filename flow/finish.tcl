@@ -1,4 +1,28 @@
-# FINISH (stub)
-# The stage will read 5_route, insert fill, connect the supplies, extract parasitics for each corner and
-# write 6_final.odb, 6_final.def and 6_final.gds with the final timing and power reports.
-error "flow/finish.tcl: the finishing stage is not written yet"
+set stage_input 5_route
+set both_corners 1
+set clock_tree_built 1
+source flow/setup.tcl
+
+# FILL
+filler_placement $fill_cells
+global_connect
+
+# CHECKS
+check_placement -verbose
+foreach net $supply_nets {
+  check_power_grid -net $net -error_file $build/reports/6_final.grid_$net.rpt
+}
+source flow/test_controls.tcl
+check_test_controls
+set opens [check_wiring]
+puts "wiring faults: $opens"
+file delete $build/reports/6_final.drc.rpt
+detailed_route -check_only -output_drc $build/reports/6_final.drc.rpt
+report_design_area
+
+# RESULTS
+# The netlist without supplies is for timing and the register checks; the one with them is for equivalence
+# with the supplies seen and for layout checks.
+save_stage 6_final
+write_verilog $build/6_final.v
+write_verilog -include_pwr_gnd $build/6_final.pg.v

@@ -178,12 +178,16 @@ set strip_edge [expr {$core_lx + $strip_width}]
 set bank_edge [expr {$strip_edge + $table_column}]
 set north_row_y [expr {$core_uy - $bank_height}]
 set south_row_top [expr {$core_ly + $bank_height}]
+# Stacked macros stand stack_gap apart: abutted, the pins and obstructions at
+# their common edge broke M4 spacing and the router shorted a pin of one to
+# the other's supply bar.
+set stack_gap 0.54
 foreach inst $tables {
   set name [$inst getName]
   if {[string match *u_sched_lo* $name]} {
     place_on_track $inst $strip_edge [expr {$core_uy - $table_height}] R0 down
   } elseif {[string match *u_sched_hi* $name]} {
-    place_on_track $inst $strip_edge [expr {$core_uy - 2 * $table_height}] R0 down
+    place_on_track $inst $strip_edge [expr {$core_uy - 2 * $table_height - $stack_gap}] R0 down
   } elseif {[string match *u_context* $name]} {
     place_on_track $inst $strip_edge $core_ly R0 up
   } else {
@@ -225,10 +229,10 @@ foreach name [lsort [lmap inst $regfiles {$inst getName}]] {
   set height [um [[$inst getMaster] getHeight]]
   if {[string match *u_queue_* $name]} {
     place_on_track $inst $regfile_x [expr {$queue_top - $height}] R0 down
-    set queue_top [um [lindex [$inst getLocation] 1]]
+    set queue_top [expr {[um [lindex [$inst getLocation] 1]] - $stack_gap}]
   } elseif {[string match *u_hold_* $name]} {
     place_on_track $inst $regfile_x [expr {$hold_top - $height}] R0 down
-    set hold_top [um [lindex [$inst getLocation] 1]]
+    set hold_top [expr {[um [lindex [$inst getLocation] 1]] - $stack_gap}]
   } else {
     error "floorplan: unknown register file $name"
   }

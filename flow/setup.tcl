@@ -4,8 +4,25 @@ set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 
 # LIBRARIES
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+# From the clock tree on, a stage sets both_corners and times the slow corner for setup and hold and the
+# fast one for hold. The memories have one view, which both corners read. A stage that sets corner to FF
+# reads the fast corner alone.
+if {[info exists both_corners] && $both_corners} {
+  define_corners SS FF
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner SS $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner FF $lib
+  }
+} elseif {[info exists corner] && $corner eq "FF"} {
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty $lib
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 # DESIGN
@@ -22,13 +39,35 @@ if {[info exists stage_input]} {
 }
 
 # CONSTRAINTS
-read_sdc $::env(SDC_FILE)
+# With both corners the shift mode is timed too, in scenes of its own. Once the tree is built the
+# constraints are read again after the wires are estimated, so that the port budgets count from the
+# mean arrival of the clock at the registers.
+proc read_constraints {} {
+  if {[info exists ::both_corners] && $::both_corners} {
+    read_sdc -mode func $::env(SDC_FILE)
+    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    if {![llength [get_scenes -modes shift]]} {
+      define_scene shift_SS -mode shift -liberty $::env(LIB_FILES)
+      define_scene shift_FF -mode shift -liberty $::env(FAST_LIB_FILES)
+    }
+    set_mode func
+  } else {
+    read_sdc $::env(SDC_FILE)
+  }
+}
+read_constraints
 
 # WIRES
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
+if {[info exists both_corners] && $both_corners} {
+  set_dont_use $clock_gate_dont_use
+}
 if {[info exists stage_input]} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+if {[info exists clock_tree_built] && $clock_tree_built} {
+  set_wire_rc -clock -layer $clock_wire_layer
 }
 
 proc save_stage {name} {

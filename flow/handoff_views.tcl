@@ -1,0 +1,40 @@
+# The constraints handed on carry the budgets signed off, not the flow's margin on the completion ports.
+set stage_input 6_final
+set clock_tree_built 1
+source flow/setup.tcl
+set handoff_dir $build/handoff
+unset flow_completion_budget
+estimate_parasitics -placement
+read_constraints
+file mkdir $handoff_dir
+
+# VIEWS
+write_abstract_lef -bloat_occupied_layers $handoff_dir/$top.lef
+write_verilog $handoff_dir/$top.v
+write_sdc $handoff_dir/$top.sdc
+
+# PINS
+# One line a pin shape: name, direction, layer, edge, and the centre in um from the die's origin. A shape
+# more than a micron inside the die, as the supply straps on M9, has no edge.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set file [open $handoff_dir/$top.pins.tsv w]
+puts $file "pin\tdirection\tlayer\tedge\tx_um\ty_um"
+foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set gaps [dict create west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+        south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+      lassign [lsort -integer -stride 2 -index 1 $gaps] edge gap
+      if {$gap > $micron} {
+        set edge none
+      }
+      puts $file [format "%s\t%s\t%s\t%s\t%.3f\t%.3f" [$bterm getName] [string tolower [$bterm getIoType]] \
+        [[$box getTechLayer] getName] $edge [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+    }
+  }
+}
+close $file
