@@ -4,7 +4,8 @@ Design review of the ATS translation agent
 We checked the plan by reading it against the requirements and working concrete cases through it cycle by cycle,
 recomputing its area, budgets and rates. Each row is a fault shown by such a case, with the fix that *Plan of the ATS
 translation agent* now carries. Rows 1 to 10 come from the first reading, rows 11 to 16 from a second reading of the
-fixed plan.
+fixed plan. Rows 17 to 21 are faults that the protocol models and the testbench found in the specification and the
+RTL after that, with the same columns.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +126,7 @@ fixed plan.
        issue cycles. With E = 64 and D = 64 the rate is one every two cycles instead of one a cycle.
      - medium
      - Releases use free output cycles, including the one that each parked completion leaves, and take a slot only
-       when none comes within 2 cycles. The rate is E/D within 5%.
+       when none comes within 4 cycles. The rate is E/D within 5%.
      - ``+test=delay`` (rate measured against E/D with every request held)
    * - 15
      - A completion with R set is offered while ``tcpl_ready`` is low, and an invalidation of its page marks it.
@@ -143,6 +144,44 @@ fixed plan.
        bound.
      - ``+test=backpressure`` (a stall followed by full-rate hits, latency and ``treq_ready`` checked)
 
+   * - 17
+     - A fill for page P waits for its bank under steady lookups, the host writes INV_COMMAND for P at once, and the
+       Invalidate Request transfers before the fill is written. A request for P that was still in the queue then
+       reads the old entry and returns it after the invalidation.
+     - high
+     - A queued command is not allocated while a fill is held, so every fill accepted before the command is in the
+       table before any translation is compared with it.
+     - the message model, ``+test=fill`` (INV_COMMAND written 1 to 8 cycles after a waiting fill)
+   * - 18
+     - ITag 0 is issued and the device owes its answer when a core reset alone clears the ITags. The next INV_COMMAND
+       takes ITag 0 again, and the old answer retires the new use before the device has handled it.
+     - medium
+     - No fix in the agent, since the device is not reset with it. The interface specification gives the host's rule:
+       no INV_COMMAND and no injection after a core reset until the device has answered what it owed.
+     - the message model, ``+test=reset_core`` (the hazard, and the host's rule kept)
+   * - 19
+     - A race's held translation holds mark 0 and the device answers CC = 1 twice. With "count reached target" read
+       as equality the count passes the target and the ITag is never freed.
+     - medium
+     - An ITag is freed when at least one completion has been counted since its issue and the count is equal to or
+       greater than the target.
+     - the message model, ``+test=itag`` (answers past the target, no answer for 50 cycles after a reuse)
+   * - 20
+     - A device that holds ``ireq_ready`` low until its translations complete deadlocks against ``ireq_valid``
+       waiting for an offered completion, or against a race completion waiting for its invalidation.
+     - medium
+     - No fix in the agent. The interface specification requires the device to take each of the two without waiting
+       for the other.
+     - the pipeline model (drain invariant with both readies high)
+   * - 21
+     - A hit of P enters the second output register, behind a completion offered with ``tcpl_ready`` low, before its
+       entry's match bit shows. It is not cleared there and leaves with R, W and X set once the first leaves, although
+       it was in flight at the compare. ``ireq_valid`` waited for it, so nothing stale crossed the Invalidate Request.
+     - medium
+     - A completion waiting behind the offered one is not on the port yet, so its R, W and X are cleared as soon as its
+       entry matches.
+     - ``+test=invalidate`` (INV_COMMAND written from 8 cycles before to 14 cycles after an offered hit)
+
 The macro area, the pin counts per edge, the ``tcpl`` path at 425 ps, the hold buffer's size against E, the dropped
-race invalidation and scan shift with synchronous resets were worked through the same way with no fault found. The
-last column names the runs and models that must show each case. None of them has run yet.
+race invalidation and scan shift with synchronous resets were worked through the same way with no fault found. Every
+bench run and both models named in the last column pass on the RTL of the commit that adds row 21.
