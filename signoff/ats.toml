@@ -3,10 +3,13 @@ design = "design.json"
 patience = 3
 related_clocks = [["clk", "cfg_clk"]]
 
+[vars]
+layout = "build/ats"
+
 [files]
-synth = "build/ats/1_synth.v"
-def = "build/ats/6_final.def"
-gds = "build/ats/6_final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # MODES
 [[mode]]
