@@ -19,7 +19,7 @@ include tools/tools.mk
 include tools/checks.mk
 
 STAMPS = $(BUILD_DIR)/stamps
-SETUP = flow/setup.tcl
+SETUP = flow/setup.tcl flow/port_buffers.tcl
 CONSTRAINTS = $(SDC_FILE) constraints/ats_common.sdc
 MODES = $(CONSTRAINTS) $(SHIFT_SDC_FILE)
 
@@ -92,7 +92,7 @@ $(BUILD_DIR)/3_3_resize.odb: $(STAMPS)/3_3_resize.sum
 	$(call layout,flow/resize.tcl,3_3_resize)
 
 $(eval $(call content_sum,3_4_detail_place,$(BUILD_DIR)/3_3_resize.odb $(SETUP) $(CONSTRAINTS) \
-    flow/detail_place.tcl,$(BUILD_DIR)/3_3_resize.odb,$(LAYOUT_ENV)))
+    flow/scan_check.tcl flow/test_controls.tcl flow/detail_place.tcl,$(BUILD_DIR)/3_3_resize.odb,$(LAYOUT_ENV)))
 $(BUILD_DIR)/3_4_detail_place.odb: $(STAMPS)/3_4_detail_place.sum
 	$(call layout,flow/detail_place.tcl,3_4_detail_place)
 

@@ -14,7 +14,15 @@ report_worst_slack -min -digits 1
 # USEFUL SKEW
 # A register whose setup misses by more than repair closes and whose own paths have the slack to spare gets
 # its clock later, behind a chain of buffers on its leaf net. The registers of one leaf net share a chain,
-# as long as the least of their spare slacks allows.
+# as long as the least of their spare slacks allows. Registers on port paths stay, since sign-off holds
+# them near the mean arrival.
+proc on_port_path {inst} {
+  set name [$inst getName]
+  with_output_to_variable into {report_checks -from [all_inputs -no_clocks] -to [get_pins $name/D] -format end}
+  with_output_to_variable out {report_checks -from [get_pins $name/CLK] -to [all_outputs] -format end}
+  regexp {\((MET|VIOLATED)\)} "$into$out"
+}
+
 set ends $build/reports/4_2_useful_skew.tsv
 report_failing_paths -format tsv -bits -slack_max [expr {-$useful_skew_from_ps}] -scene SS -file $ends
 set file [open $ends]
@@ -24,7 +32,7 @@ while {[gets $file line] >= 0} {
   set row [dict create {*}[concat {*}[lmap key $header value [split $line \t] {list $key $value}]]]
   if {[dict get $row check] ne "setup" || ![regexp {^(.*)/D$} [dict get $row end] -> name]} continue
   set inst [$block findInst $name]
-  if {$inst eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  if {$inst eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [on_port_path $inst]} continue
   set clock [[$inst findITerm CLK] getNet]
   set spare 1e9
   foreach iterm [$inst getITerms] {
@@ -61,8 +69,8 @@ dict for {net_name registers} $wanted {
   }
   [[[$block findInst [get_name $buffer]] findITerm A] getNet] setSigType CLOCK
   incr delayed [llength $registers]
-  puts [format "useful skew: %d registers on %s delayed by %d buffers for %.1f ps wanted, %.1f ps to spare" \
-    [llength $registers] $net_name $count $need $allowed]
+  puts [format "useful skew: %s on %s delayed by %d buffers for %.1f ps wanted, %.1f ps to spare" \
+    [lmap item $registers {[lindex $item 0] getName}] $net_name $count $need $allowed]
 }
 puts "useful skew: $delayed registers delayed"
 estimate_parasitics -placement
@@ -74,9 +82,8 @@ report_worst_slack -max -digits 1
 set_opt_config -area_per_period $repair_area_per_period -close_reachable 1
 
 # DESIGN RULES
-# The nets of ports under case analysis are repaired too: the test_mode and scan_en trees, which case
-# analysis holds in both modes, reach the clock gates' and the flops' enables with slews over the limit.
-# The repair buffers and sizes them; both trees are checked afterwards.
+# The nets of the ports under case analysis, scan_en and test_mode, are repaired too; the rest of their
+# trees follows below.
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct -case_ports
 
 # SETUP
@@ -95,8 +102,11 @@ puts "slew and capacitance violations with the test controls free: [limit_violat
 repair_design -slew_margin $test_control_slew_margin_pct -cap_margin $cap_margin_pct
 read_constraints
 check_test_controls
+check_port_buffers
 
 # LEGALIZATION
+source flow/port_buffers.tcl
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

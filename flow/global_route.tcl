@@ -28,6 +28,8 @@ lift_test_case_analysis
 puts "slew and capacitance violations with the test controls free: [limit_violations]"
 repair_design -slew_margin $test_control_slew_margin_pct -cap_margin $cap_margin_pct
 read_constraints
+source flow/port_buffers.tcl
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -2,6 +2,9 @@ set stage_input 3_2_scan_stitch
 source flow/setup.tcl
 
 # PORT BUFFERS
+# Every port that switches keeps a buffer of its own; without the setting, repair took the one behind
+# treq_valid out and let the port drive logic.
+set_opt_config -keep_port_buffers 1
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
@@ -10,6 +13,8 @@ repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 
 # SETUP
 repair_timing -setup -setup_margin $setup_margin_ps
+
+source flow/port_buffers.tcl
 
 report_worst_slack -max -digits 1
 report_tns -digits 1

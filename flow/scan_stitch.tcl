@@ -234,7 +234,7 @@ proc build_tree {port} {
         set group [lrange $slice $first [expr {$first + $scan_tree_fanout - 1}]]
         set name "${port}_tree_${level}_$buffers"
         set buffer [odb::dbInst_create $block $master $name]
-        set output [odb::dbNet_create $block $name]
+        set output [odb::dbNet_create $block "${name}_net"]
         set x 0
         set y 0
         foreach load $group {
