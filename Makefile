@@ -1,6 +1,6 @@
 DESIGN ?= ats
 TOP ?= ats_agent
-THREADS ?= 8
+THREADS ?= 4
 BUILD_DIR ?= build/$(DESIGN)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC_FILE ?= constraints/ats_func.sdc

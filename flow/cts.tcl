@@ -119,7 +119,7 @@ foreach key [dict keys $memories] {
   }
   set name "[$memory getName]_clock"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm Y] connect $net
@@ -129,8 +129,8 @@ foreach key [dict keys $memories] {
   $buffer setLocation {*}[$best getLocation]
   $buffer setPlacementStatus PLACED
   lappend memory_buffers [list $buffer $memory [[lindex [dict get $memories $key] 0] getMTerm]]
-  set_net_routing -layers $memory_clock_layers [get_nets $name]
-  assign_ndr -ndr $clock_ndr_name -net $name
+  set_net_routing -layers $memory_clock_layers [get_nets ${name}_net]
+  assign_ndr -ndr $clock_ndr_name -net ${name}_net
   puts [format "%s: clock buffer beside %s, %.1f um from its clock pins" [$memory getName] \
     [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
@@ -174,7 +174,7 @@ set delays 0
 set step $cts_balance_step
 while {$late > $step / 2} {
   insert_buffer -net [$root getName] -buffer_cell $cts_delay_buffer -buffer_name cfg_clk_delay \
-    -net_name cfg_clk_delay -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+    -net_name cfg_clk_delay_net -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
   incr delays
   estimate_parasitics -placement
   set before $late

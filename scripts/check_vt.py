@@ -26,6 +26,8 @@ def count_cells(def_path):
             if in_components and words[0] == "-":
                 seen += 1
                 master = words[2]
+                if master.startswith(("FILLER", "DECAP", "TAPCELL")):
+                    continue
                 match = VT.search(master)
                 if match:
                     counts[match.group(1)] += 1

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-THREADS=${THREADS:-8}
+THREADS=${THREADS:-4}
 passed=0
 failed=0
 failures=()
