@@ -14,8 +14,9 @@ The RTL is not frozen yet, and the ECO has not been started.
 
 ## Targets and results
 
-Layout figures come from the flow at commit 30d5012 (run route-e96-b, 4 threads) and the whole sign-off run on it,
-unless a row names another run. Function figures come from the bench at commit e26399d.
+Layout figures come from the flow at commit 30d5012 (run route-e96-b, 4 threads) and the first whole sign-off run on
+it, unless a row names another run. Function figures come from the bench at commit e26399d. Run records are in
+`runs/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -39,7 +40,35 @@ unless a row names another run. Function figures come from the bench at commit e
 
 ## What is closed and what is open
 
-STATUS_LISTS
+Closed:
+
+- Specification (`doc/interface.rst`), plan with floorplan, clocking, power and sizing (`doc/plan.rst`), and the
+  review table with 21 faults and their fixes (`doc/design_review.rst`).
+- Two Murphi models of the invalidation protocol pass (`make model`), and each of 24 broken copies fails.
+- Full RTL at E = 96 with all 39 macros behind wrappers. The self-checking testbench passes all twelve runs, with
+  coverage and mutants at their bars.
+- The flow at full size from RTL to GDS and hand-off views: floorplan by query, power grid to M9, scan (32 chains),
+  clock trees, repair at two corners in both modes, routing on M2 to M7 with no router violation.
+- Sign-off `slack`, `sdc`, `constrained`, `exceptions`, `corners`, `routing`, `drc`, `lvs`, `grid`, `macros`,
+  `placement`, `size`, `design`, `bench` and `coverage` pass on run route-e96-b.
+- Own checks: scan shift through every chain, four-state reset simulation, equivalence of the synthesized and the
+  layout netlists to the RTL, floorplan and SLVT checks, each seen to fail on a bad input.
+
+Open (each is a row of `signoff/pending`):
+
+- Port register skew: one fill register is 67.7 ps from the mean at SS, over the 42.6 ps limit.
+- Sign-off `rtl`, `structure`, `crossings`, `equiv`, `power`, `ir`, `gatesim`, `parasitics` and the port-buffer item
+  of `electrical` have not passed on any layout: the first whole run could not read the final netlist, because the
+  flow gave two buffer kinds the names of their nets. The flow is fixed, and these checks have to be run again on
+  the layout of commit 2e245f7. IR drop and power are therefore not measured by sign-off yet.
+- The locked limits plan 170,000 cells where the requirements give about 85,000 instances.
+- Utilization after routing is 63.3%, under the 66% target, because the outline was solved with a 15% allowance
+  for repair that the routed block did not use. The outline is re-solved from the routed area at RTL freeze.
+- RTL freeze is not declared. The ECO (budgets of 425 ps and `icpl_` on the south edge) has not been started.
+- Known weaknesses: the request queue holds at most two requests in every bench run, because `treq_ready` admits a
+  request only with an in-flight entry reserved for it, so a surviving mutant on the queue's write enable cannot be
+  caught at the ports. Two more mutants survive, argued but not proved to be unobservable. Capture mode of the scan
+  is neither simulated nor proved.
 
 ## Building
 
