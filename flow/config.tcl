@@ -35,24 +35,30 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set cts_max_skew 30                       ;# ps, under the 5 % of the period that port registers may stray from the mean
 set cts_max_slew 50                       ;# ps at SS, for 60 ps at the typical corner
+set clock_gate_dont_use {ICGx*DC_ASAP7_75t_*}   ;# twice the enable setup of the plain gates
+
+# Trunk rule
 # The trunk nets take twice the spacing. Twice the width is in no layer's width table (M2 and M3 allow
 # 0.018 then 0.09 um, M4 and M5 0.024 then 0.12, M6 and M7 0.032 then 0.16), so the router wrote such wires
 # at the least width and dropped the rule's spacing too (DRT-9973).
 set clock_ndr_name clock_2s
 set clock_ndr_width *1
 set clock_ndr_spacing *2
-set hold_margin_ps 5
-set test_control_slew_margin_pct 25       ;# scan_en and test_mode trees, repaired with case analysis lifted
+
+# Memories and cfg_clk
+set memory_clock_layers M4-M7             ;# memory clock nets, from the pins' layer up
+set memory_clock_lag 10                   ;# ps a memory may be clocked after the registers' mean at SS
+set cts_delay_buffer BUFx2_ASAP7_75t_L    ;# delays the cfg_clk root onto the clk tree
+set cts_balance_step 20                   ;# ps, first guess of one delay buffer at SS
+
+# Repair after the tree
 set useful_skew_from_ps 34                ;# 4 % of the clk period: smaller misses are left to repair
 set useful_skew_margin_ps 25
 set useful_skew_step_ps 20                ;# one buffer of the chain at SS
 set useful_skew_buffer BUFx4f_ASAP7_75t_L
 set repair_area_per_period 10             ;# % of area that 1 % of the period is worth
-set cts_delay_buffer BUFx2_ASAP7_75t_L    ;# delays the cfg_clk root onto the clk tree
-set cts_balance_step 20                   ;# ps, first guess of one delay buffer at SS
-set memory_clock_layers M4-M7             ;# memory clock nets, from the pins' layer up
-set memory_clock_lag 10                   ;# ps a memory may be clocked after the registers' mean at SS
-set clock_gate_dont_use {ICGx*DC_ASAP7_75t_*}   ;# twice the enable setup of the plain gates
+set hold_margin_ps 5
+set test_control_slew_margin_pct 25       ;# scan_en and test_mode trees, repaired with case analysis lifted
 
 # ROUTING
 # Global-route capacity cut by layer, from the congestion of the first route

@@ -63,7 +63,7 @@ dict for {net_name registers} $wanted {
   set micron [$block getDbUnitsPerMicron]
   for {set stage 0} {$stage < $count} {incr stage} {
     set buffer [insert_buffer -buffer_cell $useful_skew_buffer -load_pins $loads -buffer_name useful_skew \
-      -net_name useful_skew -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]]
+      -net_name useful_skew_net -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]]
     [[[$block findInst [get_name $buffer]] findITerm Y] getNet] setSigType CLOCK
     set loads [list [get_pins "[get_name $buffer]/A"]]
   }

@@ -21,7 +21,10 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_design_area
 
-# SCAN CHAINS
+# SCAN CHAINS AND PORTS
 source flow/scan_check.tcl
+# The clock ports get their buffers with the tree.
+source flow/test_controls.tcl
+check_port_buffers {clk cfg_clk}
 
 save_stage 3_4_detail_place

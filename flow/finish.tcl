@@ -14,6 +14,7 @@ foreach net $supply_nets {
 }
 source flow/test_controls.tcl
 check_test_controls
+check_port_buffers
 set opens [check_wiring]
 puts "wiring faults: $opens"
 file delete $build/reports/6_final.drc.rpt

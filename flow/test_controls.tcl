@@ -63,3 +63,30 @@ proc lift_test_case_analysis {} {
 proc limit_violations {} {
   expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
 }
+
+# Every signal port but those skipped has a repeater of its own: an input drives buffers or inverters
+# alone, an output is driven by one.
+proc check_port_buffers {{skip {}}} {
+  set bare {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $skip} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      set repeater [regexp {^(BUF|INV|CKINV)} $master]
+      if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal] && !$repeater} {
+        lappend bare [$bterm getName]
+        break
+      }
+      if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && !$repeater} {
+        lappend bare [$bterm getName]
+        break
+      }
+    }
+  }
+  if {[llength $bare]} {
+    error "ports without a repeater of their own: [lrange $bare 0 9][expr {[llength $bare] > 10 ? " and more" : ""}]"
+  }
+  puts "every signal port has a repeater of its own"
+}
