@@ -354,6 +354,28 @@ standard-cell area with taps, placed at E = 96      14,433 um2    place-e96
 Reaching 85,000 synthesized instances would need E = 126, outside the accepted range of 16 to 96, so E is 96. The
 run names are those of the run table. The areas rest on the memories' typical-only views and are estimates.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 8775c3c. After it, the bench, coverage, mutants, both protocol models and a whole
+sign-off run of the routed block called for no further RTL change; what remains open is in the layout. A later RTL
+change needs a reason from a report, a review or a failing test, written in its commit.
+
+The outline follows from the routed standard-cell area of run route-e96-c, 15,900 um2 with taps and without fill.
+
+.. code-block:: text
+
+   placeable   15,900 / 0.66 = 24,091 um2
+   core        24,091 + 48,080 (macros) + 7,374 (keep-outs) = 79,545 um2
+   height      sqrt(79,545 / 1.6) = 222.97 um, snapped down to 222.48 um (103 steps of 2.16 um)
+   width       79,545 / 222.48 = 357.54 um, rounded up to the 0.432 um grid: 357.696 um
+               = 40.176 um west strip + 16.848 um table column + 8 x 37.584 um bank pairs
+   outline     357.696 x 222.480 um core (1.61:1), band 54.48 um, placeable about 24,126 um2, 65.9%
+
+The routed layouts so far use the first outline, 358.992 x 224.640 um, solved with a 15% allowance for repair of
+which the block used 10.2%. They run at 63.4% of the placeable area. The frozen outline above replaces it in the
+floorplan at the next layout.
+
 ECO readiness
 -------------
 

@@ -10,7 +10,7 @@ SRAM macros: 72,006 cells after synthesis and 99,943 instances after routing.
 
 **Status: not signed off.** The block is routed and timed at full size, and the sign-off command has judged it, but
 some checks still fail or have not yet passed on the latest layout. They are listed below and in `signoff/pending`.
-The RTL is not frozen yet, and the ECO has not been started.
+The RTL is frozen at commit 8775c3c. The ECO has not been started.
 
 ## Targets and results
 
@@ -28,15 +28,15 @@ it, unless a row names another run. Function figures come from the bench at comm
 | pins | transaction layer west, fill and AXI4-Lite north | floorplan check passes (west 456, north 376, east 66, south 0) | route-e96-b |
 | layers | signals M1 to M7, M8/M9 power | floorplan check and sign-off `routing` pass | same |
 | Vt | SLVT at most 25% of cells | 5.2% (SLVT check) | commit e26399d, 4 threads |
-| IR drop | 3% per rail | **not measured by sign-off yet** (the check could not read the netlist); the flow's own estimate 2.0% at 150 mW of cells | plan, Power grid |
-| DRC, LVS | no error | sign-off `lvs` passes; `drc` in the run below | whole sign-off run |
+| IR drop | 3% per rail | **not yet measured by sign-off**; the flow's own estimate is 2.0% at 150 mW of cells | plan, Power grid |
+| DRC, LVS | no error | sign-off `drc` and `lvs` pass | whole sign-off run |
 | hit throughput | one translation a cycle | `hit_throughput_pct` 100 | bench, `+test=workload` |
 | hit latency | at most 11 cycles | `hit_latency_max_cycles` 9 | bench, `+test=workload` |
 | delayed rate | E/D | 100% of E/D at D = 96, 144, 192 and 384 | bench, `+test=delay` |
 | size | about 85,000 instances; E from 16 to 96 | E = 96: 72,006 synthesized cells, 99,943 routed instances | sizing record |
 | coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | sign-off `mutants`, commit 9e00323 |
-| equivalence | routed netlist equal to the RTL | proved by the equivalence tool (own check, `make equiv`) on the flow's layout; sign-off `equiv` and `rtl` could not read the netlist (see below) | own check |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | sign-off `mutants`, whole sign-off run |
+| equivalence | routed netlist equal to the RTL | sign-off `equiv` (6 of 6) and `rtl` (7 of 7) pass; the own check (`make equiv`) proves it too | re-run on route-e96-c |
 
 ## What is closed and what is open
 
@@ -50,21 +50,23 @@ Closed:
 - The flow at full size from RTL to GDS and hand-off views: floorplan by query, power grid to M9, scan (32 chains),
   clock trees, repair at two corners in both modes, routing on M2 to M7 with no router violation.
 - Sign-off `slack`, `sdc`, `constrained`, `exceptions`, `corners`, `routing`, `drc`, `lvs`, `grid`, `macros`,
-  `placement`, `size`, `design`, `bench` and `coverage` pass on run route-e96-b.
+  `placement`, `size`, `design`, `bench`, `coverage`, `mutants` and `goals` pass on run route-e96-b, and `rtl`,
+  `equiv`, `crossings`, `electrical` and `parasitics` on route-e96-c.
 - Own checks: scan shift through every chain, four-state reset simulation, equivalence of the synthesized and the
   layout netlists to the RTL, floorplan and SLVT checks, each seen to fail on a bad input.
 
 Open (each is a row of `signoff/pending`):
 
 - Port register skew: one fill register is 67.7 ps from the mean at SS, over the 42.6 ps limit.
-- Sign-off `rtl`, `structure`, `crossings`, `equiv`, `power`, `ir`, `gatesim`, `parasitics` and the port-buffer item
-  of `electrical` have not passed on any layout: the first whole run could not read the final netlist, because the
-  flow gave two buffer kinds the names of their nets. The flow is fixed, and these checks have to be run again on
-  the layout of commit 2e245f7. IR drop and power are therefore not measured by sign-off yet.
+- Sign-off `power`, `ir` and `gatesim` have not passed on any layout: the first whole run could not read the final
+  netlist, because the flow gave two kinds of buffer the names of their nets. The flow is fixed. On the fixed layout
+  (route-e96-c) `rtl`, `equiv`, `crossings`, `electrical` and `parasitics` pass, and `structure` failed only on the
+  reserved port bits, which are now allowed with their reason. IR drop and power are not measured by sign-off yet.
+- No run is recorded in `runs/signoff.csv`, so the sign-off `record` check fails.
 - The locked limits plan 170,000 cells where the requirements give about 85,000 instances.
 - Utilization after routing is 63.3%, under the 66% target, because the outline was solved with a 15% allowance
   for repair that the routed block did not use. The outline is re-solved from the routed area at RTL freeze.
-- RTL freeze is not declared. The ECO (budgets of 425 ps and `icpl_` on the south edge) has not been started.
+- The ECO (budgets of 425 ps and `icpl_` on the south edge) has not been started.
 - Known weaknesses: the request queue holds at most two requests in every bench run, because `treq_ready` admits a
   request only with an in-flight entry reserved for it, so a surviving mutant on the queue's write enable cannot be
   caught at the ports. Two more mutants survive, argued but not proved to be unobservable. Capture mode of the scan
