@@ -244,13 +244,16 @@ def check_pairs(banks, tables, regfiles, core):
     else:
         if any(t.getOrient() != "R0" or t.getBBox().xMin() != strip_edge for t in tables):
             bad.append("tables do not stand in one column facing the west strip")
-        if schedule[0].getBBox().yMax() != core[3] or schedule[1].getBBox().yMax() != schedule[0].getBBox().yMin():
+        # Stacked macros stand a small gap apart (at most 1.08 um), so that their common edge keeps M4 spacing.
+        gap_max = 1.08 * schedule[0].getBlock().getDbUnitsPerMicron()
+        gap = schedule[0].getBBox().yMin() - schedule[1].getBBox().yMax()
+        if schedule[0].getBBox().yMax() != core[3] or not 0 <= gap <= gap_max:
             bad.append("schedule halves are not stacked from the core's top")
         if context[0].getBBox().yMin() != core[1]:
             bad.append("context table not flush with the core's bottom")
         for label, row, group in (("north", north, schedule), ("south", south, context)):
-            if row and any(t.getBBox().xMax() > row[0].getBBox().xMin() or t.getBBox().yMin() < row[0].getBBox().yMin()
-                           or t.getBBox().yMax() > row[0].getBBox().yMax() for t in group):
+            if row and any(t.getBBox().xMax() > row[0].getBBox().xMin() or t.getBBox().yMin() < row[0].getBBox().yMin() - gap_max
+                           or t.getBBox().yMax() > row[0].getBBox().yMax() + gap_max for t in group):
                 bad.append(f"{' and '.join(t.getName() for t in group)} not at the west end of the {label} bank row")
     for inst in regfiles:
         if inst.getOrient() != "R0" or inst.getBBox().xMax() > strip_edge:
