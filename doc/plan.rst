@@ -372,9 +372,10 @@ The outline follows from the routed standard-cell area of run route-e96-c, 15,90
                = 40.176 um west strip + 16.848 um table column + 8 x 37.584 um bank pairs
    outline     357.696 x 222.480 um core (1.61:1), band 54.48 um, placeable about 24,126 um2, 65.9%
 
-The routed layouts so far use the first outline, 358.992 x 224.640 um, solved with a 15% allowance for repair of
-which the block used 10.2%. They run at 63.4% of the placeable area. The frozen outline above replaces it in the
-floorplan at the next layout.
+The routed layouts before freeze used the first outline, 358.992 x 224.640 um, solved with a 15% allowance for repair
+of which the block used 10.2%, and ran at 63.4% of the placeable area. The floorplan now builds the frozen outline.
+Its first routed run (route-e96-d) has 16,006 um2 of cells on 23,971 um2 of placeable area, 66.8%, and routes with
+no violation.
 
 ECO readiness
 -------------

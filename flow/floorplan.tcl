@@ -3,26 +3,20 @@
 # macros, their keep-outs and the channel mouths. cell_area counts standard
 # cells with taps, scan, clock tree and repair cells, without fill.
 #
-# Measured at RTL freeze (E = 96): 14,433 um2 of cells and taps after
-# placement, before the clock tree. A trial tree on that placement, with hold
-# repair at SS and FF in both modes, took it to 16,569 um2 (+14.8%: tree
-# 3.4%, setup repair 0.4%, hold 11%). Repair after routing comes on top and
-# a better tree saves some hold buffers, so the outline allows 15%:
-# 14,433 x 1.15 = 16,598, taken as 16,600 um2. Placement then sits near 57%
-# of the placeable area, 9 points below the target.
+# RTL freeze (E = 96): the routed block of run route-e96-c has 15,900 um2 of
+# cells and taps without fill, 10.2% over its placement. That is the area.
 #
-# 16,600 / 0.66 = 25,152 um2 placeable. The 39 macros take 48,080 um2.
+# 15,900 / 0.66 = 24,091 um2 placeable. The 39 macros take 48,080 um2.
 # Keep-outs take about 7,370 um2: 16 bank channels of 4.144 x 84 um (5,570),
-# the channels between the register files' backs and the tables' pins over
-# 56 and 25.2 um (337), 2.16 um halos where a pin side or a back faces rows
-# (454), 0.54 um halos above and below (356) and 18 soft channel mouths of
-# 8.464 x 4.32 um (658). The core is then 80,606 um2, or 224.4 um high at
-# 1.6:1. Its height goes in steps of 2.16 um, where rows (0.27) and M4
-# tracks (0.048) meet, so that both bank rows lie on the tracks: 224.64 um,
-# which leaves a band of 56.64 um between the 84 um bank rows. The width
-# follows as 358.992 um: a west strip of 41.472 um, the table column of
-# 16.848 um and eight bank pairs of 37.584 um (1.60:1).
-set cell_area 16600.0
+# the channels between the register files' backs and the tables' pins (337),
+# 2.16 um halos where a pin side or a back faces rows (454), 0.54 um halos
+# above and below (356) and 18 soft channel mouths of 8.464 x 4.32 um (658).
+# The core is then about 79,545 um2, or 223.0 um high at 1.6:1. Its height
+# goes in steps of 2.16 um, where rows (0.27) and M4 tracks (0.048) meet, so
+# that both bank rows lie on the tracks, and the width follows on the
+# 0.432 um grid beside the table column of 16.848 um and eight bank pairs of
+# 37.584 um.
+set cell_area 15900.0
 set utilization 0.66
 set aspect_ratio 1.6
 set core_margin 2.16    ;# core to die, room for the pins

@@ -7,3 +7,4 @@ place-e96,c5e56ec,96,placement,0,0,15.9,,,14433,83584,first_placement.rst
 route-e96-a,deff890 with the flow before 273e645 (THREADS=8),96,detailed route,+6.6,0,+4.7,140 tracks on 139 edges (adjusted capacity; free tracks left),4,15882,99475,routed.rst
 route-e96-b,30d5012 (THREADS=4),96,detailed route,+34.4,0,+2.3,120 tracks on 118 edges (adjusted capacity; free tracks left),0,15867,99943,routed.rst
 route-e96-c,2e245f7 (THREADS=4),96,final layout,+14.7,0,+4.6,124 tracks on 123 edges (adjusted capacity; free tracks left),0,15900,100239,signoff_first.rst
+route-e96-d,frozen outline (THREADS=4),96,final layout,+19.6,0,+5.5,135 tracks on 134 edges (adjusted capacity; free tracks left),0,16006,101051,signoff_first.rst

@@ -24,7 +24,7 @@ it, unless a row names another run. Function figures come from the bench at comm
 | `cfg_clk` | 1,702 ps, divided by two and related | timed with `clk`; `slack` passes | same |
 | port budgets | 340 ps (`treq_`, `tcpl_`, `ireq_`, `icpl_`), 425 ps (`fill_`), 850 ps (`axi_`), 2.0 ns in shift | sign-off `sdc` and `constrained` pass; the flow closes `tcpl_`/`icpl_` at 425 ps | same |
 | port register skew | 5% of the period (42.6 ps) from the mean | **fails**: one fill register 67.7 ps at SS, 48.0 ps at TT | same |
-| outline | rectangle about 1.6:1 at 66% | 358.992 x 224.640 um core (1.60:1); 63.3% of the placeable area after routing (15,867 of 25,060 um2) | route-e96-b |
+| outline | rectangle about 1.6:1 at 66% | frozen at 357.696 x 222.480 um core (1.61:1); 66.8% of the placeable area after routing (16,006 of 23,971 um2); setup +19.6 ps, hold +5.5 ps, no router violation by the flow's report, not yet judged by sign-off | route-e96-d |
 | pins | transaction layer west, fill and AXI4-Lite north | floorplan check passes (west 456, north 376, east 66, south 0) | route-e96-b |
 | layers | signals M1 to M7, M8/M9 power | floorplan check and sign-off `routing` pass | same |
 | Vt | SLVT at most 25% of cells | 5.2% (SLVT check) | commit e26399d, 4 threads |
@@ -64,8 +64,8 @@ Open (each is a row of `signoff/pending`):
   reserved port bits, which are now allowed with their reason. IR drop and power are not measured by sign-off yet.
 - No run is recorded in `runs/signoff.csv`, so the sign-off `record` check fails.
 - The locked limits plan 170,000 cells where the requirements give about 85,000 instances.
-- Utilization after routing is 63.3%, under the 66% target, because the outline was solved with a 15% allowance
-  for repair that the routed block did not use. The outline is re-solved from the routed area at RTL freeze.
+- The frozen outline (run route-e96-d) has not yet had a whole sign-off run. The sign-off figures above are from
+  the runs on the first outline.
 - The ECO (budgets of 425 ps and `icpl_` on the south edge) has not been started.
 - Known weaknesses: the request queue holds at most two requests in every bench run, because `treq_ready` admits a
   request only with an in-flight entry reserved for it, so a surviving mutant on the queue's write enable cannot be
