@@ -78,7 +78,12 @@ parasitics,power,ir,clocks``.
    PASS  parasitics   3 of 3 items passed
    PASS  rtl          7 of 7 items passed
 
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+           (VDD 1.93%, VSS 2.40% static drop, over the 33 M9 pin shapes of each net)
+
 The constant outputs and unread inputs are exactly the reserved bits of the interface formats (16 + 12 + 29 + 115
-inputs, 3 + 29 + 12 + 16 outputs), now listed as allowed with their reason. The power, IR drop and clock checks of
-this re-run had not ended when this record was written, so they stay open, as do gatesim on the final netlist and
-the port skew of the fill register.
+inputs, 3 + 29 + 12 + 16 outputs), now listed as allowed with their reason. Power and drop rest on the memories'
+typical-only views and the specification's macro power, so they are estimates. The clock check of this re-run had
+not ended when this record was written, so the port skew of the fill register stays open, as does gatesim on the
+final netlist, which this re-run did not include.

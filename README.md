@@ -28,7 +28,7 @@ it, unless a row names another run. Function figures come from the bench at comm
 | pins | transaction layer west, fill and AXI4-Lite north | floorplan check passes (west 456, north 376, east 66, south 0) | route-e96-b |
 | layers | signals M1 to M7, M8/M9 power | floorplan check and sign-off `routing` pass | same |
 | Vt | SLVT at most 25% of cells | 5.2% (SLVT check) | commit e26399d, 4 threads |
-| IR drop | 3% per rail | **not yet measured by sign-off**; the flow's own estimate is 2.0% at 150 mW of cells | plan, Power grid |
+| IR drop | 3% per rail | sign-off `ir` passes: 1.93% on VDD, 2.40% on VSS (estimates: the memories have typical views only) | re-run on route-e96-c |
 | DRC, LVS | no error | sign-off `drc` and `lvs` pass | whole sign-off run |
 | hit throughput | one translation a cycle | `hit_throughput_pct` 100 | bench, `+test=workload` |
 | hit latency | at most 11 cycles | `hit_latency_max_cycles` 9 | bench, `+test=workload` |
@@ -51,17 +51,17 @@ Closed:
   clock trees, repair at two corners in both modes, routing on M2 to M7 with no router violation.
 - Sign-off `slack`, `sdc`, `constrained`, `exceptions`, `corners`, `routing`, `drc`, `lvs`, `grid`, `macros`,
   `placement`, `size`, `design`, `bench`, `coverage`, `mutants` and `goals` pass on run route-e96-b, and `rtl`,
-  `equiv`, `crossings`, `electrical` and `parasitics` on route-e96-c.
+  `equiv`, `crossings`, `electrical`, `parasitics`, `power` and `ir` on route-e96-c.
 - Own checks: scan shift through every chain, four-state reset simulation, equivalence of the synthesized and the
   layout netlists to the RTL, floorplan and SLVT checks, each seen to fail on a bad input.
 
 Open (each is a row of `signoff/pending`):
 
 - Port register skew: one fill register is 67.7 ps from the mean at SS, over the 42.6 ps limit.
-- Sign-off `power`, `ir` and `gatesim` have not passed on any layout: the first whole run could not read the final
-  netlist, because the flow gave two kinds of buffer the names of their nets. The flow is fixed. On the fixed layout
-  (route-e96-c) `rtl`, `equiv`, `crossings`, `electrical` and `parasitics` pass, and `structure` failed only on the
-  reserved port bits, which are now allowed with their reason. IR drop and power are not measured by sign-off yet.
+- Sign-off `gatesim` has not passed on the final netlist: the first whole run could not read it, because the flow
+  gave two kinds of buffer the names of their nets. The flow is fixed, and on the fixed layout (route-e96-c) `rtl`,
+  `equiv`, `crossings`, `electrical`, `parasitics`, `power` and `ir` pass; `structure` failed only on the reserved
+  port bits, which are now allowed with their reason.
 - No run is recorded in `runs/signoff.csv`, so the sign-off `record` check fails.
 - The locked limits plan 170,000 cells where the requirements give about 85,000 instances.
 - The frozen outline (run route-e96-d) has not yet had a whole sign-off run. The sign-off figures above are from
