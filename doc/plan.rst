@@ -354,6 +354,12 @@ standard-cell area with taps, placed at E = 96      14,433 um2    place-e96
 Reaching 85,000 synthesized instances would need E = 126, outside the accepted range of 16 to 96, so E is 96. The
 run names are those of the run table. The areas rest on the memories' typical-only views and are estimates.
 
+The block was planned at about 85,000 instances with E = 64. At E = 96 it synthesizes to 72,006 instances and has
+101,051 once scan, the clock tree, repair and taps are in (run route-e96-d). The 85,000 is an estimate, and taking
+E to the top of its range is how we meet it. The cell ceiling in the limits (170,000 synthesized cells) is a bound on
+synthesis, set at twice the plan because synthesis settings alone move the count by half, and is not the size
+target.
+
 RTL freeze
 ----------
 

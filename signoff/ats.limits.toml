@@ -80,3 +80,14 @@ min = 100
 [[goal]]
 figure = "bench_hit_latency_max_cycles"
 max = 11
+
+[[goal]]
+figure = "die_area_um2"
+min = 82100
+max = 82110
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.5
+max = 1.7

@@ -88,7 +88,7 @@ a link to a cache folder, and make creates it otherwise.
 | `make signoff` | the final layout and its views, a whole `signoff run`, and the own checks |
 | `make model` | the two Murphi models of the invalidation protocol (outside CI; Debian package `rumur`) |
 
-`THREADS` (8 by default) sets every tool's threads. Runs repeat exactly at a fixed thread count.
+`THREADS` (4 by default, the count at which every recorded run was made) sets every tool's threads. Runs repeat exactly at a fixed thread count.
 
 ## Documents
 
