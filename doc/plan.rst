@@ -332,6 +332,10 @@ Scan
 * The four reset synchronizer flops are the only registers off the chains. The macros are not scanned.
 * Shift runs at 200 MHz with 2.0 ns port budgets. A load of the longest chain takes about 5 us at 1,000 flops.
 * A short simulation shifts a pattern through every chain.
+* A capture simulation loads a random state into every chain, takes one capture edge with ``scan_en`` low and
+  unloads it. The state unloaded must equal the next state of the synthesized netlist, given the same state, inputs
+  and memory read data, with ``test_mode`` high, with both resets asserted, and in the ``func`` mode. It is a sample of
+  the capture logic at one random state, not a fault coverage figure, and it runs without delays.
 
 Sizing
 ------

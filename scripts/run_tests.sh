@@ -34,6 +34,7 @@ check vt make vt-check
 
 # OWN CHECKS
 check scan-shift make scan_shift
+check scan-capture make scan_capture
 check reset-x make reset_x
 check equivalence make equiv
 
