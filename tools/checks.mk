@@ -8,13 +8,13 @@ MACRO_MODELS ?= $(wildcard rtl/macros/*.sv)
 # Included after tools.mk, these targets leave the default goal to the Makefile.
 checks_default_goal := $(.DEFAULT_GOAL)
 
-.PHONY: checks scan_shift reset_x reset_x_rtl reset_x_synth reset_x_layout equiv equiv_synth equiv_layout \
-        equiv_layout_synth layout_netlist equiv_stages
+.PHONY: checks scan_shift scan_capture scan_capture_prepare reset_x reset_x_rtl reset_x_synth reset_x_layout equiv \
+        equiv_synth equiv_layout equiv_layout_synth layout_netlist equiv_stages
 
-checks: scan_shift reset_x equiv
+checks: scan_shift scan_capture reset_x equiv
 
 # Each simulation and proof takes CHECK_THREADS, so the checks run one at a time.
-.NOTPARALLEL: checks reset_x equiv
+.NOTPARALLEL: checks scan_capture reset_x equiv
 
 # NETLISTS
 # The checks read the flow's results and never rebuild them, so nothing under BUILD_DIR is a prerequisite.
@@ -68,6 +68,43 @@ scan_shift: layout_netlist
 	$(call sim_files,$(SCAN_DIR),$(LAYOUT_NETLIST) $(MACRO_MODELS) tests/cases/scan_shift_tb.sv)
 	@$(PYTHON) scripts/scan_chains.py $(SCAN_CHAIN_REPORT) $(SCAN_DIR)/chains.txt
 	$(call simulate,$(SCAN_DIR),scan_shift_tb,$(SCAN_TIMEOUT),shift,+chains=$(SCAN_DIR)/chains.txt,SCAN)
+
+# SCAN CAPTURE
+# The chains of the layout netlist load a random state, take one capture edge with scan_en low and unload.
+# The expected state comes from the synthesized netlist, with the same state put on its flops without scan,
+# the same inputs and the same macro read data. Each case is one capture: test_mode high, test_mode high with
+# both resets asserted, and the func mode.
+CAPTURE_DIR = $(CHECKS_DIR)/scan_capture
+CAPTURE_SEED ?= 1
+CAPTURE_TIMEOUT ?= 600
+CAPTURE_CASES ?= test reset func
+CAPTURE_TARGETS = $(CAPTURE_CASES:%=scan_capture_%)
+capture_args_test = +test_mode=1 +reset=0
+capture_args_reset = +test_mode=1 +reset=1
+capture_args_func = +test_mode=0 +reset=0
+capture_common = +seed=$(CAPTURE_SEED) +cycles=$$(wc -l < $(CAPTURE_DIR)/data/shift_in.mem)
+capture_reference = +role=reference $(capture_args_$*) $(capture_common) +dump=$(CAPTURE_DIR)/$*/reference.txt
+capture_layout = +role=layout $(capture_args_$*) $(capture_common) +shift_in=$(CAPTURE_DIR)/data/shift_in.mem \
+  +expected=$(CAPTURE_DIR)/$*/expected.mem +outputs=$(CAPTURE_DIR)/$*/outputs.mem
+
+.PHONY: $(CAPTURE_TARGETS)
+scan_capture: $(CAPTURE_TARGETS)
+
+scan_capture_prepare: layout_netlist
+	$(call inputs,$(SYNTH_NETLIST) $(BUILD_DIR)/1_synth.sync)
+	@echo "scan capture: $(LAYOUT_NETLIST) against $(SYNTH_NETLIST)"
+	@rm -rf $(CAPTURE_DIR) && mkdir -p $(CAPTURE_DIR)
+	@$(PYTHON) scripts/scan_capture.py prepare --layout $(LAYOUT_NETLIST) --synth $(SYNTH_NETLIST) \
+	  --sync $(BUILD_DIR)/1_synth.sync --top $(TOP) --seed $(CAPTURE_SEED) --out $(CAPTURE_DIR)/data
+	$(call sim_files,$(CAPTURE_DIR)/reference,$(SYNTH_NETLIST) $(MACRO_MODELS) $(CAPTURE_DIR)/data/hooks_reference.sv tests/cases/scan_capture_tb.sv)
+	$(call sim_files,$(CAPTURE_DIR)/layout,$(LAYOUT_NETLIST) $(MACRO_MODELS) $(CAPTURE_DIR)/data/hooks_layout.sv tests/cases/scan_capture_tb.sv)
+
+$(CAPTURE_TARGETS): scan_capture_%: scan_capture_prepare
+	@mkdir -p $(CAPTURE_DIR)/$*
+	$(call simulate,$(CAPTURE_DIR)/reference,scan_capture_tb,$(CAPTURE_TIMEOUT),$*,$(capture_reference),REFERENCE)
+	@$(PYTHON) scripts/scan_capture.py expect --prepared $(CAPTURE_DIR)/data --reference $(CAPTURE_DIR)/$*/reference.txt \
+	  --out $(CAPTURE_DIR)/$*
+	$(call simulate,$(CAPTURE_DIR)/layout,scan_capture_tb,$(CAPTURE_TIMEOUT),$*,$(capture_layout),CAPTURE)
 
 # RESET
 # Both resets held, then released with idle inputs: sinks ready, then not.
