@@ -28,6 +28,7 @@ MODES = $(CONSTRAINTS) $(SHIFT_SDC_FILE)
 FORCE:
 
 all: finish
+.DEFAULT_GOAL := all
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place.png $(BUILD_DIR)/reports/3_place.timing.rpt
@@ -162,23 +163,43 @@ $(BUILD_DIR)/6_final.png: $(STAMPS)/6_final_image.sum
 	$(call image,$(BUILD_DIR)/6_final.def,$@)
 
 # HAND-OFF VIEWS
-# Each corner's timing view and parasitics come from a session that loads that corner alone; the views
-# read all of flow/config.tcl.
+# The views read the revision's final files as they stand and never rebuild them, so that the ECO's layout,
+# which its own script writes under the same names, is handed on by the same rules. Each corner's timing view
+# and parasitics come from a session that loads that corner alone; the views read all of flow/config.tcl.
 HANDOFF_DIR = $(BUILD_DIR)/handoff
-HANDOFF_CORNERS = SS FF
-handoff: $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.lib) $(HANDOFF_DIR)/$(TOP).lef
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_INPUTS = $(addprefix $(BUILD_DIR)/6_final.,odb def v gds)
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(TOP),.odb .def .gds .lef .v .sdc .pins.tsv)
+TYPICAL_LIB_FILES = $(foreach vt,$(SYNTH_VTS),$(call vt_libs,$(vt),TT)) $(MACROS:%=$(LIB_DIR)/%.lib)
+handoff_libs_SS = $(SLOW_LIB_FILES)
+handoff_libs_TT = $(TYPICAL_LIB_FILES)
+handoff_libs_FF = $(FAST_LIB_FILES)
 
+# $(1) script, $(2) log, $(3) further settings
+handoff_session = $(call layout_session,$(1),$(HANDOFF_DIR)/logs/$(2).log,$(3))
+
+# The sessions run one at a time, since each holds the whole block.
+.PHONY: handoff-inputs
+.NOTPARALLEL: handoff
+handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef) $(HANDOFF_FILES)
+	$(PYTHON) scripts/check_handoff_pins.py --top $(TOP) --netlist $(BUILD_DIR)/6_final.v --lef $(HANDOFF_DIR)/$(TOP).lef \
+	  --verilog $(HANDOFF_DIR)/$(TOP).v --liberty $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.lib)
+
+handoff-inputs:
+	@for file in $(HANDOFF_INPUTS); do test -s $$file || { echo "missing input $$file"; exit 1; }; done
+
+# TT has no corner of its own in the flow, so its session reads the typical libraries as the slow ones.
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call content_sum,handoff_$(corner),$(BUILD_DIR)/6_final.odb \
-    $(SETUP) $(MODES) flow/timing.tcl flow/handoff_timing.tcl,$(BUILD_DIR)/6_final.odb,$(LAYOUT_ENV) CORNER=$(corner),END)))
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(STAMPS)/handoff_%.sum
-	@mkdir -p $(@D)
-	$(call layout,flow/handoff_timing.tcl,handoff_$*,CORNER=$*)
+    $(SETUP) $(MODES) flow/timing.tcl flow/handoff_timing.tcl,handoff-inputs,$(strip \
+    $(LAYOUT_ENV) CORNER=$(corner) LIB_FILES="$(handoff_libs_$(corner))"),END)))
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(STAMPS)/handoff_%.sum
+	$(call handoff_session,flow/handoff_timing.tcl,$*,CORNER=$* LIB_FILES="$(handoff_libs_$*)")
 
-$(eval $(call content_sum,handoff_views,$(BUILD_DIR)/6_final.odb $(SETUP) $(MODES) flow/handoff_views.tcl,$(BUILD_DIR)/6_final.odb,$(LAYOUT_ENV),END))
-$(HANDOFF_DIR)/$(TOP).lef: $(STAMPS)/handoff_views.sum $(BUILD_DIR)/6_final.gds
-	@mkdir -p $(@D)
-	$(call layout,flow/handoff_views.tcl,handoff_views)
-	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
+$(eval $(call content_sum,handoff_views,$(HANDOFF_INPUTS) $(HANDOFF_DIR)/$(TOP)_SS.spef $(SETUP) $(MODES) \
+    flow/handoff_views.tcl,$(HANDOFF_DIR)/$(TOP)_SS.spef,$(LAYOUT_ENV),END))
+$(HANDOFF_FILES) &: $(STAMPS)/handoff_views.sum
+	$(call handoff_session,flow/handoff_views.tcl,views)
+	@for suffix in odb def gds; do cp $(BUILD_DIR)/6_final.$$suffix $(HANDOFF_DIR)/$(TOP).$$suffix; done
 
 # FLOW CHECK
 # The routed layout passes when the final report shows no router violation and no negative slack, or

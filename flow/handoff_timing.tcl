@@ -14,10 +14,26 @@ set handoff_dir $build/handoff
 file mkdir $handoff_dir
 
 # PARASITICS
+# The views carry the budgets signed off, not the flow's margin on the completion ports.
+unset -nocomplain flow_completion_budget
 extract_for_timing $handoff_dir/${top}_$corner.spef
 read_constraints
 
 # TIMING VIEW
-write_timing_model -library_name ${top}_$corner -cell_name $top $handoff_dir/${top}_$corner.lib
+set liberty $handoff_dir/${top}_$corner.lib
+write_timing_model -library_name ${top}_$corner -cell_name $top $liberty
 puts [format "%s, ports without driving cells: worst setup %.1f ps, worst hold %.1f ps" $corner \
   [worst_slack_ps max] [worst_slack_ps min]]
+
+# ESTIMATES
+# Every corner reads the memories' one typical view, so the note goes into the view itself, where a reader of
+# the figures finds it.
+set file [open $liberty]
+set model [read $file]
+close $file
+set file [open $liberty w]
+puts $file "/* $top at $corner, from the routed layout with extracted wires and the constraints signed off, ports"
+puts $file "   without driving cells. The SRAM macros (fakeram_*, fakeregfile_*) have a typical view only, which this"
+puts $file "   corner reads with a 10% derate, so every figure that passes through a macro is an estimate. */"
+puts -nonewline $file $model
+close $file

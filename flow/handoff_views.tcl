@@ -3,10 +3,12 @@ set stage_input 6_final
 set clock_tree_built 1
 source flow/setup.tcl
 set handoff_dir $build/handoff
-unset flow_completion_budget
-estimate_parasitics -placement
+unset -nocomplain flow_completion_budget
+
+# The port budgets count from the mean clock arrival at the registers, and the written constraints name a
+# register that stands for it. That arrival is taken on the wires extracted for the slow corner's view.
+read_spef $handoff_dir/${top}_SS.spef
 read_constraints
-file mkdir $handoff_dir
 
 # VIEWS
 write_abstract_lef -bloat_occupied_layers $handoff_dir/$top.lef
