@@ -44,6 +44,12 @@ LAYOUT_ENV = TOP=$(TOP) BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC_
 layout = @echo "$(LAYPNR) $(1) > $(BUILD_DIR)/logs/$(2).log"; $(LAYOUT_ENV) $(3) $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(BUILD_DIR)/logs/$(2).log $(1) > /dev/null \
          || { grep -B2 -A2 -E 'ERROR|Error' $(BUILD_DIR)/logs/$(2).log | tail -20; exit 1; }
 
+# A session whose log goes elsewhere than the build's logs folder
+# $(1) script, $(2) log file, $(3) further settings
+layout_session = @mkdir -p $(dir $(2)); echo "$(LAYPNR) $(1) > $(2)"; \
+  $(LAYOUT_ENV) $(3) $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null \
+  || { grep -B2 -A2 -E 'ERROR|Error' $(2) | tail -20; exit 1; }
+
 # GDS
 # KLayout merges the cells' layouts into the routed DEF. The memories have no layout and stay empty cells.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
