@@ -5,7 +5,8 @@ We checked the plan by reading it against the requirements and working concrete 
 recomputing its area, budgets and rates. Each row is a fault shown by such a case, with the fix that *Plan of the ATS
 translation agent* now carries. Rows 1 to 10 come from the first reading, rows 11 to 16 from a second reading of the
 fixed plan. Rows 17 to 21 are faults that the protocol models and the testbench found in the specification and the
-RTL after that, with the same columns.
+RTL after that, with the same columns. Row 22 comes from the mutation check, and rows 23 to 34 from a reading of the
+request admission that row 22 changed, against the requirements, the plan and the interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -181,6 +182,87 @@ RTL after that, with the same columns.
      - A completion waiting behind the offered one is not on the port yet, so its R, W and X are cleared as soon as its
        entry matches.
      - ``+test=invalidate`` (INV_COMMAND written from 8 cycles before to 14 cycles after an offered hit)
+
+   * - 22
+     - ``treq_ready`` admits a request only with an in-flight entry reserved for it, so the 64-deep request queue never
+       holds more than two requests, and a mutant that never writes the queue survives every bench run. The queue
+       cannot absorb a burst while the in-flight table is full or the completion port is stalled.
+     - high
+     - The queue takes requests while a cause of waiting lasts (a stall, or no free in-flight entry) and fewer than 64
+       wait. Once the cause is gone, ``treq_ready`` stays low until the queue is empty (row 16). The latency bound is
+       stated for the requests it covers.
+     - ``+test=queue_fill``, ``+test=backpressure`` (64 queued), the queue write-enable mutant caught
+   * - 23
+     - The plan and the interface specification time an issue slot's ``treq_ready`` gap differently, and with two slots
+       in consecutive cycles a request held back by the first would issue late and miss 11 cycles.
+     - high
+     - The arbiter never grants slots in consecutive cycles. The specification now says so, and that a request held
+       back by a slot issues in the next cycle.
+     - the latency check of every bench run
+   * - 24
+     - A request accepted in the cycle after a stall ends, while requests still wait and no entry is free, completes
+       about 100 cycles later.
+     - high
+     - None to the rule. The queue must take requests while the in-flight table is full, and such a request is
+       accepted while others wait, so the specification leaves it out of the bound's set in so many words.
+     - ``+test=queue_fill`` (latency checked only for the covered set)
+   * - 25
+     - The plan still stated the old admission rule, which stops near E + 2 requests under a stall.
+     - high
+     - The plan now describes the queue's admission and the drain.
+     - none needed (text)
+   * - 26
+     - The plan's latency condition (tcpl_ready high from acceptance) admits a request accepted in the cycle after a
+       stall, which is ordered behind the stalled completions and takes 16 cycles at E = 16.
+     - high
+     - Both documents require ``tcpl_ready`` high from the cycle before acceptance.
+     - the latency check of every bench run
+   * - 27
+     - "For a request that waited in the request queue the order of lookup and fill is free" lets a request that waited
+       hundreds of cycles return an entry that a fill replaced long before its lookup.
+     - high
+     - A request sees every fill transferred 16 or more cycles before its issue, and only later fills may go either
+       way.
+     - the reference model's fill windows; no directed test of a long-queued request yet
+   * - 28
+     - "No parked completion waits" was not defined, so ``treq_ready`` and the E/D rate were open to two readings.
+     - medium
+     - A parked completion is an undelayed one that found the output register busy and has not left.
+     - ``+test=delay`` (rates within 5% of E/D)
+   * - 29
+     - The rate E/D has no cap, so at E = 96 any D under 96 reads as more than one translation a cycle.
+     - medium
+     - The rate is the lesser of E/D and one a cycle.
+     - ``+test=delay``
+   * - 30
+     - The admission example said ``treq_ready`` returns once the queue has drained, but the rule for an empty queue
+       also waits for the parked completions, about 64 + E cycles after ``tcpl_ready`` rises.
+     - medium
+     - The example now gives both phases.
+     - ``+test=queue_fill``
+   * - 31
+     - A one-cycle stall under full-rate hits closes the intake for about nine cycles until the parked completion
+       leaves, so periodic short stalls halve the accepted rate.
+     - medium
+     - None. No rate is specified under back-pressure, and the drain keeps the bound for the requests after it.
+     - none
+   * - 32
+     - The cycle in which a translation starts to be in flight read as two cycles after acceptance in one place and
+       as its issue, one cycle after acceptance, in another.
+     - medium
+     - A translation is in flight from the cycle after its issue, two cycles after acceptance when no request waits.
+     - ``+test=invalidate`` (INV_COMMAND swept across acceptance)
+   * - 33
+     - STATUS bit 16 did not say whether it counts the port register, and nothing reports the queue's fill level.
+     - low
+     - Bit 16 is W > 0. The fill level is not reported, since no requirement asks for it.
+     - ``+test=config``
+   * - 34
+     - The protocol models leave out the request queue, yet requests can now wait through an invalidation's whole life.
+     - low
+     - None to the models. A queued request reaches the in-flight table like any other and is compared there, and the
+       fill rule of row 27 covers what it reads.
+     - none
 
 The macro area, the pin counts per edge, the ``tcpl`` path at 425 ps, the hold buffer's size against E, the dropped
 race invalidation and scan shift with synchronous resets were worked through the same way with no fault found. Every

@@ -354,9 +354,10 @@ A UR from the context (disabled function, or a PASID not allowed) takes preceden
 
 A held completion is released D cycles after its request was accepted. It leaves no earlier than its release time and
 no earlier than an undelayed completion would. While ``tcpl_ready`` is high it leaves at most 16 cycles after its
-release time, plus one cycle for each other completion that leaves in between. A held translation keeps its in-flight
+release time, or after its build stage if that comes later, plus one cycle for each other completion that leaves in
+between. A request that waited in the request queue can reach its build stage after its release time. A held translation keeps its in-flight
 entry until its completion leaves. With E in-flight entries and every request held for D cycles (D of 16 or more), the
-rate is E/D translations a cycle within 5%.
+rate is the lesser of E/D and one translation a cycle, within 5%.
 
 Invalidation
 ------------
@@ -381,8 +382,8 @@ Each of the 32 ITags is free, allocated or issued:
    greater than its target, and no translation holds its mark. RETIRED_COUNT counts each freed ITag. A duplicate
    completion can take the count past the target, so the comparison is not one of equality.
 
-A translation is in flight from the cycle that it leaves the request queue, two cycles after acceptance when the queue
-is empty, until its completion leaves. A marked translation, and every translation that matches the invalidation
+A translation is in flight from the cycle after its issue (see Request admission), two cycles after acceptance when
+no request waits, until its completion leaves. A marked translation, and every translation that matches the invalidation
 between its compare and its ``ireq`` transfer, completes with R, W and X cleared. The rest of its completion is
 unchanged. A completion that ``tcpl_valid`` already offers when its match shows is the exception: it leaves unchanged,
 and ``ireq_valid`` is not raised until it has left. So no completion of a matching translation that was in flight when
@@ -409,28 +410,62 @@ ITags are allocated in turn to make this unlikely.
 Pipeline and rates
 ------------------
 
-An undelayed hit accepted while the request queue is empty raises ``tcpl_valid`` 9 cycles after its acceptance. The
-requirement's bound is 11 cycles. It holds for every undelayed completion of a request accepted while the request queue
-is empty and an in-flight entry is free, with ``tcpl_ready`` high from its acceptance to its transfer.
+An undelayed hit accepted into an idle pipeline raises ``tcpl_valid`` 9 cycles after its acceptance. The
+requirement's bound is 11 cycles. It holds for every undelayed completion of a request accepted in a cycle that follows
+one ending with W = 0 (see Request admission), with ``tcpl_ready`` high from the cycle before its acceptance to its
+transfer. Requests accepted while others wait in the request queue are not covered.
 
 * Hits sustain one translation a cycle: ``treq_ready`` stays high and every request is accepted, as long as
   ``tcpl_ready`` stays high and no extra use of a pipeline stage is pending.
 * The pipeline never stalls. A completion that finds the output register busy is parked in the hold buffer and leaves
   as soon as the output is free. The hold buffer has 128 slots, more than the in-flight entries.
-* A request that finds no free in-flight entry waits in the 64-deep request queue. While the queue holds a request,
-  ``treq_ready`` may stay low until the queue is empty again, so that requests accepted after a stall meet the latency
-  bound.
 * An extra use of a stage (an AXI4-Lite access to the context table or the schedule, a waiting fill, or a held
   completion that finds no free output cycle) takes an empty issue slot. The slot is made where requests leave the
   request queue, by holding back the next request for one cycle, and ``treq_ready`` is low for that cycle.
+
+Request admission
+~~~~~~~~~~~~~~~~~
+
+A request issues when it leaves the port register or the request queue for its in-flight entry, at the earliest in
+the cycle after its acceptance. A request that does not issue in that cycle enters the 64-deep request queue at its
+end. The exception is a request held back by an issue slot while the queue is empty, which stays in the port register
+and issues in the next cycle. Requests leave the queue in order.
+
+For a cycle t we use:
+
+* W(t), the number of requests in the request queue at the end of cycle t.
+* U(t), the number of accepted requests that have not issued by the end of cycle t. It counts the queue, the request
+  accepted in cycle t and a request held back by a slot.
+* A cause of waiting in cycle t, which is either a stall (``tcpl_valid`` high and ``tcpl_ready`` low) or the lack of
+  a free in-flight entry (each of the E entries holds a translation that issued before cycle t and whose completion
+  had not left before cycle t).
+
+``treq_ready`` is a register output, and outside reset its value in cycle t + 1 follows from cycle t:
+
+* It is low in the cycle of an issue slot. Issue slots never fall in two consecutive cycles, so a request held back
+  by a slot issues in the next cycle.
+* It is low when U(t) is 64. U therefore never exceeds 64, and the queue never overflows.
+* Otherwise, with W(t) = 0, it is high when cycle t has a stall, or when a request accepted in cycle t + 1 finds a free
+  in-flight entry on its issue in cycle t + 2 and no parked completion waits for the output. The entry count takes in
+  every request accepted before it and the completion that leaves in cycle t + 1 if ``tcpl_ready`` stays high. A
+  parked completion is an undelayed one that found the output register busy and has not left.
+* Otherwise, with W(t) > 0, it is high when every cycle after the last one that ended with W = 0, up to and including
+  cycle t, has a cause of waiting. Once a cycle without a cause has passed, ``treq_ready`` stays low until the cycle
+  after the first one that ends with W = 0 again, so requests accepted after a stall meet the latency bound.
+
+For example, with ``tcpl_ready`` low and a request offered in every cycle from idle, E + 64 requests are accepted in
+consecutive cycles, E that take the in-flight entries and 64 that wait. ``treq_ready`` is low in the cycle after the
+last of them. After ``tcpl_ready`` rises it stays low until the queue has drained and, by the rule for W = 0, until
+no parked completion waits, about 64 + E cycles later.
 
 Fill and lookup
 ~~~~~~~~~~~~~~~
 
 A fill writes its bank in a cycle when no lookup reads that bank. ``fill_ready`` is low while an accepted fill waits to
 be written. After a fill has waited 4 cycles, an issue slot is taken for it, so every fill is written at most 16 cycles
-after its transfer. A lookup that reads the bank after the write sees the new entry. For a request accepted within 16
-cycles of a fill of its set and way, or one that waited in the request queue, the order of lookup and fill is free.
+after its transfer. A lookup that reads the bank after the write sees the new entry, so a request sees every fill
+transferred 16 or more cycles before its issue. For a fill of its set and way transferred later, the order of lookup
+and fill is free.
 
 Configuration registers
 -----------------------
@@ -466,7 +501,7 @@ write-only register returns zero with OKAY.
      - STATUS
      - RO
      -
-     - 7:0 in-flight entries in use, 11:8 invalidations in the command queue, 16 request queue not empty, 17 fill
+     - 7:0 in-flight entries in use, 11:8 invalidations in the command queue, 16 request queue not empty (W > 0), 17 fill
        waiting
    * - 0x010
      - INV_ADDR_LO

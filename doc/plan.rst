@@ -157,9 +157,9 @@ cycle  stage      work
 9      out        ``tcpl_valid`` high
 =====  =========  ====================================================================================================
 
-The bound of 11 cycles holds for every undelayed completion of a request accepted while the request queue is empty,
-with ``tcpl_ready`` high from its acceptance to its transfer (*Interface of the ATS translation agent*, section
-Pipeline and rates). The two spare cycles are kept for transport stages that the layout may need. Of the stages that
+The bound of 11 cycles holds for every undelayed completion of a request accepted while no other request waits,
+with ``tcpl_ready`` high from the cycle before its acceptance to its transfer (*Interface of the ATS translation
+agent*, section Pipeline and rates). The two spare cycles are kept for transport stages that the layout may need. Of the stages that
 start at a macro, the read stage is the tightest. At the slow corner it has 851 - 25 = 826 ps, of which
 the access takes 218 ps plus the 10% derate, about 240 ps, leaving about 586 ps for the bank select, at most one bank
 height of wire and setup (estimate).
@@ -181,9 +181,11 @@ table or the schedule, a fill that has waited 4 cycles, and a held completion th
 * One slot is granted a cycle, fills first, then configuration accesses, then releases. A fill asks for a slot at
   most once in 5 cycles and a configuration access at most once for each AXI4-Lite command, so releases are never
   shut out.
-* A request that finds no free in-flight entry waits in the queue. While the queue holds a request, ``treq_ready``
-  stays low until the queue is empty again. Without this, one stall under full-rate traffic would leave a backlog
-  that never drains, and every later hit would go through the queue past 11 cycles.
+* A request that finds no free in-flight entry, or arrives while a completion is stalled by ``tcpl_ready``, waits in
+  the queue. The queue takes up to 64 such requests for as long as the cause lasts, so a burst is absorbed while the
+  in-flight table is full or the completion port is stalled. Once the cause is gone, ``treq_ready`` stays low until
+  the queue is empty again. Without this drain, one stall under full-rate traffic would leave a backlog that never
+  drains, and every later hit would go through the queue past 11 cycles.
 * The pipeline itself never stalls. A completion that finds the output register busy is parked in the hold buffer
   (128 slots, more than E) and leaves as soon as the output is free.
 
@@ -370,6 +372,10 @@ RTL freeze
 The RTL is frozen at commit 8775c3c. After it, the bench, coverage, mutants, both protocol models and a whole
 sign-off run of the routed block called for no further RTL change; what remains open is in the layout. A later RTL
 change needs a reason from a report, a review or a failing test, written in its commit.
+
+One such change followed. The request queue was used as a two-entry buffer, because ``treq_ready`` admitted a request
+only with an in-flight entry reserved for it, and a mutant on the queue's write enable survived every bench run. The
+intake now admits requests into the queue while a cause of waiting lasts and the queue has room.
 
 The outline follows from the routed standard-cell area of run route-e96-c, 15,900 um2 with taps and without fill.
 

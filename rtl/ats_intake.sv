@@ -428,7 +428,7 @@ module ats_intake #(
   // ENTRY CREDIT
   // slack counts the entries that no accepted request has claimed. treq_ready rises only when a request taken
   // in the next cycle finds its entry by the cycle after, counting the completion that leaves next cycle while
-  // tcpl_ready stays high. The late treq_valid and tcpl_ready only select among precomputed terms.
+  // tcpl_ready stays high.
   logic signed [8:0] slack_q;
   logic signed [8:0] slack_base;
   logic signed [8:0] slack_stay;
@@ -437,7 +437,6 @@ module ats_intake #(
   logic              credit_idle_move;
   logic              credit_taken_stay;
   logic              credit_taken_move;
-  logic              credit;
 
   assign slack_base = slack_q + $signed({8'd0, free_valid});
   assign slack_stay = slack_base + $signed({8'd0, cpl_offer_stay});
@@ -448,15 +447,6 @@ module ats_intake #(
   assign credit_taken_stay = slack_stay >= 9'sd2;
   assign credit_taken_move = slack_move >= 9'sd1;
 
-  always_comb begin
-    case ({accept, cpl_xfer})
-      2'b00:   credit = credit_idle_stay;
-      2'b01:   credit = credit_idle_move;
-      2'b10:   credit = credit_taken_stay;
-      default: credit = credit_taken_move;
-    endcase
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       slack_q <= 9'(E);
@@ -465,16 +455,60 @@ module ats_intake #(
     end
   end
 
+  // QUEUE ROOM
+  // unissued counts the accepted requests that have not issued, the one in the port register included. It must
+  // stay at 64 or below, so treq_ready falls in the cycle after it reaches 64.
+  logic [6:0] unissued;
+  logic       room_idle;
+  logic       room_taken;
+
+  assign unissued   = queue_count_q + 7'(port_valid_q);
+  assign room_idle  = issue ? (unissued <= 7'd64) : (unissued <= 7'd63);
+  assign room_taken = issue ? (unissued <= 7'd63) : (unissued <= 7'd62);
+
   // TREQ_READY
-  // While tcpl_ready holds an offered completion, requests are taken into free entries and then into the queue.
-  // Otherwise a request is taken only with an entry for it, and not while parked completions drain. After a
-  // stall the queue drains before the next request is taken, so requests taken later meet the latency bound.
-  // A granted slot lowers treq_ready for its cycle.
+  // With the queue empty, a request is taken while tcpl_ready holds an offered completion, or else only with an
+  // entry for it and no parked completions draining. While requests wait in the queue, requests are taken for as
+  // long as the stall or the lack of a free entry lasts. After that the queue drains before the next request is
+  // taken, so requests taken later meet the latency bound. A granted slot lowers treq_ready for its cycle.
+  logic drain_q;
+  logic no_entry;
+  logic queue_empty_next;
+  logic stall_idle;
+  logic stall_taken;
+  logic open_idle_stay;
+  logic open_idle_move;
+  logic open_taken_stay;
+  logic open_taken_move;
+  logic admit;
+
+  assign no_entry         = ~any_available;
+  assign queue_empty_next = queue_count_next == '0;
+
+  assign stall_idle      = queue_empty_next | (~drain_q & room_idle);
+  assign stall_taken     = queue_empty_next | (~drain_q & room_taken);
+  assign open_idle_stay  = queue_empty_next ? (credit_idle_stay & ~cpl_pause) : (~drain_q & no_entry & room_idle);
+  assign open_idle_move  = queue_empty_next ? (credit_idle_move & ~cpl_pause) : (~drain_q & no_entry & room_idle);
+  assign open_taken_stay = queue_empty_next ? (credit_taken_stay & ~cpl_pause) : (~drain_q & no_entry & room_taken);
+  assign open_taken_move = queue_empty_next ? (credit_taken_move & ~cpl_pause) : (~drain_q & no_entry & room_taken);
+
+  // The late treq_valid and tcpl_ready only select. cpl_xfer and cpl_stall are never high together.
+  always_comb begin
+    case ({accept, cpl_xfer})
+      2'b00:   admit = cpl_stall ? stall_idle : open_idle_stay;
+      2'b01:   admit = open_idle_move;
+      2'b10:   admit = cpl_stall ? stall_taken : open_taken_stay;
+      default: admit = open_taken_move;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= 1'b0;
+      drain_q <= 1'b0;
     end else begin
-      ready_q <= ~slot_next & (queue_count_next == '0) & (cpl_stall | (credit & ~cpl_pause));
+      ready_q <= ~slot_next & admit;
+      drain_q <= ~queue_empty_next & (drain_q | ~(cpl_stall | no_entry));
     end
   end
 
@@ -491,6 +525,8 @@ module ats_intake #(
 
   // CHECKS
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(enqueue && queue_count_q == 7'd64));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) queue_count_q <= 7'd64 && unissued <= 7'd64);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(cpl_xfer && cpl_stall));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(issue && (busy_q[alloc_index] && !free_onehot[alloc_index])));
 
 endmodule
