@@ -57,7 +57,7 @@ set useful_skew_margin_ps 25
 set useful_skew_step_ps 20                ;# one buffer of the chain at SS
 set useful_skew_buffer BUFx4f_ASAP7_75t_L
 set repair_area_per_period 10             ;# % of area that 1 % of the period is worth
-set hold_margin_ps 5
+set hold_margin_ps 10                     ;# sign-off read the fill and AXI input holds at FF 5 ps under the flow
 set test_control_slew_margin_pct 25       ;# scan_en and test_mode trees, repaired with case analysis lifted
 
 # ROUTING
