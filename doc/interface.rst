@@ -445,10 +445,10 @@ For a cycle t we use:
 * It is low in the cycle of an issue slot. Issue slots never fall in two consecutive cycles, so a request held back
   by a slot issues in the next cycle.
 * It is low when U(t) is 64. U therefore never exceeds 64, and the queue never overflows.
-* Otherwise, with W(t) = 0, it is high when cycle t has a stall, or when a request accepted in cycle t + 1 finds a free
-  in-flight entry on its issue in cycle t + 2 and no parked completion waits for the output. The entry count takes in
-  every request accepted before it and the completion that leaves in cycle t + 1 if ``tcpl_ready`` stays high. A
-  parked completion is an undelayed one that found the output register busy and has not left.
+* Otherwise, with W(t) = 0, it is high when cycle t has a stall, or when a request accepted in cycle t + 1 finds a
+  free in-flight entry on its issue in cycle t + 2 and no parked completion waits for the output. The entry count takes in every request accepted before it and the completion offered in
+  cycle t + 1, which leaves then unless ``tcpl_ready`` is low, when cycle t + 1 is a stall. A parked completion is an
+  undelayed one that found the output register busy and has not left.
 * Otherwise, with W(t) > 0, it is high when every cycle after the last one that ended with W = 0, up to and including
   cycle t, has a cause of waiting. Once a cycle without a cause has passed, ``treq_ready`` stays low until the cycle
   after the first one that ends with W = 0 again, so requests accepted after a stall meet the latency bound.
@@ -457,6 +457,13 @@ For example, with ``tcpl_ready`` low and a request offered in every cycle from i
 consecutive cycles, E that take the in-flight entries and 64 that wait. ``treq_ready`` is low in the cycle after the
 last of them. After ``tcpl_ready`` rises it stays low until the queue has drained and, by the rule for W = 0, until
 no parked completion waits, about 64 + E cycles later.
+
+With ``tcpl_ready`` high, an empty queue takes no request while the in-flight table is full, and while requests
+wait, the first completion to leave ends the lack of a free entry. Requests therefore wait outside the block while
+delayed translations fill the table, and the queue fills under a stall. A delay counts from acceptance, so a request
+that waited in the queue would hold its entry for less than D cycles. With the queue filling under a full table, the
+bench's rate with every request held rose to 150% to 223% of E/D for D of 1.5E to 4E (``+test=delay`` on that variant
+of the intake, which was not kept).
 
 Fill and lookup
 ~~~~~~~~~~~~~~~
