@@ -36,7 +36,8 @@
     "seconds": 8,
     "plusargs": ["+test=workload", "+test=delay", "+test=inject", "+test=invalidate", "+test=itag",
                  "+test=fill", "+test=config", "+test=reset_core", "+test=reset_cfg",
-                 "+test=backpressure", "+test=random +seed=1", "+test=random +seed=2"],
+                 "+test=backpressure", "+test=random +seed=1", "+test=random +seed=2",
+                 "+test=queue_fill"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",

@@ -1303,6 +1303,7 @@ module ats_tb;
         "reset_cfg": test_reset_cfg();
         "backpressure": test_backpressure();
         "random": test_random();
+        "queue_fill": test_queue_fill();
         default: bench_fail($sformatf("unknown test %s", test_name));
       endcase
       finish();

@@ -726,11 +726,42 @@
         wait_idle();
       end
 
+      // G: as F, but hits of both PASIDs enter flight one a cycle while the first invalidation is transferred and
+      // the second is allocated and compared right behind it
+      for (int round = 0; round < 4; round++) begin
+        logic [51:0] vpn;
+        int pa;
+        int pb;
+        int n0;
+        longint t0;
+        vpn = rnd52();
+        pa = map_page(F_A, vpn, 20'h4d4d4 ^ 20'(round), 0, 6'b001111, -1, cycle + 1);
+        pb = map_page(F_A, vpn, 20'h5e5e5 ^ 20'(round), 0, 6'b001111, -1, cycle + 1);
+        wait_fills();
+        wait_idle();
+        n0 = ireq_count;
+        set_ireq_ready(0);
+        invalidate(vpn, pages[pa].pasid, 1, 0);
+        wait_ireq_valid();
+        invalidate(vpn, pages[pb].pasid, 1, 0);
+        t0 = cycle + 2;
+        for (int k = 0; k < 48; k++)
+          send(page_rwx(((k + round) % 2) ? pb : pa), t0 + k);
+        wait_until(t0 + 6 + 2 * round);
+        set_ireq_ready(-1);
+        wait_ireq_xfers(n0 + 2);
+        wait_idle();
+        $display("invalidate G: transfers at %0d and %0d, ireq_valid of the second from %0d, hits from %0d to %0d",
+                 model.uses[model.uses.size() - 2].t_xfer, model.uses[model.uses.size() - 1].t_xfer,
+                 model.uses[model.uses.size() - 1].t_rise, t0 + 1, t0 + 48);
+      end
+
       offered_sweep();
       race_pair();
       check_counters("invalidate");
       set_inject(0);
       entry_sweep();
+      late_sweep();
     endtask
 
     // OFFERED COMPLETION AND THE COMPARE
@@ -1021,6 +1052,113 @@
         wait_cycles(auto_delay_max + 2 * ITAG_MARGIN);
         check_itag_busy("every ITag used once after the reset that ended the entry sweep");
       end
+    endtask
+
+    // No invalidation waiting or presented, with held translations left in flight.
+    task wait_presenter_idle(input int limit = 2000);
+      int n;
+      n = 0;
+      while ((treq_q.size() || treq_valid === 1'b1 || model.pending_commands() || model.ireq_now != null) && n < limit) begin
+        @(posedge clk);
+        n++;
+      end
+      if (n >= limit)
+        bench_fail($sformatf("presenter not idle after %0d cycles", limit));
+      wait_cycles(4);
+    endtask
+
+    // HITS ENTERING FLIGHT AROUND THE FIRST IREQ_VALID, ON EVERY IN-FLIGHT ENTRY
+    // Long holds take the entries one at a time. Before each hold, ten hits of one page enter flight from three
+    // cycles before to one cycle after the first ireq_valid of an invalidation of that page, which is transferred
+    // in that cycle. Hits under the invalidated PASID and under another PASID alternate. Those in flight by the
+    // transfer must leave with R, W and X cleared, and the others unchanged. A core reset ends the sweep.
+    task late_sweep();
+      int n_entries;
+      int hold_d;
+      int pm;
+      int po;
+      int hp;
+      int reached;
+      logic [51:0] vpn;
+      logic [15:0] tag;
+      txn_c x;
+      longint t_start;
+      n_entries = inflight_entries;
+      hold_d = 600 * n_entries;     // outlasts the sweep
+      if (hold_d > 65535)
+        hold_d = 65535;
+      contexts(0);
+      ctx_program(F_HOLD, ctx_value[F_HOLD]);
+      vpn = vpn_in_set(rnd52(), fresh_set(2), seed_of(F_A));
+      pm = map_page(F_A, vpn, 20'h1d1d1, 0, 6'b001111, -1, cycle + 1);
+      po = map_page(F_A, vpn, 20'h2e2e2, 0, 6'b001111, -1, cycle + 1);
+      hp = map_page(F_HOLD, vpn_in_set(rnd52(), fresh_set(6), seed_of(F_HOLD)), 20'h3f3f3, 0, 6'b001111, -1, cycle + 1);
+      wait_fills();
+      sch_all(make_sched(1, ACT_HOLD, 0, hold_d, 1, F_HOLD, 0, 0, 0, 0));
+      set_inject(1);
+      auto_icpl = 1;
+      auto_cc = 1;
+      inv_setup(vpn, pages[pm].pasid, 1, 0);
+      wait_idle();
+      wait_itags_free();
+
+      t_start = cycle;
+      reached = 0;
+      for (int e = 0; e < n_entries; e++) begin
+        int late[2];
+        late = '{0, 0};
+        rd_check(A_STATUS, {24'd0, 8'(e)}, 32'h0000_00ff, $sformatf("late sweep %0d: STATUS", e));
+        for (int k = 0; k < 10; k++) begin
+          bit same;
+          longint t;
+          longint rel;
+          inv_c u;
+          same = (k % 2 == 0);
+          wait_presenter_idle();
+          @(posedge cfg_clk);
+          t = cycle + 10;
+          tag = next_tag;
+          send(page_rwx(same ? pm : po), t + 6 + k / 2);
+          inv_command_at(t);
+          wait_completed(tag, x);
+          wait_presenter_idle();
+          u = last_command();
+          model.checks += 2;
+          if (x == null || u == null || u.t_xfer == NEVER) begin
+            bench_fail($sformatf("late sweep %0d: hit or Invalidate Request missing", e));
+            continue;
+          end
+          rel = x.a + 2 - u.t_rise;
+          if (rel == -1 && u.t_xfer == u.t_rise)
+            late[same ? 0 : 1]++;
+          if (same && x.a + 2 <= u.t_xfer && x.c >= u.t_rise && x.cpl[50:48] != 3'b000)
+            bench_fail($sformatf("late sweep %0d: tag %0h in flight from %0d left at %0d with RWX=%b, ITag %0d presented at %0d and transferred at %0d",
+                                 e, x.req[15:0], x.a + 2, x.c, x.cpl[50:48], u.itag, u.t_rise, u.t_xfer));
+          if (!same && x.cpl[50:48] != 3'b111)
+            bench_fail($sformatf("late sweep %0d: tag %0h under another PASID in flight from %0d left with RWX=%b, ITag %0d presented at %0d",
+                                 e, x.req[15:0], x.a + 2, x.cpl[50:48], u.itag, u.t_rise));
+        end
+        model.checks++;
+        if (late[0] == 0 || late[1] == 0)
+          bench_fail($sformatf("late sweep %0d: no hit of each PASID entered flight in the cycle before ireq_valid rose (%0d and %0d)",
+                               e, late[0], late[1]));
+        else
+          reached++;
+        if (e + 1 < n_entries) begin
+          tag = next_tag;
+          send(page_rwx(hp), cycle + 2);
+          wait_accepted(tag, x);
+          model.checks++;
+          if (x != null && !x.maybe_held)
+            bench_fail($sformatf("late sweep %0d: the hold of tag %0h does not hold", e, tag));
+        end
+      end
+      $display("late sweep: %0d of %0d entries with hits entering flight the cycle before ireq_valid, %0d cycles",
+               reached, n_entries, cycle - t_start);
+      wait_itags_free();
+      core_reset(2, 0);
+      wait_cycles(4);
+      rd_check(A_STATUS, 0, 32'h0003_0fff, "STATUS after the reset that ended the late sweep");
     endtask
 
     // ITAGS
@@ -2351,4 +2489,428 @@
           set_inject(0);
         end
       join
+    endtask
+
+    // QUEUE FILL
+    // Port levels by cycle: bit 0 treq_valid, 1 treq_ready, 2 tcpl_valid, 3 tcpl_ready, as the edge of that cycle
+    // samples them. They are read a quarter cycle after the edge before, where every port already holds that
+    // value, so no simulator can order the read against the edge.
+    localparam int REQUEST_QUEUE = 64;
+    logic [3:0]  port_level[longint];
+
+    task record_ports();
+      forever begin
+        @(posedge clk);
+        #(period_ns * 0.25);
+        port_level[cycle + 1] = {tcpl_ready === 1'b1, tcpl_valid === 1'b1, treq_ready === 1'b1, treq_valid === 1'b1};
+      end
+    endtask
+
+    function bit level(longint t, int b);
+      return port_level.exists(t) && port_level[t][b];
+    endfunction
+
+    // An undelayed hit of any page but the held one.
+    function logic [127:0] plain_hit();
+      int idx;
+      do
+        idx = random_page();
+      while (pages[idx].fn == F_HOLD);
+      return any_page_req(idx);
+    endfunction
+
+    // tcpl_ready at the same level in every cycle of [from, to], as the test planned it
+    function bit tcpl_ready_span(longint from, longint to, bit want);
+      for (longint t = from; t <= to; t++)
+        if (!port_level.exists(t) || level(t, 3) != want)
+          return 0;
+      return 1;
+    endfunction
+
+    // treq_valid high and treq_ready low in every cycle of [from, to]
+    function void expect_refused(longint from, longint to, string what);
+      model.checks++;
+      for (longint t = from; t <= to; t++) begin
+        if (!port_level.exists(t) || !level(t, 0)) begin
+          bench_fail($sformatf("%s: no request offered in cycle %0d", what, t));
+          return;
+        end
+        if (level(t, 1)) begin
+          bench_fail($sformatf("%s: treq_ready high in cycle %0d, low expected from %0d to %0d", what, t, from, to));
+          return;
+        end
+      end
+    endfunction
+
+    // Requests first to last accepted in consecutive cycles from t
+    function void expect_run(int first, int last, longint t, string what);
+      model.checks++;
+      for (int id = first; id <= last; id++)
+        if (!model.by_id.exists(id) || model.by_id[id].a != t + id - first) begin
+          bench_fail($sformatf("%s: request %0d of %0d accepted in cycle %0d, expected %0d", what, id - first + 1,
+                               last - first + 1, model.by_id.exists(id) ? model.by_id[id].a : -1, t + id - first));
+          return;
+        end
+    endfunction
+
+    // Every request of the list completed once, in the order of the list
+    function void expect_order(int ids[$], string what);
+      longint prev;
+      prev = EARLY;
+      model.checks++;
+      foreach (ids[k]) begin
+        txn_c x;
+        x = model.by_id.exists(ids[k]) ? model.by_id[ids[k]] : null;
+        if (x == null || !x.done) begin
+          bench_fail($sformatf("%s: request %0d of the list never completed", what, k + 1));
+          return;
+        end
+        if (x.c <= prev) begin
+          bench_fail($sformatf("%s: tag %0h (request %0d, accepted %0d) left at %0d, not after the one before it (%0d)",
+                               what, x.req[15:0], k + 1, x.a, x.c, prev));
+          return;
+        end
+        prev = x.c;
+      end
+    endfunction
+
+    // The latency bound for requests first to last: tcpl_valid within LATENCY_BOUND cycles of the acceptance.
+    function int expect_bound(int first, int last, string what);
+      int worst;
+      worst = -1;
+      for (int id = first; id <= last; id++) begin
+        txn_c x;
+        x = model.by_id.exists(id) ? model.by_id[id] : null;
+        model.checks++;
+        if (x == null || !x.done) begin
+          bench_fail($sformatf("%s: request %0d never completed", what, id - first + 1));
+          continue;
+        end
+        if (!tcpl_ready_span(x.a - 1, x.c, 1))
+          bench_fail($sformatf("%s: tcpl_ready fell between the acceptance of tag %0h at %0d and its transfer at %0d",
+                               what, x.req[15:0], x.a, x.c));
+        if (x.v - x.a > worst)
+          worst = x.v - x.a;
+        if (x.v - x.a > LATENCY_BOUND)
+          bench_fail($sformatf("%s: tag %0h accepted %0d after a cycle with the queue empty: tcpl_valid after %0d cycles, bound %0d",
+                               what, x.req[15:0], x.a, x.v - x.a, LATENCY_BOUND));
+      end
+      return worst;
+    endfunction
+
+    // Every request from first to last accepted and completed; the figures below need them all
+    function bit all_done(int first, int last, string what);
+      int n_acc;
+      int n_done;
+      n_acc = 0;
+      n_done = 0;
+      for (int id = first; id <= last; id++)
+        if (model.by_id.exists(id)) begin
+          n_acc++;
+          n_done += model.by_id[id].done;
+        end
+      model.checks++;
+      if (n_done != last - first + 1)
+        bench_fail($sformatf("%s: of %0d requests %0d accepted and %0d completed", what, last - first + 1, n_acc, n_done));
+      return n_done == last - first + 1;
+    endfunction
+
+    function void expect_totals(longint acc0, longint cpl0, int n, string what);
+      model.checks++;
+      if (model.accepted - acc0 != n || model.completed - cpl0 != n)
+        bench_fail($sformatf("%s: %0d requests sent, %0d accepted, %0d completions", what, n, model.accepted - acc0,
+                             model.completed - cpl0));
+    endfunction
+
+    // FULL TABLE, TCPL_READY HIGH
+    // E held hits from idle take every entry. With no stall the queue never starts, so the requests behind them
+    // wait at the port until a held completion leaves, and every one of them is then covered by the bound.
+    task fill_held(input int hold_page, input int delay, output bit complete);
+      int e;
+      int base;
+      longint acc0;
+      longint cpl0;
+      int n_after;
+      longint t0;
+      longint c0;
+      longint out1;
+      int worst;
+      logic [31:0] d;
+      int ids[$];
+      e = inflight_entries;
+      wait_idle();
+      base = model.next_txn_id;
+      acc0 = model.accepted;
+      cpl0 = model.completed;
+      n_after = 2 * e;
+      t0 = cycle + 2;
+      for (int i = 0; i < e; i++)
+        send(page_rwx(hold_page), t0);
+      for (int i = 0; i < n_after; i++)
+        send(plain_hit(), t0);
+      wait_until(t0 + e + 40);
+      rd(A_STATUS, d);
+      expect_eq(d, {15'd0, 1'b0, 8'd0, 8'(e)}, 32'h0001_00ff,
+                "queue fill (a): STATUS with every entry held and tcpl_ready high");
+      wait_idle(2 * delay + 4000);
+      complete = all_done(base, base + e + n_after - 1, "queue fill (a)");
+      if (!complete)
+        return;
+
+      c0 = model.by_id[base].a;
+      expect_run(base, base + e - 1, c0, "queue fill (a): held hits from idle");
+      out1 = NEVER;
+      for (int id = base; id < base + e; id++)
+        if (model.by_id[id].c < out1)
+          out1 = model.by_id[id].c;
+      model.checks++;
+      if (!tcpl_ready_span(c0 - 1, model.by_id[base + e + n_after - 1].c, 1))
+        bench_fail("queue fill (a): tcpl_ready fell during the run");
+      expect_refused(c0 + e, out1 - 1, "queue fill (a): every entry held, no stall");
+      for (int id = base + e; id < base + e + n_after; id++)
+        ids.push_back(id);
+      expect_order(ids, "queue fill (a): undelayed hits behind the holds");
+      worst = expect_bound(base + e, base + e + n_after - 1, "queue fill (a)");
+      expect_totals(acc0, cpl0, e + n_after, "queue fill (a)");
+      $display("queue fill (a): %0d held hits accepted in cycles %0d to %0d, first held completion %0d, next request accepted %0d, STATUS showed the queue empty",
+               e, c0, model.by_id[base + e - 1].a, out1, model.by_id[base + e].a);
+      $display("queue fill (a): %0d requests behind the holds, latency max %0d (bound %0d)", n_after, worst,
+               LATENCY_BOUND);
+    endtask
+
+    // FULL TABLE, QUEUE FILLED BY ONE STALL
+    // E - 1 held hits and one undelayed hit X take every entry with tcpl_ready high, and the stall on X lets 64
+    // requests in. When tcpl_ready rises X leaves, its entry is the only one that turns over, and the queue drains
+    // through it while treq_ready stays low. treq_ready rises in the cycle that the last queued completion leaves,
+    // since that completion frees the entry for the next request.
+    // With at_offer set, tcpl_ready falls in the cycle that X is first offered: the cycle before counts X as
+    // leaving, so the first request is taken in that cycle and goes into the queue. Otherwise tcpl_ready is low
+    // some cycles before X is offered, the cycle before has no stall and no completion that stays ready to leave,
+    // and the first request is taken in the cycle after the offer.
+    task fill_behind_holds(input int hold_page, input int delay, input bit at_offer, output bit complete);
+      int e;
+      int base;
+      longint acc0;
+      longint cpl0;
+      int n_after;
+      int last;
+      longint t0;
+      longint c0;
+      longint xa;
+      longint xv;
+      longint r1;
+      longint h;
+      longint t_last;
+      longint release1;
+      int worst;
+      string what;
+      logic [15:0] tag_x;
+      logic [15:0] tag_q;
+      logic [31:0] d;
+      txn_c x;
+      int ids[$];
+      e = inflight_entries;
+      what = at_offer ? "queue fill (a), stall from the offer" : "queue fill (a), stall before the offer";
+      wait_idle();
+      base = model.next_txn_id;
+      acc0 = model.accepted;
+      cpl0 = model.completed;
+      n_after = e + 32;
+      t0 = cycle + 2;
+      for (int i = 0; i < e - 1; i++)
+        send(page_rwx(hold_page), t0);
+      tag_x = next_tag;
+      send(plain_hit(), t0);
+      for (int i = 0; i < REQUEST_QUEUE; i++) begin
+        tag_q = next_tag;
+        send(plain_hit(), t0);
+      end
+      for (int i = 0; i < n_after; i++)
+        send(plain_hit(), t0);
+      last = base + e + REQUEST_QUEUE + n_after - 1;
+      wait_accepted(tag_x, x);
+      if (at_offer)
+        wait_until(x.a + HIT_LATENCY - 3);
+      set_tcpl_ready(0);
+      wait_accepted(tag_q, x);
+      wait_cycles(8);
+      rd(A_STATUS, d);
+      expect_eq(d, {15'd0, 1'b1, 8'd0, 8'(e)}, 32'h0001_00ff, {what, ": STATUS with the queue full behind held entries"});
+      set_tcpl_ready(1);
+      set_tcpl_ready(-1);
+      wait_idle(2 * delay + 4000);
+      complete = all_done(base, last, what);
+      if (!complete)
+        return;
+
+      c0 = model.by_id[base].a;
+      xa = c0 + e - 1;
+      expect_run(base, base + e - 1, c0, {what, ": held hits and X from idle"});
+      xv = model.by_id[base + e - 1].v;
+      h = model.by_id[base + e - 1].c;
+      r1 = model.by_id[base + e].a;
+      t_last = model.by_id[base + e + REQUEST_QUEUE - 1].c;
+      release1 = NEVER;
+      for (int id = base; id < base + e - 1; id++)
+        if (model.by_id[id].a + delay < release1)
+          release1 = model.by_id[id].a + delay;
+      model.checks++;
+      if (xv != xa + HIT_LATENCY)
+        bench_fail($sformatf("%s: X accepted %0d with the queue empty offered at %0d, expected %0d", what, xa, xv,
+                             xa + HIT_LATENCY));
+      model.checks++;
+      if (!tcpl_ready_span(c0, xa, 1) || !tcpl_ready_span(at_offer ? xa : xv - 1, xv - 1, at_offer) ||
+          !tcpl_ready_span(xv, h - 1, 0) || h <= r1 + REQUEST_QUEUE || !tcpl_ready_span(h, model.by_id[last].c, 1) ||
+          release1 <= t_last + 1)
+        bench_fail($sformatf("%s: plan broke: X accepted %0d offered %0d, stall to %0d, last queued completion %0d, first release %0d",
+                             what, xa, xv, h, t_last, release1));
+
+      // the fill is checked from the first request behind X, wherever it came, so that one miss is not repeated
+      expect_refused(xa + 1, xv - 1, {what, ": every entry taken, X not yet offered"});
+      model.checks++;
+      // the entry count takes in the completion offered in the next cycle whatever tcpl_ready then does
+      if (r1 != xv)
+        bench_fail($sformatf("%s: first request behind X accepted %0d, expected %0d", what, r1, xv));
+      expect_run(base + e, base + e + REQUEST_QUEUE - 1, r1, {what, ": requests behind the stall on X"});
+      expect_refused(r1 + REQUEST_QUEUE, t_last - 1, {what, ": queue full, then draining through one entry"});
+      model.checks++;
+      if (!level(t_last, 1) || model.by_id[base + e + REQUEST_QUEUE].a != t_last)
+        bench_fail($sformatf("%s: the request after the queue accepted at %0d, expected %0d with the last queued completion",
+                             what, model.by_id[base + e + REQUEST_QUEUE].a, t_last));
+      for (int id = base + e - 1; id <= last; id++)
+        ids.push_back(id);
+      expect_order(ids, {what, ": X, the queued requests and those after them"});
+      worst = expect_bound(base + e + REQUEST_QUEUE, last, {what, ", after the drain"});
+      expect_totals(acc0, cpl0, last - base + 1, what);
+      $display("%s: %0d held hits and X accepted in cycles %0d to %0d, X offered %0d, tcpl_ready low from %0d",
+               what, e - 1, c0, model.by_id[base + e - 1].a, xv, at_offer ? xv : xv - 1);
+      $display("%s: %0d requests accepted in cycles %0d to %0d, treq_ready low from %0d, tcpl_ready high from %0d",
+               what, REQUEST_QUEUE, r1, model.by_id[base + e + REQUEST_QUEUE - 1].a, r1 + REQUEST_QUEUE, h);
+      $display("%s: drained through one entry, last queued completion %0d (%0d cycles), next request accepted %0d, first release %0d",
+               what, t_last, t_last - h, model.by_id[base + e + REQUEST_QUEUE].a, release1);
+      $display("%s: %0d requests after the drain, latency max %0d (bound %0d)", what, n_after, worst, LATENCY_BOUND);
+    endtask
+
+    // STALLED COMPLETION PORT
+    // From idle with tcpl_ready low, E + 64 requests are accepted in consecutive cycles. After tcpl_ready rises,
+    // treq_ready stays low at least while the queue can hold a request (fewer than 64 transfers before the cycle)
+    // and while a completion of the first E, all produced long before, is parked behind the output. It must rise
+    // by the cycle after the last of them leaves.
+    task fill_stalled(output bit complete);
+      int e;
+      int n_fill;
+      int n_after;
+      int base;
+      longint acc0;
+      longint cpl0;
+      int last;
+      longint t0;
+      longint c0;
+      longint h;
+      longint t64;
+      longint first_e;
+      longint l;
+      longint low_to;
+      longint rise;
+      int worst;
+      logic [15:0] tag_q;
+      logic [31:0] d;
+      longint out[$];
+      int ids[$];
+      txn_c x;
+      e = inflight_entries;
+      n_fill = e + REQUEST_QUEUE;
+      n_after = REQUEST_QUEUE;
+      wait_idle();
+      set_tcpl_ready(0);
+      wait_cycles(2);
+      base = model.next_txn_id;
+      acc0 = model.accepted;
+      cpl0 = model.completed;
+      t0 = cycle + 2;
+      for (int i = 0; i < n_fill; i++) begin
+        tag_q = next_tag;
+        send(plain_hit(), t0);
+      end
+      for (int i = 0; i < n_after; i++)
+        send(plain_hit(), t0);
+      last = base + n_fill + n_after - 1;
+      wait_accepted(tag_q, x);
+      wait_cycles(24);
+      rd(A_STATUS, d);
+      expect_eq(d, {15'd0, 1'b1, 8'd0, 8'(e)}, 32'h0001_00ff, "queue fill (b): STATUS with tcpl_ready low");
+      wait_cycles(8);
+      set_tcpl_ready(1);
+      set_tcpl_ready(-1);
+      wait_idle(4000);
+      complete = all_done(base, last, "queue fill (b)");
+      if (!complete)
+        return;
+
+      c0 = model.by_id[base].a;
+      h = model.by_id[base].c;
+      expect_run(base, base + n_fill - 1, c0, "queue fill (b): requests from idle under the stall");
+      model.checks++;
+      if (model.by_id[base].v != c0 + HIT_LATENCY)
+        bench_fail($sformatf("queue fill (b): first hit accepted %0d offered at %0d, expected %0d", c0,
+                             model.by_id[base].v, c0 + HIT_LATENCY));
+      for (int id = base; id < base + n_fill; id++)
+        out.push_back(model.by_id[id].c);
+      out.sort();
+      t64 = out[REQUEST_QUEUE - 1];
+      first_e = out[e - 1];
+      l = out[n_fill - 1];
+      low_to = (first_e - 1 > t64 + 1) ? first_e - 1 : t64 + 1;
+      model.checks++;
+      if (!tcpl_ready_span(c0 - 1, h - 1, 0) || h <= c0 + n_fill + 1 || !tcpl_ready_span(h, model.by_id[last].c, 1))
+        bench_fail($sformatf("queue fill (b): plan broke: first acceptance %0d, tcpl_ready high from %0d", c0, h));
+      expect_refused(c0 + n_fill, low_to, "queue fill (b): queue full, stalled, then draining");
+      rise = NEVER;
+      for (longint t = low_to + 1; t <= l + 1; t++)
+        if (level(t, 1)) begin
+          rise = t;
+          break;
+        end
+      model.checks++;
+      if (rise == NEVER)
+        bench_fail($sformatf("queue fill (b): treq_ready still low in cycle %0d, after the last completion of the fill left at %0d",
+                             l + 1, l));
+      else if (model.by_id[base + n_fill].a != rise)
+        bench_fail($sformatf("queue fill (b): treq_ready high at %0d but the next request accepted at %0d", rise,
+                             model.by_id[base + n_fill].a));
+      for (int id = base; id <= last; id++)
+        ids.push_back(id);
+      expect_order(ids, "queue fill (b): every request");
+      worst = expect_bound(base + n_fill, last, "queue fill (b) after the drain");
+      expect_totals(acc0, cpl0, last - base + 1, "queue fill (b)");
+      $display("queue fill (b): %0d requests accepted in cycles %0d to %0d with tcpl_ready low, treq_ready low from %0d",
+               n_fill, c0, model.by_id[base + n_fill - 1].a, c0 + n_fill);
+      $display("queue fill (b): tcpl_ready high from %0d, 64th transfer %0d, %0dth %0d, treq_ready low to at least %0d, high again %0d, last completion of the fill %0d",
+               h, t64, e, first_e, low_to, rise, l);
+      $display("queue fill (b): %0d requests after the drain, latency max %0d (bound %0d)", n_after, worst, LATENCY_BOUND);
+    endtask
+
+    task test_queue_fill();
+      int hold_page;
+      int delay;
+      bit complete;
+      contexts();
+      page_pool(32);
+      hold_page = rwx_page(F_HOLD, 5);
+      wait_fills();
+      // The holds must outlast the fill and the drain through one entry in fill_behind_holds.
+      delay = 200 + 12 * (inflight_entries + REQUEST_QUEUE);
+      sch_all(make_sched(1, ACT_HOLD, 0, delay, 1, F_HOLD, 0, 0, 0, 0));
+      set_inject(1);
+      fork
+        record_ports();
+      join_none
+      // a run that loses requests stops at once rather than wait out every later phase
+      fill_held(hold_page, delay, complete);
+      if (complete)
+        fill_behind_holds(hold_page, delay, 1, complete);
+      if (complete)
+        fill_behind_holds(hold_page, delay, 0, complete);
+      if (complete)
+        fill_stalled(complete);
     endtask
