@@ -36,8 +36,7 @@
     "seconds": 8,
     "plusargs": ["+test=workload", "+test=delay", "+test=inject", "+test=invalidate", "+test=itag",
                  "+test=fill", "+test=config", "+test=reset_core", "+test=reset_cfg",
-                 "+test=backpressure", "+test=random +seed=1", "+test=random +seed=2",
-                 "+test=queue_fill"],
+                 "+test=backpressure", "+test=random +seed=1", "+test=random +seed=2"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",

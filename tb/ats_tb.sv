@@ -1301,9 +1301,11 @@ module ats_tb;
         "config": test_config();
         "reset_core": test_reset_core();
         "reset_cfg": test_reset_cfg();
-        "backpressure": test_backpressure();
+        "backpressure": begin
+          test_backpressure();
+          test_queue_fill();
+        end
         "random": test_random();
-        "queue_fill": test_queue_fill();
         default: bench_fail($sformatf("unknown test %s", test_name));
       endcase
       finish();
