@@ -17,9 +17,10 @@ RTL_INCLUDES ?= $(call design_key,inc)
 
 include tools/tools.mk
 include tools/checks.mk
+include eco/eco.mk
 
 STAMPS = $(BUILD_DIR)/stamps
-SETUP = flow/setup.tcl flow/port_buffers.tcl
+SETUP = flow/setup.tcl flow/port_buffers.tcl tools/layout.tcl
 CONSTRAINTS = $(SDC_FILE) constraints/ats_common.sdc
 MODES = $(CONSTRAINTS) $(SHIFT_SDC_FILE)
 

@@ -42,8 +42,7 @@ foreach inst [$block getInsts] {
 puts "memory clock pins taken off: [llength $memory_clocks]"
 
 # TREE
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -max_skew $cts_max_skew -max_slew $cts_max_slew -apply_ndr none
+build_clock_tree $cts_root_buffer $cts_buffers $cts_max_skew $cts_max_slew
 
 # MEMORY CLOCK PINS BACK
 # Each memory gets a clock buffer of its own beside the leaf buffer of the register tree that lies nearest
@@ -129,7 +128,7 @@ foreach key [dict keys $memories] {
   $buffer setLocation {*}[$best getLocation]
   $buffer setPlacementStatus PLACED
   lappend memory_buffers [list $buffer $memory [[lindex [dict get $memories $key] 0] getMTerm]]
-  set_net_routing -layers $memory_clock_layers [get_nets ${name}_net]
+  route_net_on_layers $memory_clock_layers ${name}_net
   assign_ndr -ndr $clock_ndr_name -net ${name}_net
   puts [format "%s: clock buffer beside %s, %.1f um from its clock pins" [$memory getName] \
     [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
@@ -209,7 +208,7 @@ puts "trunk nets on $clock_ndr_name: $trunks"
 # TREE AS BUILT
 # The memory feeds, the delay chain and the trunk rule are taken into the tree, so that timing repair may
 # still move it within the skew limit.
-clock_tree_synthesis -keep_tree -max_skew $cts_max_skew -apply_ndr none
+rebalance_clock_tree $cts_max_skew
 
 # LEGALIZATION
 detailed_placement

@@ -24,7 +24,7 @@ proc on_port_path {inst} {
 }
 
 set ends $build/reports/4_2_useful_skew.tsv
-report_failing_paths -format tsv -bits -slack_max [expr {-$useful_skew_from_ps}] -scene SS -file $ends
+write_failing_paths [expr {-$useful_skew_from_ps}] SS $ends
 set file [open $ends]
 set header [split [gets $file] \t]
 set wanted [dict create]
@@ -79,12 +79,12 @@ report_worst_slack -max -digits 1
 # PRICES
 # The tree costs the clock-gate enables and the paths into gated registers up to 5 % of the period; with a
 # higher price on period the repair also moves the tree for misses of that size, and the core has room.
-set_opt_config -area_per_period $repair_area_per_period -close_reachable 1
+price_repair_area $repair_area_per_period
 
 # DESIGN RULES
 # The nets of the ports under case analysis, scan_en and test_mode, are repaired too; the rest of their
 # trees follows below.
-repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct -case_ports
+repair_design_held_ports $slew_margin_pct $cap_margin_pct
 
 # SETUP
 repair_timing -setup -setup_margin $setup_margin_ps

@@ -15,10 +15,9 @@ foreach net $supply_nets {
 source flow/test_controls.tcl
 check_test_controls
 check_port_buffers
-set opens [check_wiring]
+set opens [wiring_faults]
 puts "wiring faults: $opens"
-file delete $build/reports/6_final.drc.rpt
-detailed_route -check_only -output_drc $build/reports/6_final.drc.rpt
+router_check $build/reports/6_final.drc.rpt
 report_design_area
 
 # RESULTS

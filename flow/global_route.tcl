@@ -20,7 +20,7 @@ report_worst_slack -min -digits 1
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
-repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct -case_ports
+repair_design_held_ports $slew_margin_pct $cap_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps
 source flow/test_controls.tcl

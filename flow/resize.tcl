@@ -2,9 +2,7 @@ set stage_input 3_2_scan_stitch
 source flow/setup.tcl
 
 # PORT BUFFERS
-# Every port that switches keeps a buffer of its own; without the setting, repair took the one behind
-# treq_valid out and let the port drive logic.
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 

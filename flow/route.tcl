@@ -20,9 +20,8 @@ if {$setup < $route_setup_gate_ps || $hold < $route_hold_gate_ps} {
 
 # DETAILED ROUTE
 # Signals on M2 to M7, with M1 for pin access only. A route that does not converge stops at the time limit.
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit $route_time_limit \
-  -output_drc $build/reports/5_2_route.drc.rpt -verbose 1
-save_snapshot routed
+route_details M2 M7 $route_time_limit $build/reports/5_2_route.drc.rpt
+keep_routing routed
 
 # TIMING ON EXTRACTED WIRES
 # Slew and capacitance are judged with the test controls' case analysis lifted.
@@ -39,15 +38,11 @@ puts [format "after detailed route: setup %.1f ps, hold %.1f ps, %d slew and cap
 # Extraction drops the router's patches, so the routed design comes back from its snapshot when no
 # repair is needed.
 if {$setup < $post_route_setup_margin_ps || $hold < 0 || $limits} {
-  repair_routed_timing -rounds $post_route_rounds -setup_margin $post_route_setup_margin_ps \
-    -hold_margin $post_route_hold_margin_ps \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-    -design_args [list -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct] \
-    -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit $route_time_limit \
-    -output_drc $build/reports/5_2_route.drc.rpt -verbose 1
+  repair_extracted_timing $post_route_rounds $post_route_setup_margin_ps $post_route_hold_margin_ps \
+    $::env(RCX_RULES) $slew_margin_pct $cap_margin_pct M2 M7
+  route_details M2 M7 $route_time_limit $build/reports/5_2_route.drc.rpt
 } else {
-  restore_snapshot routed
+  restore_routing routed
 }
 read_constraints
 check_test_controls
@@ -59,8 +54,7 @@ set antennas [check_antennas -report_file $build/reports/5_2_route.antenna.rpt]
 puts "antenna violations: $antennas (the technology LEF has no antenna rules)"
 
 # ROUTER CHECK
-file delete $build/reports/5_2_route.drc.rpt
-detailed_route -check_only -output_drc $build/reports/5_2_route.drc.rpt
+router_check $build/reports/5_2_route.drc.rpt
 puts "router violations: [router_violations $build/reports/5_2_route.drc.rpt]"
 check_placement -verbose
 report_design_area

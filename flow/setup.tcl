@@ -1,4 +1,5 @@
 source flow/config.tcl
+source tools/layout.tcl
 set top $::env(TOP)
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)

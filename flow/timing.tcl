@@ -14,7 +14,7 @@ proc set_via_resistance {} {
 # an open still gives parasitics, so that timing is reported; the router's check counts the fault.
 proc extract_for_timing {spef} {
   set_via_resistance
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+  extract_with_faults $::env(RCX_RULES)
   write_spef $spef
   foreach scene [get_scenes] {
     read_spef -corner [get_name $scene] $spef
