@@ -238,7 +238,14 @@ vt-check: $(BUILD_DIR)/6_final.def
 test:
 	scripts/run_tests.sh
 
+# Both revisions are built and judged, one sign-off run at a time; SIGNOFF_ARGS may add --record or --release.
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) finish handoff THREADS=$(THREADS)
-	signoff run signoff/ats.toml -j 4
+	$(MAKE) eco eco-handoff THREADS=$(THREADS)
+	signoff run signoff/ats.toml -j 4 $(SIGNOFF_ARGS); echo $$? > $(BUILD_DIR)/signoff.status
+	signoff run signoff/ats_eco.toml -j 4 $(SIGNOFF_ARGS); echo $$? > $(ECO_DIR)/signoff.status
 	$(MAKE) checks floorplan-check vt-check THREADS=$(THREADS)
+	$(MAKE) eco-equiv eco-clock-fault eco-scan THREADS=$(THREADS)
+	@echo "sign-off exit status: base $$(cat $(BUILD_DIR)/signoff.status), ECO $$(cat $(ECO_DIR)/signoff.status)"
+	@test "$$(cat $(BUILD_DIR)/signoff.status)$$(cat $(ECO_DIR)/signoff.status)" = 00

@@ -257,17 +257,18 @@ outline, so the top routes no signal across the block. The top joins the M9 stra
 every strap, because the drop below was analysed with each net fed over all its M9 pins.
 
 The limit is a static drop of 3% per rail, 21 mV of the 0.7 V typical supply, and the drops of the block and of the
-top add. The latest sign-off figures, from the sign-off run on the layout of run route-e96-c, are:
+top add. The base's figures, from its whole sign-off run on the layout of run route-e96-e, are:
 
 =====  =========  ========  ===================  ====================
 rail   drop       mV        share of the limit   left for the top
 =====  =========  ========  ===================  ====================
-VDD    1.93%      13.5      64%                  1.07% (7.5 mV)
-VSS    2.40%      16.8      80%                  0.60% (4.2 mV)
+VDD    2.42%      16.9      81%                  0.58% (4.1 mV)
+VSS    2.14%      15.0      71%                  0.86% (6.0 mV)
 =====  =========  ========  ===================  ====================
 
 The memories' power is the 2.0 mW per 256x128 macro and 1.0 mW per other macro of the specification, so these
-figures are estimates. They will be updated from the sign-off runs of the current base layout and of the ECO.
+figures are estimates. The ECO adds 9 buffers and moves no strap, so its drop is that of the base within the
+analysis' resolution; its own sign-off run gives its figures.
 
 Estimates and open items
 ------------------------

@@ -12,7 +12,7 @@ ECO_SETUP = flow/setup.tcl tools/layout.tcl flow/config.tcl flow/timing.tcl flow
 
 eco_default_goal := $(.DEFAULT_GOAL)
 
-.PHONY: eco eco-layout eco-clocks eco-changes eco-pins eco-equiv eco-handoff eco-clock-fault
+.PHONY: eco eco-layout eco-clocks eco-changes eco-pins eco-equiv eco-handoff eco-clock-fault eco-scan
 
 # The checks of tools/checks.mk run on the ECO in a make of their own with BUILD_DIR at ECO_DIR, whose
 # Makefile rules would clash with the ECO's stages; that make leaves them out.
@@ -131,6 +131,13 @@ eco-equiv:
 	  test -s $(ECO_BASE)/$$file || { echo "missing input $(ECO_BASE)/$$file"; exit 1; }; \
 	  cmp -s $(ECO_BASE)/$$file $(ECO_DIR)/$$file || cp $(ECO_BASE)/$$file $(ECO_DIR)/$$file; done
 	$(MAKE) equiv_layout equiv_layout_synth BUILD_DIR=$(ECO_DIR) CHECKS_DIR=$(ECO_DIR)/checks
+
+# SCAN
+# The ECO adds no flop, so the base's chain report stands, and every chain must still shift a pattern
+# through the ECO's netlist.
+eco-scan:
+	$(MAKE) scan_shift BUILD_DIR=$(ECO_DIR) CHECKS_DIR=$(ECO_DIR)/checks \
+	  SCAN_CHAIN_REPORT=$(ECO_BASE)/reports/3_4_scan_chains.rpt
 
 # HAND-OFF
 # The Makefile's hand-off views of the ECO's final files, with the ECO's constraints.
