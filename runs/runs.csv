@@ -9,3 +9,5 @@ route-e96-b,30d5012 (THREADS=4),96,detailed route,+34.4,0,+2.3,120 tracks on 118
 route-e96-c,2e245f7 (THREADS=4),96,final layout,+14.7,0,+4.6,124 tracks on 123 edges (adjusted capacity; free tracks left),0,15900,100239,signoff_first.rst
 route-e96-d,frozen outline (THREADS=4),96,final layout,+19.6,0,+5.5,135 tracks on 134 edges (adjusted capacity; free tracks left),0,16006,101051,signoff_first.rst
 signoff-frozen,31afa70 (layout of route-e96-d rebuilt; THREADS=4),96,whole sign-off,+38.2,0,+0.7,,0,16006,101051,signoff_frozen.rst
+route-e96-e,1733aba (intake admission; 10 ps hold margin; THREADS=4),96,final layout,+1.8,0,+8.9,255 tracks on 254 edges (adjusted capacity; free tracks left),0,16029,101173,signoff_base.rst
+signoff-base,1733aba (layout of route-e96-e; THREADS=4),96,whole sign-off,+9.1,0,+5.7,,0,16029,101173,signoff_base.rst

@@ -1,0 +1,29 @@
+name,figure,value
+ats,bench_after_release_latency_max_cycles,9
+ats,bench_cycles,4153
+ats,bench_drained_latency_max_cycles,9
+ats,bench_fill_accept_wait_max_cycles,30
+ats,bench_held_rate_d144_pct_of_ed,100
+ats,bench_held_rate_d192_pct_of_ed,100
+ats,bench_held_rate_d384_pct_of_ed,100
+ats,bench_held_rate_d96_pct_of_ed,100
+ats,bench_held_wait_under_full_rate_cycles,12
+ats,bench_hit_latency_max_cycles,9
+ats,bench_hit_throughput_pct,100
+ats,bench_post_stall_latency_max_cycles,9
+ats,bench_workload_end_ns,3418
+ats,bench_workload_start_ns,900
+ats,cell_area_um2,15922.3
+ats,core_area_um2,79580.2
+ats,die_area_um2,82105.2
+ats,die_aspect,1.59619
+ats,excepted_endpoints,10
+ats,exceptions,8
+ats,hold_slack_ns,0.005674
+ats,max_delays_ns,2.553
+ats,period_ns,0.851
+ats,power_mw,242.979
+ats,setup_slack_ns,0.009115
+ats,synth_cells,70795
+ats,timed_endpoints,106895
+ats,wire_length_um,1.21799e+06
