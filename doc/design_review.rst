@@ -5,8 +5,9 @@ We checked the plan by reading it against the requirements and working concrete 
 recomputing its area, budgets and rates. Each row is a fault shown by such a case, with the fix that *Plan of the ATS
 translation agent* now carries. Rows 1 to 10 come from the first reading, rows 11 to 16 from a second reading of the
 fixed plan. Rows 17 to 21 are faults that the protocol models and the testbench found in the specification and the
-RTL after that, with the same columns. Row 22 comes from the mutation check, and rows 23 to 34 from a reading of the
-request admission that row 22 changed, against the requirements, the plan and the interface specification.
+RTL after that, with the same columns. Row 22 comes from the mutation check, rows 23 to 34 from a reading of the
+request admission that row 22 changed, against the requirements, the plan and the interface specification, and row
+35 from a bench run of a variant of that admission.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +264,16 @@ request admission that row 22 changed, against the requirements, the plan and th
      - None to the models. A queued request reaches the in-flight table like any other and is compared there, and the
        fill rule of row 27 covers what it reads.
      - none
+   * - 35
+     - Letting an empty queue take requests under a full table of delayed translations, with ``tcpl_ready`` high,
+       keeps them inside the block while they wait. Their delay counts from acceptance, so each holds its entry for
+       less than D cycles, and the held rate of ``+test=delay`` rose to 150% to 223% of E/D.
+     - high
+     - Not adopted: an empty queue takes no request while the table is full, and the queue fills under a stall. The
+       interface specification says why.
+     - ``+test=delay`` (rates within 5% of E/D), ``+test=backpressure`` (queue fill phases)
 
 The macro area, the pin counts per edge, the ``tcpl`` path at 425 ps, the hold buffer's size against E, the dropped
 race invalidation and scan shift with synchronous resets were worked through the same way with no fault found. Every
-bench run and both models named in the last column pass on the RTL of the commit that adds row 21.
+bench run and both models named in the last column pass on the RTL of the commit that adds row 21, and every bench
+run named in rows 22 to 35 passes on the RTL of commit 1733aba.
