@@ -558,6 +558,151 @@
       wait_itags_free();
       check_counters("after the ITags were freed");
       set_inject(0);
+      race_sweep();
+    endtask
+
+    // RACES ON EVERY IN-FLIGHT ENTRY
+    // Long holds take the entries one at a time. Before each hold, three races run in turn on the lowest free entry:
+    // one whose Invalidate Request is transferred long before its release, one whose transfer waits on ireq_ready low
+    // until after its release, and one released close to its transfer. Each must leave within the release bound,
+    // counted from the later of its release and its transfer. A core reset ends the sweep.
+    task race_sweep();
+      int n_entries;
+      int hold_d;
+      int ap;
+      int hp;
+      int rp[3];
+      int early_d;
+      int late_d;
+      int near_d[5];
+      int near_seen[int];
+      int left_max[3];
+      logic [15:0] tag;
+      txn_c x;
+      longint t_start;
+      bit stuck;
+      int swept;
+      n_entries = inflight_entries;
+      hold_d = 300 * n_entries;     // outlasts the sweep
+      if (hold_d > 65535)
+        hold_d = 65535;
+      early_d = 24;
+      late_d = 12;
+      near_d = '{11, 12, 13, 14, 15};
+      left_max = '{0, 0, 0};
+      ctx_value[F_RACE] = make_ctx(1, 1, 1, 1, 11'h2d4, 20'h0aaab);
+      ctx_program(F_RACE, ctx_value[F_RACE]);
+      for (int k = 0; k < 3; k++)
+        rp[k] = map_page(F_RACE, vpn_in_set(rnd52(), fresh_set(k), seed_of(F_RACE)), rnd(), 0, 6'b001111, -1,
+                         cycle + 1);
+      ap = map_page(F_A, vpn_in_set(rnd52(), fresh_set(3), seed_of(F_A)), rnd(), 0, 6'b001111, -1, cycle + 1);
+      hp = map_page(F_HOLD, vpn_in_set(rnd52(), fresh_set(6), seed_of(F_HOLD)), rnd(), 0, 6'b001111, -1, cycle + 1);
+      wait_fills();
+
+      // sequence numbers 3 mod 4 hold F_HOLD, the others race F_RACE
+      for (int s = 0; s < 256; s += 4)
+        sch_program(s, make_sched(1, ACT_RACE, 0, early_d, 1, F_RACE, 0, 0, 0, 0));
+      for (int s = 1; s < 256; s += 4)
+        sch_program(s, make_sched(1, ACT_RACE, 0, late_d, 1, F_RACE, 0, 0, 0, 0));
+      for (int s = 2; s < 256; s += 4)
+        sch_program(s, make_sched(1, ACT_RACE, 0, near_d[(s / 4) % 5], 1, F_RACE, 0, 0, 0, 0));
+      for (int s = 3; s < 256; s += 4)
+        sch_program(s, make_sched(1, ACT_HOLD, 0, hold_d, 1, F_HOLD, 0, 0, 0, 0));
+      set_inject(1);
+      auto_icpl = 1;
+      auto_cc = 1;
+      wait_idle();
+      wait_itags_free();
+      while (model.seq_next % 4 != 0) begin
+        tag = next_tag;
+        send(page_rwx(ap), cycle + 2);
+        wait_completed(tag, x);
+      end
+
+      // A completion that never leaves keeps its entry and ITag, which would shift every later race, so the sweep
+      // stops there.
+      t_start = cycle;
+      stuck = 0;
+      swept = 0;
+      for (int e = 0; e < n_entries && !stuck; e++) begin
+        rd_check(A_STATUS, {24'd0, 8'(e)}, 32'h0000_00ff, $sformatf("race sweep %0d: STATUS", e));
+        for (int k = 0; k < 3; k++) begin
+          int d;
+          longint from;
+          inv_c u;
+          if (k == 1)
+            set_ireq_ready(0);
+          tag = next_tag;
+          send(page_rwx(rp[k]), cycle + 2);
+          wait_accepted(tag, x);
+          if (x == null)
+            continue;
+          d = (x.seq % 4 == 0) ? early_d : (x.seq % 4 == 1) ? late_d : near_d[(x.seq / 4) % 5];
+          // ireq_ready rises a few cycles after the release
+          if (k == 1) begin
+            wait_until(x.a + d + 2);
+            set_ireq_ready(1);
+            set_ireq_ready(-1);
+          end
+          wait_completed(tag, x, d + 4 * RELEASE_SLACK);
+          model.checks += 3;
+          if (x.seq % 4 != k) begin
+            bench_fail($sformatf("race sweep %0d: race %0d has sequence number %0d", e, k, x.seq));
+            continue;
+          end
+          u = (x.race_inv >= 0) ? model.find_inv(x.race_inv) : null;
+          if (u == null || u.t_xfer == NEVER) begin
+            bench_fail($sformatf("race sweep %0d: tag %0h (D=%0d) has no race invalidation transferred", e, tag, d));
+            continue;
+          end
+          if (!x.done) begin
+            bench_fail($sformatf("race sweep %0d: tag %0h (D=%0d) accepted at %0d, Invalidate Request (ITag %0d) transferred at %0d, no completion by %0d",
+                                 e, tag, d, x.a, u.itag, u.t_xfer, cycle));
+            stuck = 1;
+            break;
+          end
+          from = x.a + d;
+          if (u.t_xfer > from)
+            from = u.t_xfer;
+          if (x.c <= u.t_xfer || x.c > from + RELEASE_SLACK)
+            bench_fail($sformatf("race sweep %0d: tag %0h (D=%0d) accepted at %0d left at %0d, Invalidate Request transferred at %0d, bound %0d",
+                                 e, tag, d, x.a, x.c, u.t_xfer, from + RELEASE_SLACK));
+          if (x.c - from > left_max[k])
+            left_max[k] = x.c - from;
+          // each race must meet the case that it stands for
+          if (k == 0 && u.t_xfer + 4 >= x.a + d)
+            bench_fail($sformatf("race sweep %0d: early race transferred at %0d, release at %0d", e, u.t_xfer, x.a + d));
+          if (k == 1 && u.t_xfer <= x.a + d)
+            bench_fail($sformatf("race sweep %0d: late race transferred at %0d, release at %0d", e, u.t_xfer, x.a + d));
+          if (k == 2) begin
+            int offset;
+            offset = int'(u.t_xfer - (x.a + d));
+            near_seen[offset] = near_seen.exists(offset) ? near_seen[offset] + 1 : 1;
+          end
+        end
+        if (e + 1 < n_entries && !stuck) begin
+          tag = next_tag;
+          send(page_rwx(hp), cycle + 2);
+          wait_accepted(tag, x);
+          model.checks++;
+          if (x != null && !x.maybe_held)
+            bench_fail($sformatf("race sweep %0d: the hold of tag %0h does not hold", e, tag));
+        end
+        if (!stuck)
+          swept++;
+      end
+      $display("race sweep: %0d of %0d entries in %0d cycles, latest completion after the bound's start %0d, %0d and %0d cycles",
+               swept, n_entries, cycle - t_start, left_max[0], left_max[1], left_max[2]);
+      foreach (near_seen[o])
+        $display("race sweep: near race transferred %0d cycles after its release %0d times", o, near_seen[o]);
+      model.checks++;
+      if (!stuck && (!near_seen.exists(0) || !near_seen.exists(-1) || !near_seen.exists(1)))
+        bench_fail("race sweep: no near race transferred in the cycle of its release and each one beside it");
+      if (!stuck)
+        wait_itags_free();
+      core_reset(2, 0);
+      wait_cycles(4);
+      rd_check(A_STATUS, 0, 32'h0003_0fff, "STATUS after the reset that ended the race sweep");
     endtask
 
     // INVALIDATION
