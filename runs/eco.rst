@@ -116,3 +116,33 @@ Open
 * The incremental global routes count only their own nets, so their overflow of 0 says nothing of the wires around
   them.
 * The ASAP7 LEF has no antenna rules: the antenna check and repair had nothing to judge.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/ats_eco.toml -j 4 --record`` on the ECO of the base of route-e96-e (commit d706824) gave
+SIGNOFF PASS with 29 checks passed, and wrote its figures to ``runs/signoff.csv`` under ``ats-eco``.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+           note: pins: frozen.except allows 66 changes
+           note: pin_order: frozen.except allows 67 changes
+   PASS  slack        36 of 36 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        7 of 7 items passed
+   SIGNOFF PASS ats-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+========================================  ==================  ==================
+figure                                    base (340 ps)       ECO (425 ps)
+========================================  ==================  ==================
+setup, func SS                            +9.1 ps             +13.7 ps
+hold, func FF                             +5.7 ps             +5.7 ps
+port register skew                        37.4 ps             37.4 ps
+IR drop VDD / VSS                         2.42% / 2.14%       2.42% / 2.14%
+cells added, moved, resized, removed                          9, 1, 4, 0
+instances added or moved                                      0.010% (limit 4%)
+nets rerouted                                                 66
+========================================  ==================  ==================

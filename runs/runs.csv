@@ -11,3 +11,4 @@ route-e96-d,frozen outline (THREADS=4),96,final layout,+19.6,0,+5.5,135 tracks o
 signoff-frozen,31afa70 (layout of route-e96-d rebuilt; THREADS=4),96,whole sign-off,+38.2,0,+0.7,,0,16006,101051,signoff_frozen.rst
 route-e96-e,1733aba (intake admission; 10 ps hold margin; THREADS=4),96,final layout,+1.8,0,+8.9,255 tracks on 254 edges (adjusted capacity; free tracks left),0,16029,101173,signoff_base.rst
 signoff-base,1733aba (layout of route-e96-e; THREADS=4),96,whole sign-off,+9.1,0,+5.7,,0,16029,101173,signoff_base.rst
+signoff-eco,d706824 (ECO of route-e96-e; THREADS=4),96,whole sign-off (ECO),+13.7,0,+5.7,,0,16030,101182,eco.rst

@@ -27,3 +27,32 @@ ats,setup_slack_ns,0.009115
 ats,synth_cells,70795
 ats,timed_endpoints,106895
 ats,wire_length_um,1.21799e+06
+ats-eco,bench_after_release_latency_max_cycles,9
+ats-eco,bench_cycles,4153
+ats-eco,bench_drained_latency_max_cycles,9
+ats-eco,bench_fill_accept_wait_max_cycles,30
+ats-eco,bench_held_rate_d144_pct_of_ed,100
+ats-eco,bench_held_rate_d192_pct_of_ed,100
+ats-eco,bench_held_rate_d384_pct_of_ed,100
+ats-eco,bench_held_rate_d96_pct_of_ed,100
+ats-eco,bench_held_wait_under_full_rate_cycles,12
+ats-eco,bench_hit_latency_max_cycles,9
+ats-eco,bench_hit_throughput_pct,100
+ats-eco,bench_post_stall_latency_max_cycles,9
+ats-eco,bench_workload_end_ns,3418
+ats-eco,bench_workload_start_ns,900
+ats-eco,cell_area_um2,15923.1
+ats-eco,core_area_um2,79580.2
+ats-eco,die_area_um2,82105.2
+ats-eco,die_aspect,1.59619
+ats-eco,eco_changed_cells_pct,0.0102603
+ats-eco,excepted_endpoints,10
+ats-eco,exceptions,8
+ats-eco,hold_slack_ns,0.005676
+ats-eco,max_delays_ns,2.553
+ats-eco,period_ns,0.851
+ats-eco,power_mw,242.98
+ats-eco,setup_slack_ns,0.013746
+ats-eco,synth_cells,70795
+ats-eco,timed_endpoints,106895
+ats-eco,wire_length_um,1.21965e+06
