@@ -1,8 +1,7 @@
 Surviving mutants of the in-flight table
 ========================================
 
-The mutants check (``signoff run signoff/ats.toml --only mutants``, RTL of commit 31afa70 with the intake change that
-became de5a6e4) passed its bars but left two survivors in control logic, both in the in-flight table:
+The mutants check passes its bars, but two control mutants in the in-flight table survive every bench run:
 
 .. code-block:: text
 
@@ -11,111 +10,60 @@ became de5a6e4) passed its bars but left two survivors in control logic, both in
    survivor 96 (control): rtl/ats_inflight.sv:191: u_inflight.late_match_q stuck at 1 in
      'slot_late ? late_match_q : match_q[e]', in the logic of u_inflight.g_entry[10].mark_set
 
-Neither changes a port, so no test can catch them. We record here why, what the simulator showed, and how far the
-proofs went. Mutant 94 is proved equal to the design. Mutant 96 is argued and checked to a bounded depth, and its
-unbounded proof is still open.
+Neither is closed: no directed test catches them and no proof from the project decides them. They stay open.
 
 Tests
 -----
 
-The invalidate run has two new parts, both written from the interface specification.
+Two parts of the invalidate run drive the states the mutants need, written from the interface specification. Part G
+queues an invalidation of a page under a second PASID behind the first, with hits of both PASIDs one a cycle while the
+first transfers and the second is compared. The late sweep takes the in-flight entries one at a time with long holds,
+and on every entry sends hits under the invalidated PASID and under another one into flight from three cycles before
+to one cycle after the first ``ireq_valid``. Both pass on the RTL and on hand-made copies of each mutant.
 
-* Part G queues an invalidation of a page under a second PASID while the first one waits on ``ireq_ready``, and sends
-  hits of both PASIDs one a cycle while the first is transferred and the second is allocated and compared.
-* The late sweep fills the in-flight entries one at a time with long holds. Before each hold it sends ten hits of one
-  page, which enter flight from three cycles before to one cycle after the first ``ireq_valid`` of an invalidation of
-  that page. The invalidation is transferred in that same cycle. Hits under the invalidated PASID and under another
-  PASID alternate. The sweep fails unless, on every entry, a hit of each PASID entered flight in the cycle before
-  ``ireq_valid`` rose.
+The original agent and each mutated agent were also run side by side in all 12 bench runs (seed 1), every output
+compared at each clock. Neither mutant gave a mismatch. Mutant 96 acted in 7 cycles (1 in invalidate, 1 in itag, 5 in
+random seed 1); the condition mutant 94 needs never occurred. The same harness found 59 ``tcpl_data`` mismatches in
+the invalidate run when entry 10's ``mark_next`` was changed as well. The harness is not part of the project.
 
-Both parts pass on the RTL and on hand-made copies of each mutant. To see that they reach the mutants, we counted in
-an instrumented copy of the RTL the cycles in which each mutant could act.
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - central compare with a PASID other than the one presented (mutant 94)
-     - entry 10 in its late slot under ``ireq_valid`` with no match (mutant 96)
-   * - invalidate
-     - 0
-     - 1
-   * - itag
-     - 0
-     - 1
-   * - random, seed 1
-     - 0
-     - 3
-
-Mutant 96 is reached in three runs and shows at no port. The condition that mutant 94 needs never occurs, and the
-proof below shows that it cannot.
-
-Why the ports cannot show them
+Why the ports do not show them
 ------------------------------
 
-*Mutant 94* loads ``central_pasid_q`` in every cycle. The ITag tracker loads the PASID of the presented invalidation
-only while its presenter is idle, and the invalidation is loaded into the table in the cycle after the presenter
-leaves idle. Between the load and the end of the invalidation, the PASID therefore does not change, and the mutant's
-register holds the same value as the design's. Only two expressions read the register: the compare of a new
-translation, which is gated by ``central_live``, and the group copies, which are read only while ``group_active_q`` is
-set.
+*Mutant 94* loads ``central_pasid_q`` in every cycle. The ITag tracker changes the presented invalidation only while
+its presenter is idle, so from the load to the end of the invalidation the input holds the loaded value and the
+mutant writes the same value again. The register is read only under ``central_live``, and its group copies only under
+``group_active_q``.
 
-*Mutant 96* sets ``mark_set`` of entry 10 in its late slot while ``ireq_valid`` is high, even when the new translation
-does not match. The mark register then loads ``mark_next``, which in that case equals the register itself. The only
-change is ``clear_q[10]``, which is high for the one cycle that follows the late slot. That is two cycles after entry 10
-was allocated. The completion of the new translation is built six cycles after the allocation. The previous occupant's
-completion has already been transferred, because an entry is returned only after its transfer. No completion of
-entry 10 is therefore at the build stage, a release candidate or in an output register in that cycle.
+*Mutant 96* raises ``entry_clear[10]`` for one cycle, two cycles after entry 10 is allocated, when the new translation
+does not match; the mark registers load an unchanged value. The completion builder reads ``entry_clear`` at its build
+stage, its waiting output register and its hold-buffer release, and none of them can hold a completion of entry 10 in
+that cycle, because the entry was free until the allocation.
 
 Proofs
 ------
 
-With the equivalence tool, no proof was reached:
+``tools/mutant_proof.sh MUTANT [SCOPE]`` compares the original RTL with the mutated one with the equivalence tool,
+sequentially from reset with ``test_mode_i`` low; only exit 0 is a proof.
 
-.. code-block:: text
+=========================================  ==================================  =====================================
+compared                                   scope                               result
+=========================================  ==================================  =====================================
+design against itself (control)            ``ats_inflight``                    equivalent, 5 s
+mutant 96                                  ``ats_inflight``                    not equivalent at ``entry_clear[10]``
+mutant 94                                  ``ats_inflight``                    not equivalent at ``entry_match[26]``
+mutant 94, and the control                 ITag tracker and in-flight table    undecided in both, 514 s to 683 s
+=========================================  ==================================  =====================================
 
-   whole block, mutant against design:   INCONCLUSIVE (exit 2) ... no relation between the registers was found
-   ITag tracker and in-flight table:     INCONCLUSIVE (exit 2) ... difference-under-a-guessed-pairing
-                                         u_inflight.central_pasid_q_reg[0]@1
-   same pair, design against itself:     EQUIVALENT (exit 0)
-
-The tool pairs the registers by name and needs a relation that holds only while an invalidation is live, which it
-did not find. ABC's ``dsec`` on the whole block ran out of time after 40 minutes for both mutants, and also for the two
-observable control mutants below.
-
-We then stated each argument as a property and checked it with Yosys and ABC. The harness folds every clock gate into
-a flip-flop enable on ``clk``, so the design has one clock. It ties ``test_mode`` and ``scan_en`` low, gives the
-``cfg_clk`` flip-flops a free load input, and cuts every memory macro. The cut turns the macro's read data into free
-inputs and its input pins into outputs. The design starts from all zeros with every reset input free, as the mutants
-check does. Each freed input only allows more behaviour than the block has, so a property proved here also holds for
-the block.
-
-.. list-table::
-   :header-rows: 1
-
-   * - property
-     - scope
-     - result
-     - control
-   * - 94: the mutant's register and its group copy equal the design's while ``central_live`` and
-       ``group_active_q`` are set
-     - ITag tracker and in-flight table, every other input free
-     - proved: no failure in 2 frames, 2-step induction holds
-     - shadow loaded under the inverted condition: fails at frame 2
-   * - 96: one cycle after entry 10's late slot, no completion of entry 10 is built, a release candidate or in an
-       output register
-     - whole block
-     - bounded: no failure in 35 frames; PDR undecided after 1,500 s, induction to depth 8 undecided
-     - the same check five cycles later: fails at frame 21
-
-Mutant 94 is therefore equal to the design at every port. This follows from the property and the two reads named
-above. Mutant 96 is checked to 35 cycles from reset, of which the first 21 are needed to allocate entry 10 at all.
+At the table's own ports both mutants differ, since those ports take any input. At the joined scope the method gives
+no decision, not even for the control. A property check outside the project (clock gates folded into enables, memories
+cut) held mutant 94's register equal to the design's while an invalidation is live, by 2-step induction, and checked
+mutant 96's argument to 36 cycles from reset without deciding it. Those harnesses are not in the project, so the
+results cannot be repeated from it and are not counted as proofs.
 
 Open
 ----
 
-* The unbounded proof of mutant 96 needs invariants that relate the busy entries of the intake to every place that
-  holds an entry index in the completion builder: the build stages, the ordered queue, the parked entries, the release
-  candidate and the output pair. Neither PDR nor plain induction found them.
-* The harnesses and the script that folds the clock gates are not yet in the project, so these results cannot be
-  repeated from it.
+* Both mutants survive. A testbench assertion on ``entry_clear`` would catch 96, but it would restate the RTL rather
+  than the specification, and was not added.
+* An unbounded proof of 96 needs invariants that tie the intake's busy entries to every place that holds an entry
+  index in the completion builder.
