@@ -12,3 +12,4 @@ signoff-frozen,31afa70 (layout of route-e96-d rebuilt; THREADS=4),96,whole sign-
 route-e96-e,1733aba (intake admission; 10 ps hold margin; THREADS=4),96,final layout,+1.8,0,+8.9,255 tracks on 254 edges (adjusted capacity; free tracks left),0,16029,101173,signoff_base.rst
 signoff-base,1733aba (layout of route-e96-e; THREADS=4),96,whole sign-off,+9.1,0,+5.7,,0,16029,101173,signoff_base.rst
 signoff-eco,d706824 (ECO of route-e96-e; THREADS=4),96,whole sign-off (ECO),+13.7,0,+5.7,,0,16030,101182,eco.rst
+release-base,2d4a10d (THREADS=4),96,whole sign-off --release,+9.1,0,+5.7,,0,16029,101173,release.rst

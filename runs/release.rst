@@ -1,0 +1,26 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 2d4a10d. From a clean checkout of that commit, ``make signoff SIGNOFF_ARGS=--release`` rebuilt
+the base and the ECO (every stage identical to the signed-off layouts), wrote both revisions' hand-off views and ran
+the sign-off command with the release bars on both configurations, then the own checks.
+
+Base (``signoff/ats.toml``):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  mutants      2 of 2 items passed
+           note: survivor 94 (control): rtl/ats_inflight.sv:59: u_inflight.inv_load stuck at 1 ...
+           note: survivor 96 (control): rtl/ats_inflight.sv:191: u_inflight.late_match_q stuck at 1 ...
+   PASS  record       30 of 30 items passed
+   SIGNOFF PASS ats: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The recorded figures agreed with ``runs/signoff.csv`` within 2%: setup +9.1 ps at SS, hold +5.7 ps at FF, 70,795
+synthesized cells, 242.98 mW. Mutant 106 is now caught by the race sweep of the inject run (commit a138d3e), so the
+control survivors fell from three to two.
+
+ECO (``signoff/ats_eco.toml``):
+
+The ECO's release run had not ended when this record was written.
