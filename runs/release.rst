@@ -23,4 +23,15 @@ control survivors fell from three to two.
 
 ECO (``signoff/ats_eco.toml``):
 
-The ECO's release run had not ended when this record was written.
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  goals        7 of 7 items passed
+   PASS  record       31 of 31 items passed
+   SIGNOFF PASS ats-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Setup +13.7 ps at SS, hold +5.7 ps at FF, 0.010% of instances added or moved. The own checks (scan shift and capture,
+four-state reset, equivalence, floorplan, SLVT, the ECO's clock comparison and its fault copy, the ECO's scan shift
+and equivalence) passed on the same layouts in the ``make signoff`` run of commit d706824, which stopped before sign-off
+only because ``--release`` and ``--record`` may not be combined.

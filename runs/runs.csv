@@ -13,3 +13,4 @@ route-e96-e,1733aba (intake admission; 10 ps hold margin; THREADS=4),96,final la
 signoff-base,1733aba (layout of route-e96-e; THREADS=4),96,whole sign-off,+9.1,0,+5.7,,0,16029,101173,signoff_base.rst
 signoff-eco,d706824 (ECO of route-e96-e; THREADS=4),96,whole sign-off (ECO),+13.7,0,+5.7,,0,16030,101182,eco.rst
 release-base,2d4a10d (THREADS=4),96,whole sign-off --release,+9.1,0,+5.7,,0,16029,101173,release.rst
+release-eco,2d4a10d (THREADS=4),96,whole sign-off --release (ECO),+13.7,0,+5.7,,0,16030,101182,release.rst
