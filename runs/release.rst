@@ -31,7 +31,6 @@ ECO (``signoff/ats_eco.toml``):
    PASS  record       31 of 31 items passed
    SIGNOFF PASS ats-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Setup +13.7 ps at SS, hold +5.7 ps at FF, 0.010% of instances added or moved. The own checks (scan shift and capture,
-four-state reset, equivalence, floorplan, SLVT, the ECO's clock comparison and its fault copy, the ECO's scan shift
-and equivalence) passed on the same layouts in the ``make signoff`` run of commit d706824, which stopped before sign-off
-only because ``--release`` and ``--record`` may not be combined.
+Setup +13.7 ps at SS, hold +5.7 ps at FF, 0.010% of instances added or moved. The own checks that follow in ``make signoff`` passed on both revisions: scan shift and capture, four-state reset,
+equivalence, floorplan and SLVT on the base, and the ECO's equivalence, scan shift and clock comparison, whose copy
+with one clock buffer moved gave its one expected difference. ``make signoff`` ended with exit status 0.

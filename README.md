@@ -107,5 +107,6 @@ exactly at a fixed thread count.
 Release 1.0 is commit 2d4a10d (record `runs/release.rst`). `make signoff SIGNOFF_ARGS=--release` from a clean
 checkout of it rebuilt both revisions identically and gave SIGNOFF PASS for the base with the release bars, its
 figures within 2% of `runs/signoff.csv`, and SIGNOFF PASS for the ECO with the release bars (30 checks, its figures
-within 2% of the record). Both revisions are signed off. The own checks of both revisions passed on the same layouts
-in the `make signoff` run of commit d706824; in the release run they were still going when this was written.
+within 2% of the record). Both revisions are signed off. The same run's own checks passed on both revisions (scan
+shift and capture, four-state reset, equivalence, floorplan, SLVT, the ECO's clock comparison, which also caught its
+fault copy, and the ECO's scan shift and equivalence), and `make signoff` ended with exit status 0.
