@@ -197,8 +197,40 @@ module ats_intake #(
     end
   end
 
-  assign alloc_index  = any_idle ? idle_index : free_index;
-  assign alloc_onehot = any_idle ? (E'(1) << idle_index) : free_onehot;
+  // Lowest idle entry in log depth, for the 1.25 GHz grade (ATS_ALLOC_TREE defined): a prefix OR of the idle
+  // flags in log2(E) steps marks each entry with an idle entry below it, and the first idle entry is the idle
+  // one that is not so marked. Its index is an OR tree over the one-hot. The entry chosen is the same as the
+  // priority encoder's above, in every cycle.
+`ifdef ATS_ALLOC_TREE
+  localparam bit ALLOC_TREE = 1'b1;
+`else
+  localparam bit ALLOC_TREE = 1'b0;
+`endif
+  logic [E-1:0]           idle_below;
+  logic [E-1:0]           idle_first;
+  logic [INDEX_WIDTH-1:0] idle_first_index;
+
+  always_comb begin
+    idle_below = idle << 1;
+    for (int step = 1; step < E; step = step * 2) begin
+      idle_below = idle_below | (idle_below << step);
+    end
+  end
+
+  assign idle_first = idle & ~idle_below;
+
+  always_comb begin
+    for (int b = 0; b < INDEX_WIDTH; b++) begin
+      logic [E-1:0] with_bit;
+      for (int e = 0; e < E; e++) begin
+        with_bit[e] = ((e >> b) & 1) != 0;
+      end
+      idle_first_index[b] = |(idle_first & with_bit);
+    end
+  end
+
+  assign alloc_index  = any_idle ? (ALLOC_TREE ? idle_first_index : idle_index) : free_index;
+  assign alloc_onehot = any_idle ? (ALLOC_TREE ? idle_first : (E'(1) << idle_index)) : free_onehot;
 
   // ISSUE SLOT STATE
   logic slot_q;
@@ -528,5 +560,8 @@ module ats_intake #(
   assert property (@(posedge clk) disable iff (rst !== 1'b0) queue_count_q <= 7'd64 && unissued <= 7'd64);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(cpl_xfer && cpl_stall));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(issue && (busy_q[alloc_index] && !free_onehot[alloc_index])));
+  // The log-depth search names the entry that the priority encoder names, in every cycle.
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                   !any_idle || (idle_first_index == idle_index && idle_first == (E'(1) << idle_index)));
 
 endmodule
