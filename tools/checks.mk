@@ -53,7 +53,7 @@ endef
 # $(1) run folder, $(2) sources
 define sim_files
 @rm -rf $(1) && mkdir -p $(1)
-@$(PYTHON) scripts/sim_files.py --cells $(CELL_MODELS) --out $(1) $(2)
+@$(PYTHON) scripts/sim_files.py --cells $(CELL_MODELS) --out $(1) $(addprefix --define ,$(RTL_DEFINES)) $(2)
 endef
 
 # SCAN SHIFT
@@ -160,7 +160,7 @@ define reference
 $(EQUIV_DIR)/in/$(1).v: $(RTL_FILES)
 	@mkdir -p $$(@D)
 	@echo "reference $$@"
-	@$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIB_FILES)) $(addprefix -I ,$(RTL_INCLUDES)) \
+	@$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIB_FILES)) $(addprefix -I ,$(RTL_INCLUDES)) $(addprefix -D ,$(RTL_DEFINES)) \
 	  --threads $(CHECK_THREADS) $(addprefix --remove-port ,$(2)) -o $$@ --findings $$@.findings \
 	  $(RTL_FILES) > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
 endef

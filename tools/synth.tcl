@@ -20,6 +20,11 @@ set options {}
 foreach dir $::env(SYNTH_INCLUDES) {
   lappend options -include $dir
 }
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach name $::env(SYNTH_DEFINES) {
+    lappend options -define $name
+  }
+}
 read_rtl -top $top {*}$options {*}$::env(SYNTH_FILES)
 
 # REGISTERS

@@ -26,12 +26,22 @@ SYNTH_ENV = TOP=$(TOP) BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(SDC_FILE) \
             SYNTH_EFFORT=$(SYNTH_EFFORT) \
             SYNTH_LIBS="$(SLOW_LIB_FILES)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
             SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)"
+# A grade's defines and flow settings join the settings only where it has them, so that the base's stay as they were.
+ifneq ($(RTL_DEFINES),)
+SYNTH_ENV += SYNTH_DEFINES="$(RTL_DEFINES)"
+endif
+ifneq ($(FLOW_SETTINGS),)
+SYNTH_ENV += FLOW_SETTINGS=$(FLOW_SETTINGS)
+endif
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_CMD = THREADS=$(THREADS) $(SYNTH_ENV) $(GATESYN) $(SYNTH_SCRIPT)
 
 # The hierarchy as written, from which the synchronizer instances are found
 ELAB_ARGS = --top $(TOP) --keep-hier $(addprefix --lib ,$(SLOW_LIB_FILES)) $(addprefix -I ,$(RTL_INCLUDES)) \
             -o $(BUILD_DIR)/1_synth.hier.v $(RTL_FILES)
+ifneq ($(RTL_DEFINES),)
+ELAB_ARGS += $(addprefix -D ,$(RTL_DEFINES))
+endif
 ELAB_CMD = $(GATESYN) elab --threads $(THREADS) $(ELAB_ARGS)
 
 # LAYOUT
@@ -40,6 +50,9 @@ LAYOUT_ENV = TOP=$(TOP) BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC_
              SHIFT_SDC_FILE=$(SHIFT_SDC_FILE) FLOORPLAN_TCL=$(FLOORPLAN_TCL) PDN_TCL=$(PDN_TCL) \
              LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
              TECH_LEF=$(TECH_LEF) SC_LEF="$(CELL_LEFS)" RCX_RULES=$(RCX_RULES) THREADS=$(THREADS)
+ifneq ($(FLOW_SETTINGS),)
+LAYOUT_ENV += FLOW_SETTINGS=$(FLOW_SETTINGS)
+endif
 # $(1) script, $(2) log, $(3) further settings
 layout = @echo "$(LAYPNR) $(1) > $(BUILD_DIR)/logs/$(2).log"; $(LAYOUT_ENV) $(3) $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(BUILD_DIR)/logs/$(2).log $(1) > /dev/null \
          || { grep -B2 -A2 -E 'ERROR|Error' $(BUILD_DIR)/logs/$(2).log | tail -20; exit 1; }
