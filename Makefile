@@ -9,9 +9,22 @@ FLOORPLAN_TCL ?= flow/floorplan.tcl
 PDN_TCL ?= flow/pdn.tcl
 PYTHON ?= python3
 
+# THE 1.25 GHz GRADE
+# DESIGN=ats_fast builds the base revision at an 800 ps clk in build/ats_fast: its own functional constraints,
+# the log-depth entry search in the RTL (a define, which the 1.0 netlist does not see), and flow settings that
+# come after flow/config.tcl's. The targets below run it from the base's make.
+ifeq ($(DESIGN),ats_fast)
+SDC_FILE = constraints/ats_fast_func.sdc
+DESIGN_JSON = design_fast.json
+RTL_DEFINES = ATS_ALLOC_TREE
+FLOW_SETTINGS = flow/fast.tcl
+FLOORPLAN_REVISION = base
+endif
+DESIGN_JSON ?= design.json
+
 # SOURCES
 # design.json lists the RTL; the memories' behavioral models stay out, since their Liberty and LEF stand for them.
-design_key = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open("design.json")).get(sys.argv[1]) or []))' $(1) 2>/dev/null)
+design_key = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[2])).get(sys.argv[1]) or []))' $(1) $(DESIGN_JSON) 2>/dev/null)
 RTL_FILES ?= $(filter-out rtl/macros/%,$(or $(call design_key,files),$(wildcard rtl/*.sv)))
 RTL_INCLUDES ?= $(call design_key,inc)
 
@@ -47,7 +60,8 @@ finish: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.png $(BUILD_DIR)/reports/6
 define content_sum
 $(STAMPS)/$(1).sum: FORCE | $(3)
 	@mkdir -p $$(@D) $(BUILD_DIR)/logs $(BUILD_DIR)/reports
-	@{ sha256sum $(2); printf '%s\n' '$(4)'; sed -n '/^# $(or $(5),CLOCK TREE)$$$$/q;p' flow/config.tcl | sha256sum; } > $$@.new
+	@{ sha256sum $(2); printf '%s\n' '$(4)'; for file in flow/config.tcl $(FLOW_SETTINGS); do \
+	   sed -n '/^# $(or $(5),CLOCK TREE)$$$$/q;p' $$$$file; done | sha256sum; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -238,14 +252,30 @@ vt-check: $(BUILD_DIR)/6_final.def
 test:
 	scripts/run_tests.sh
 
-# Both revisions are built and judged, one sign-off run at a time; SIGNOFF_ARGS may add --record or --release.
+# THE GRADE'S TARGETS
+# The 1.25 GHz grade in its own make, under build/ats_fast.
+FAST_DIR = build/ats_fast
+.PHONY: fast fast-handoff fast-checks
+fast:
+	$(MAKE) DESIGN=ats_fast finish THREADS=$(THREADS)
+fast-handoff:
+	$(MAKE) DESIGN=ats_fast handoff THREADS=$(THREADS)
+fast-checks:
+	$(MAKE) DESIGN=ats_fast flow-check checks floorplan-check vt-check THREADS=$(THREADS)
+
+# The three configurations are built and judged, one sign-off run at a time; SIGNOFF_ARGS may add --record or
+# --release.
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) finish handoff THREADS=$(THREADS)
 	$(MAKE) eco eco-handoff THREADS=$(THREADS)
+	$(MAKE) fast fast-handoff THREADS=$(THREADS)
 	signoff run signoff/ats.toml -j 4 $(SIGNOFF_ARGS); echo $$? > $(BUILD_DIR)/signoff.status
 	signoff run signoff/ats_eco.toml -j 4 $(SIGNOFF_ARGS); echo $$? > $(ECO_DIR)/signoff.status
+	signoff run signoff/ats_fast.toml -j 4 $(SIGNOFF_ARGS); echo $$? > $(FAST_DIR)/signoff.status
 	$(MAKE) checks floorplan-check vt-check THREADS=$(THREADS)
 	$(MAKE) eco-equiv eco-clock-fault eco-scan THREADS=$(THREADS)
-	@echo "sign-off exit status: base $$(cat $(BUILD_DIR)/signoff.status), ECO $$(cat $(ECO_DIR)/signoff.status)"
-	@test "$$(cat $(BUILD_DIR)/signoff.status)$$(cat $(ECO_DIR)/signoff.status)" = 00
+	$(MAKE) fast-checks THREADS=$(THREADS)
+	@echo "sign-off exit status: base $$(cat $(BUILD_DIR)/signoff.status), ECO $$(cat $(ECO_DIR)/signoff.status)," \
+	  "1.25 GHz grade $$(cat $(FAST_DIR)/signoff.status)"
+	@test "$$(cat $(BUILD_DIR)/signoff.status)$$(cat $(ECO_DIR)/signoff.status)$$(cat $(FAST_DIR)/signoff.status)" = 000

@@ -82,3 +82,9 @@ foreach vt {L R SL} {
   }
 }
 set supply_nets {VDD VSS}
+
+# GRADE
+# A speed grade's own settings (FLOW_SETTINGS) come after these and take their place.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+}

@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 # The constraints are read again on estimated wires, so that the ports count from the tree's mean arrival.
 estimate_parasitics -placement
 read_constraints
+tighten_port_holds
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

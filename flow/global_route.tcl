@@ -15,6 +15,7 @@ global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 # PORT BUDGETS
 estimate_parasitics -global_routing
 read_constraints
+tighten_port_holds
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -58,6 +58,21 @@ proc read_constraints {} {
 }
 read_constraints
 
+# PORT HOLD MARGINS
+# A grade's hold_port_margins names, for a clock, input ports and a margin in ps: the repair stages give those
+# inputs a minimum delay that much earlier than the constraints do, in the functional mode. Reports read the
+# constraints as they stand.
+proc tighten_port_holds {} {
+  if {![info exists ::hold_port_margins]} return
+  if {[info exists ::both_corners] && $::both_corners} {
+    set_mode func
+  }
+  foreach {clock ports margin} $::hold_port_margins {
+    set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$margin}] [get_ports $ports]
+    puts "hold margin of $margin ps on [llength [get_ports $ports]] inputs of $clock"
+  }
+}
+
 # WIRES
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells

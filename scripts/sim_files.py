@@ -64,6 +64,7 @@ def main():
     parser = argparse.ArgumentParser(description="file list for a simulation with the kit's cell models")
     parser.add_argument("--cells", required=True, type=Path, help="folder of the kit's Verilog cell models")
     parser.add_argument("--out", required=True, type=Path, help="folder for files.f and cells.v")
+    parser.add_argument("--define", action="append", default=[], help="a macro that the design's RTL reads")
     parser.add_argument("sources", nargs="+", type=Path, help="design, macro models and bench, in order")
     args = parser.parse_args()
 
@@ -87,7 +88,8 @@ def main():
     cells.write_text("`timescale 1ns/1ps\n" + "\n\n".join(wrappers) + "\n")
 
     # FILE LIST
-    lines = [f"-v {path.resolve()}" for path in model_files]
+    lines = [f"+define+{name}" for name in args.define]
+    lines += [f"-v {path.resolve()}" for path in model_files]
     lines.append(f"-v {cells.resolve()}")
     lines += [str(path.resolve()) for path in args.sources]
     (args.out / "files.f").write_text("\n".join(lines) + "\n")

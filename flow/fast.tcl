@@ -1,0 +1,30 @@
+# Settings of the 1.25 GHz grade (clk at 800 ps), read after flow/config.tcl when make runs with DESIGN=ats_fast.
+# Each section holds what differs from flow/config.tcl's section of the same name; the stages read the sections
+# in the same order.
+
+# CONSTRAINTS
+# The grade's functional constraints time tcpl_* and icpl_* at their own budget, with no margin in the flow.
+set flow_completion_budget 320
+
+# SCAN
+
+# GLOBAL PLACEMENT
+
+# REPAIR
+
+# DETAILED PLACEMENT
+
+# CLOCK TREE
+set useful_skew_from_ps 32                ;# 4 % of the clk period
+
+# Hold
+# The base revision's hold margin of 10 ps served the fill and AXI4-Lite input holds, which sign-off read at FF
+# 5 ps under the flow; taken everywhere, it padded some 10,000 scan connections that met hold in shift mode by
+# less than 10 ps. The grade keeps a small margin everywhere and the wide one on those inputs alone.
+set hold_margin_ps 3
+set hold_port_margins {clk {fill_valid fill_data[*]} 12 cfg_clk {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready} 12}
+
+# ROUTING
+set route_setup_gate_ps -16               ;# 2 % of the clk period
+
+# FINISH
