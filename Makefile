@@ -179,12 +179,17 @@ $(BUILD_DIR)/6_final.png: $(STAMPS)/6_final_image.sum
 
 # HAND-OFF VIEWS
 # The views read the revision's final files as they stand and never rebuild them, so that the ECO's layout,
-# which its own script writes under the same names, is handed on by the same rules. Each corner's timing view
-# and parasitics come from a session that loads that corner alone; the views read all of flow/config.tcl.
+# which its own script writes under the same names, is handed on by the same rules. Each timing view comes from
+# a session that loads one corner and one mode. The func session of a corner extracts the parasitics, and the
+# shift session of that corner reads them back. The views read all of flow/config.tcl.
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_INPUTS = $(addprefix $(BUILD_DIR)/6_final.,odb def v gds)
 HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(TOP),.odb .def .gds .lef .v .sdc .pins.tsv)
+HANDOFF_SPEFS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.spef)
+HANDOFF_FUNC_LIBS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.lib)
+HANDOFF_SHIFT_LIBS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_shift_%.lib)
+HANDOFF_SHIFT_SDC = $(HANDOFF_DIR)/$(TOP)_shift.sdc
 TYPICAL_LIB_FILES = $(foreach vt,$(SYNTH_VTS),$(call vt_libs,$(vt),TT)) $(MACROS:%=$(LIB_DIR)/%.lib)
 handoff_libs_SS = $(SLOW_LIB_FILES)
 handoff_libs_TT = $(TYPICAL_LIB_FILES)
@@ -192,29 +197,47 @@ handoff_libs_FF = $(FAST_LIB_FILES)
 
 # $(1) script, $(2) log, $(3) further settings
 handoff_session = $(call layout_session,$(1),$(HANDOFF_DIR)/logs/$(2).log,$(3))
+# $(1) corner
+handoff_corner = CORNER=$(1) LIB_FILES="$(handoff_libs_$(1))"
+HANDOFF_FUNC = HANDOFF_MODE=func
+HANDOFF_SHIFT = HANDOFF_MODE=shift SDC_FILE=$(SHIFT_SDC_FILE)
 
 # The sessions run one at a time, since each holds the whole block.
 .PHONY: handoff-inputs
 .NOTPARALLEL: handoff
-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef) $(HANDOFF_FILES)
+handoff: $(HANDOFF_FUNC_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SHIFT_LIBS) $(HANDOFF_FILES) $(HANDOFF_SHIFT_SDC)
 	$(PYTHON) scripts/check_handoff_pins.py --top $(TOP) --netlist $(BUILD_DIR)/6_final.v --lef $(HANDOFF_DIR)/$(TOP).lef \
-	  --verilog $(HANDOFF_DIR)/$(TOP).v --liberty $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.lib)
+	  --verilog $(HANDOFF_DIR)/$(TOP).v --liberty $(HANDOFF_FUNC_LIBS) $(HANDOFF_SHIFT_LIBS)
 
 handoff-inputs:
 	@for file in $(HANDOFF_INPUTS); do test -s $$file || { echo "missing input $$file"; exit 1; }; done
 
-# TT has no corner of its own in the flow, so its session reads the typical libraries as the slow ones.
+# FUNC TIMING VIEWS AND PARASITICS
+# TT has no corner of its own in the flow, so its sessions read the typical libraries as the slow ones.
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call content_sum,handoff_$(corner),$(BUILD_DIR)/6_final.odb \
     $(SETUP) $(MODES) flow/timing.tcl flow/handoff_timing.tcl,handoff-inputs,$(strip \
-    $(LAYOUT_ENV) CORNER=$(corner) LIB_FILES="$(handoff_libs_$(corner))"),END)))
+    $(LAYOUT_ENV) $(HANDOFF_FUNC) $(call handoff_corner,$(corner))),END)))
 $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(STAMPS)/handoff_%.sum
-	$(call handoff_session,flow/handoff_timing.tcl,$*,CORNER=$* LIB_FILES="$(handoff_libs_$*)")
+	$(call handoff_session,flow/handoff_timing.tcl,$*,$(HANDOFF_FUNC) $(call handoff_corner,$*))
 
+# SHIFT TIMING VIEWS
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call content_sum,handoff_shift_$(corner),$(BUILD_DIR)/6_final.odb \
+    $(HANDOFF_DIR)/$(TOP)_$(corner).spef $(SETUP) $(MODES) flow/timing.tcl flow/handoff_timing.tcl,$(strip \
+    $(HANDOFF_DIR)/$(TOP)_$(corner).spef),$(strip $(LAYOUT_ENV) $(HANDOFF_SHIFT) $(call handoff_corner,$(corner))),END)))
+$(HANDOFF_SHIFT_LIBS): $(HANDOFF_DIR)/$(TOP)_shift_%.lib: $(STAMPS)/handoff_shift_%.sum
+	$(call handoff_session,flow/handoff_timing.tcl,shift_$*,$(HANDOFF_SHIFT) $(call handoff_corner,$*))
+
+# LAYOUT, ABSTRACT, NETLIST AND CONSTRAINTS
 $(eval $(call content_sum,handoff_views,$(HANDOFF_INPUTS) $(HANDOFF_DIR)/$(TOP)_SS.spef $(SETUP) $(MODES) \
-    flow/handoff_views.tcl,$(HANDOFF_DIR)/$(TOP)_SS.spef,$(LAYOUT_ENV),END))
+    flow/handoff_views.tcl,$(HANDOFF_DIR)/$(TOP)_SS.spef,$(LAYOUT_ENV) $(HANDOFF_FUNC),END))
 $(HANDOFF_FILES) &: $(STAMPS)/handoff_views.sum
-	$(call handoff_session,flow/handoff_views.tcl,views)
+	$(call handoff_session,flow/handoff_views.tcl,views,$(HANDOFF_FUNC))
 	@for suffix in odb def gds; do cp $(BUILD_DIR)/6_final.$$suffix $(HANDOFF_DIR)/$(TOP).$$suffix; done
+
+$(eval $(call content_sum,handoff_shift_views,$(BUILD_DIR)/6_final.odb $(HANDOFF_DIR)/$(TOP)_SS.spef $(SETUP) \
+    $(MODES) flow/handoff_views.tcl,$(HANDOFF_DIR)/$(TOP)_SS.spef,$(LAYOUT_ENV) $(HANDOFF_SHIFT),END))
+$(HANDOFF_SHIFT_SDC): $(STAMPS)/handoff_shift_views.sum
+	$(call handoff_session,flow/handoff_views.tcl,shift_views,$(HANDOFF_SHIFT))
 
 # FLOW CHECK
 # The routed layout passes when the final report shows no router violation and no negative slack, or

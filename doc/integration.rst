@@ -26,7 +26,7 @@ We deliver two revisions. They differ only in the budgets of the completion port
      - ``tcpl_`` and ``icpl_`` budgets 340 ps, ``icpl_`` on the west edge
    * - ECO
      - ``build/ats_eco``
-     - ``make eco``, then ``make handoff BUILD_DIR=build/ats_eco SDC_FILE=build/ats_eco/constraints/ats_func.sdc``
+     - ``make eco``, then ``make eco-handoff``
      - ``tcpl_`` and ``icpl_`` budgets 425 ps, ``icpl_`` on the south edge
 
 ``make finish`` runs synthesis, placement, the clock trees, routing and the final checks, and writes ``6_final.odb``,
@@ -54,15 +54,20 @@ Views
    * - ``ats_agent.lef``
      - the abstract: pins, the M9 supply straps, and obstructions over the whole outline on M1 to M9
    * - ``ats_agent_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each written in a session that
-       loads its corner alone, from extracted wires and the ports without driving cells
+     - timing models of the ``func`` mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each
+       written in a session that loads its corner alone, from extracted wires and the ports without driving cells
+   * - ``ats_agent_shift_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing models of the ``shift`` mode at the same corners, written in the same way from the same wires
    * - ``ats_agent_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - the extracted wires. The kit has one set of extraction rules, so the three hold the same parasitics.
+     - the extracted wires, which both modes' models of a corner read. The kit has one set of extraction rules, so
+       the three hold the same parasitics.
    * - ``ats_agent.v``
      - the netlist without supply connections
    * - ``ats_agent.sdc``
      - the ``func`` constraints as signed off, with the budgets of the revision, the drivers and loads of the ports,
        and each budget's reference register written out, so the file stands alone
+   * - ``ats_agent_shift.sdc``
+     - the ``shift`` constraints as signed off, written out in the same way
    * - ``ats_agent.pins.tsv``
      - every pin shape with its direction, layer, edge and centre
    * - ``logs/``
@@ -277,7 +282,6 @@ Estimates and open items
   through a macro is an estimate, and each Liberty view says so in its header. Their area, read timing, power and the
   IR drop rest on the same views.
 * The macros have no layout, so the GDS and the block's own layout checks see them as their LEF pins.
-* The SDC covers the ``func`` mode. The ``shift`` budgets are the 2.0 ns given above.
 * Sign-off of each revision is still open. The current status of every check is kept in the table of targets and
   results of the project overview (*sopris-ta: ATS translation agent*, section Targets and results), and the
   views are to be taken again from the revision that signs off.

@@ -140,8 +140,9 @@ eco-scan:
 	  SCAN_CHAIN_REPORT=$(ECO_BASE)/reports/3_4_scan_chains.rpt
 
 # HAND-OFF
-# The Makefile's hand-off views of the ECO's final files, with the ECO's constraints.
-eco-handoff: $(ECO_DIR)/6_final.gds
+# The Makefile's hand-off views of the ECO's final files, with the ECO's constraints in both modes. Like the
+# base's, they take the final files as they stand, so a change to a flow script never rebuilds the ECO here.
+eco-handoff:
 	$(MAKE) handoff BUILD_DIR=$(ECO_DIR) SDC_FILE=$(ECO_SDC) SHIFT_SDC_FILE=$(ECO_SHIFT_SDC)
 
 endif

@@ -1,6 +1,7 @@
 # The constraints handed on carry the budgets signed off, not the flow's margin on the completion ports.
 set stage_input 6_final
 set clock_tree_built 1
+set mode $::env(HANDOFF_MODE)
 source flow/setup.tcl
 set handoff_dir $build/handoff
 unset -nocomplain flow_completion_budget
@@ -10,10 +11,18 @@ unset -nocomplain flow_completion_budget
 read_spef $handoff_dir/${top}_SS.spef
 read_constraints
 
+# CONSTRAINTS
+# The shift session writes its constraints and stops, since every other view serves both modes. The func file
+# keeps the name that it had before the shift views were added.
+if {$mode ne "func"} {
+  write_sdc $handoff_dir/${top}_$mode.sdc
+  exit
+}
+write_sdc $handoff_dir/$top.sdc
+
 # VIEWS
 write_abstract_lef -bloat_occupied_layers $handoff_dir/$top.lef
 write_verilog $handoff_dir/$top.v
-write_sdc $handoff_dir/$top.sdc
 
 # PINS
 # One line a pin shape: name, direction, layer, edge, and the centre in um from the die's origin. A shape
