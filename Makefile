@@ -134,7 +134,7 @@ $(eval $(call content_sum,4_1_cts,$(BUILD_DIR)/3_place.odb $(SETUP) $(MODES) flo
 $(BUILD_DIR)/4_1_cts.odb: $(STAMPS)/4_1_cts.sum
 	$(call layout,flow/cts.tcl,4_1_cts)
 
-$(eval $(call content_sum,4_2_cts_repair,$(BUILD_DIR)/4_1_cts.odb $(SETUP) $(MODES) flow/test_controls.tcl flow/cts_repair.tcl,$(BUILD_DIR)/4_1_cts.odb,$(LAYOUT_ENV),ROUTING))
+$(eval $(call content_sum,4_2_cts_repair,$(BUILD_DIR)/4_1_cts.odb $(SETUP) $(MODES) flow/test_controls.tcl tools/repair.tcl flow/cts_repair.tcl,$(BUILD_DIR)/4_1_cts.odb,$(LAYOUT_ENV),ROUTING))
 $(BUILD_DIR)/4_2_cts_repair.odb: $(STAMPS)/4_2_cts_repair.sum
 	$(call layout,flow/cts_repair.tcl,4_2_cts_repair)
 
@@ -146,7 +146,7 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_2_cts_repair.odb
 # 5_1 routes globally and repairs on the global routes; overflow stops it. 5_2 starts detailed routing
 # only when the timing at global route passes its gate, then repairs on extracted wires and checks
 # antennas and the router's rules.
-$(eval $(call content_sum,5_1_global_route,$(BUILD_DIR)/4_cts.odb $(SETUP) $(MODES) flow/test_controls.tcl flow/global_route.tcl,$(BUILD_DIR)/4_cts.odb,$(LAYOUT_ENV),FINISH))
+$(eval $(call content_sum,5_1_global_route,$(BUILD_DIR)/4_cts.odb $(SETUP) $(MODES) flow/test_controls.tcl tools/repair.tcl flow/global_route.tcl,$(BUILD_DIR)/4_cts.odb,$(LAYOUT_ENV),FINISH))
 $(BUILD_DIR)/5_1_global_route.odb: $(STAMPS)/5_1_global_route.sum
 	$(call layout,flow/global_route.tcl,5_1_global_route)
 

@@ -92,7 +92,8 @@ repair_timing -setup -setup_margin $setup_margin_ps
 
 # HOLD
 # Every scene counts: func and shift, each at SS and FF.
-repair_timing -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps
+source tools/repair.tcl
+repair_hold $setup_margin_ps $hold_margin_ps
 
 # TEST CONTROLS
 # The slews on the test control trees grew by up to 15 % from these estimates to extraction, so they get

@@ -18,10 +18,12 @@ set flow_completion_budget 320
 set useful_skew_from_ps 32                ;# 4 % of the clk period
 
 # Hold
-# The base revision's hold margin of 10 ps served the fill and AXI4-Lite input holds, which sign-off read at FF
-# 5 ps under the flow; taken everywhere, it padded some 10,000 scan connections that met hold in shift mode by
-# less than 10 ps. The grade keeps a small margin everywhere and the wide one on those inputs alone.
-set hold_margin_ps 3
+# The base revision's hold repair padded every end that met hold narrowly as well as those under its 10 ps
+# margin, so 11,930 of its 16,078 hold buffers sit on 10,926 scan connections that met hold. The grade pads
+# only the ends under the margin. That margin is 6 ps, and 12 ps on the fill and AXI4-Lite inputs, which
+# sign-off read at FF 5 ps under the flow.
+set hold_margin_ps 6
+set hold_missed_only 1
 set hold_port_margins {clk {fill_valid fill_data[*]} 12 cfg_clk {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready} 12}
 
 # ROUTING

@@ -23,7 +23,8 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design_held_ports $slew_margin_pct $cap_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps
+source tools/repair.tcl
+repair_hold $setup_margin_ps $hold_margin_ps
 source flow/test_controls.tcl
 lift_test_case_analysis
 puts "slew and capacitance violations with the test controls free: [limit_violations]"
