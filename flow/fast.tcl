@@ -18,8 +18,8 @@ set flow_completion_budget 320
 set useful_skew_from_ps 32                ;# 4 % of the clk period
 
 # Hold
-# The base revision's hold repair padded every end that met hold narrowly as well as those under its 10 ps
-# margin, so 11,930 of its 16,078 hold buffers sit on 10,926 scan connections that met hold. The grade pads
+# The base revision's hold repair padded ends that met hold narrowly as well as those under its 10 ps margin,
+# so 12,721 of its 16,078 hold buffers sit on 10,926 scan connections, most of which met hold. The grade pads
 # only the ends under the margin. That margin is 6 ps, and 12 ps on the fill and AXI4-Lite inputs, which
 # sign-off read at FF 5 ps under the flow.
 set hold_margin_ps 6
