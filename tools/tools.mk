@@ -18,6 +18,7 @@ vt_tag = $(patsubst %VT,%,$(1))
 
 SLOW_LIB_FILES = $(foreach vt,$(SYNTH_VTS),$(call vt_libs,$(vt),SS)) $(MACROS:%=$(LIB_DIR)/%.lib)
 FAST_LIB_FILES = $(foreach vt,$(SYNTH_VTS),$(call vt_libs,$(vt),FF)) $(MACROS:%=$(LIB_DIR)/%.lib)
+TYPICAL_LIB_FILES = $(foreach vt,$(SYNTH_VTS),$(call vt_libs,$(vt),TT)) $(MACROS:%=$(LIB_DIR)/%.lib)
 TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS = $(foreach vt,$(SYNTH_VTS),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) \
             $(MACROS:%=$(LEF_DIR)/%.lef)
