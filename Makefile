@@ -169,6 +169,24 @@ $(BUILD_DIR)/reports/6_final.timing.rpt: $(STAMPS)/6_final_timing.sum
 	$(call layout,flow/final_report.tcl,6_final_timing)
 	@grep -E "^(slack|slew|router)" $@
 
+# The clock trees: insertion delay, levels and spread at the registers, skew and the worst path's clock paths
+.PHONY: clock-report
+clock-report: $(BUILD_DIR)/reports/6_final.clock.rpt
+$(eval $(call content_sum,6_final_clock,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(SETUP) $(MODES) \
+    flow/timing.tcl flow/clock_report.tcl,$(BUILD_DIR)/reports/6_final.timing.rpt,$(LAYOUT_ENV),HAND-OFF))
+$(BUILD_DIR)/reports/6_final.clock.rpt: $(STAMPS)/6_final_clock.sum
+	$(call layout,flow/clock_report.tcl,6_final_clock)
+	@sed -n '4,8p' $@
+
+# The hold buffers: count, area, their chains by the pins they end on, and their power at TT
+.PHONY: hold-report
+hold-report: $(BUILD_DIR)/reports/6_final.hold.rpt
+$(eval $(call content_sum,6_final_hold,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(SETUP) $(MODES) \
+    flow/hold_report.tcl,$(BUILD_DIR)/reports/6_final.timing.rpt,$(LAYOUT_ENV) LIB_FILES="$(TYPICAL_LIB_FILES)",HAND-OFF))
+$(BUILD_DIR)/reports/6_final.hold.rpt: $(STAMPS)/6_final_hold.sum
+	$(call layout,flow/hold_report.tcl,6_final_hold,LIB_FILES="$(TYPICAL_LIB_FILES)")
+	@cat $@
+
 $(eval $(call content_sum,6_final_gds,$(BUILD_DIR)/6_final.def flow/merge_gds.py,$(BUILD_DIR)/6_final.odb,$(GDS_ARGS)))
 $(BUILD_DIR)/6_final.gds: $(STAMPS)/6_final_gds.sum
 	$(call merge_gds,$(BUILD_DIR)/6_final.def,$@)
@@ -190,7 +208,6 @@ HANDOFF_SPEFS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.spef)
 HANDOFF_FUNC_LIBS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.lib)
 HANDOFF_SHIFT_LIBS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_shift_%.lib)
 HANDOFF_SHIFT_SDC = $(HANDOFF_DIR)/$(TOP)_shift.sdc
-TYPICAL_LIB_FILES = $(foreach vt,$(SYNTH_VTS),$(call vt_libs,$(vt),TT)) $(MACROS:%=$(LIB_DIR)/%.lib)
 handoff_libs_SS = $(SLOW_LIB_FILES)
 handoff_libs_TT = $(TYPICAL_LIB_FILES)
 handoff_libs_FF = $(FAST_LIB_FILES)

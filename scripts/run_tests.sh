@@ -22,8 +22,22 @@ check() {
   fi
 }
 
+# The grade's flow runs beside the function checks and the base's flow, on threads of its own.
+mkdir -p build
+make fast THREADS="$THREADS" > build/ci-fast-flow.log 2>&1 &
+fast_flow=$!
+
+fast_flow_done() {
+  if wait "$fast_flow"; then
+    return 0
+  fi
+  tail -20 build/ci-fast-flow.log
+  return 1
+}
+
 # FUNCTION
 check function signoff run signoff/ats.toml --only lock,design,bench,mutants,coverage -j "$THREADS" --out build/signoff-ci
+check function-fast signoff run signoff/ats_fast.toml --only lock,design,bench -j "$THREADS" --out build/signoff-ci-fast
 
 # LAYOUT
 check flow make finish THREADS="$THREADS"
@@ -37,6 +51,14 @@ check scan-shift make scan_shift
 check scan-capture make scan_capture
 check reset-x make reset_x
 check equivalence make equiv
+
+# THE 1.25 GHz GRADE
+check flow-fast fast_flow_done
+check flow-check-fast make DESIGN=ats_fast flow-check THREADS="$THREADS"
+check early-fast signoff run signoff/ats_fast.toml --early build/ats_fast/3_place.def -j "$THREADS" --out build/signoff-early-fast
+check floorplan-fast make DESIGN=ats_fast floorplan-check
+check vt-fast make DESIGN=ats_fast vt-check
+check equivalence-fast make DESIGN=ats_fast equiv_layout
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
