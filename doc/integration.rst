@@ -3,14 +3,17 @@ Integration notes for the ATS translation agent
 
 The block ``ats`` (top module ``ats_agent``) is one flat ASAP7 level of about 101,000 instances with 39 SRAM macros.
 Its die is 362.016 x 226.800 um, with the origin at the south-west corner. It runs ``clk`` at 851 ps and
-``cfg_clk`` at 1,702 ps in the ``func`` mode, and both clocks at 5.0 ns in the ``shift`` mode. Coordinates below are
+``cfg_clk`` at 1,702 ps in the ``func`` mode (800 ps and 1,600 ps in the 1.25 GHz grade), and both clocks at 5.0 ns
+in the ``shift`` mode. Coordinates below are
 the centres of the pin shapes, in um from the die's origin.
 
 Revisions
 ---------
 
-We deliver two revisions. They differ only in the budgets of the completion ports and in the place of the
-``icpl_`` pins.
+We deliver two revisions at 1.175 GHz and a faster speed grade of the base. The revisions differ only in the budgets
+of the completion ports and in the place of the ``icpl_`` pins. The grade has the base's pins, outline, macros and
+function at an 800 ps ``clk``. The late ECO is not applied to the grade, so its ``icpl_`` pins stay on the west edge
+and its completion budgets are 320 ps.
 
 .. list-table::
    :header-rows: 1
@@ -28,6 +31,11 @@ We deliver two revisions. They differ only in the budgets of the completion port
      - ``build/ats_eco``
      - ``make eco``, then ``make eco-handoff``
      - ``tcpl_`` and ``icpl_`` budgets 425 ps, ``icpl_`` on the south edge
+   * - 1.25 GHz grade
+     - ``build/ats_fast``
+     - ``make fast``, then ``make fast-handoff``
+     - ``clk`` 800 ps and ``cfg_clk`` 1,600 ps; every budget scaled to the period (320 ps on ``treq_``, ``tcpl_``,
+       ``ireq_`` and ``icpl_``, 400 ps on ``fill_``, 800 ps on ``axi_``); ``icpl_`` on the west edge
 
 ``make finish`` runs synthesis, placement, the clock trees, routing and the final checks, and writes ``6_final.odb``,
 ``.def``, ``.v`` and ``.gds``. ``make eco`` runs the scripted ECO on the routed base database and writes the same
@@ -164,13 +172,13 @@ gives each position as built.
 Clocks
 ------
 
-=============  ========  ==================================================================================
-clock          period    source
-=============  ========  ==================================================================================
-``clk``        851 ps    core clock
-``cfg_clk``    1,702 ps  ``clk``'s root divided by two outside the block, rising with every other rising
-                         edge of ``clk``
-=============  ========  ==================================================================================
+=============  ========  =========  ==========================================================================
+clock          period    grade      source
+=============  ========  =========  ==========================================================================
+``clk``        851 ps    800 ps     core clock
+``cfg_clk``    1,702 ps  1,600 ps   ``clk``'s root divided by two outside the block, rising with every other
+                                    rising edge of ``clk``
+=============  ========  =========  ==========================================================================
 
 The two clocks are related. The constraints time them together with no source latency, so the rising edge of
 ``cfg_clk`` is taken to reach its pin together with the ``clk`` edge that it coincides with. Every crossing is timed
@@ -195,7 +203,7 @@ Resets
 
 Both resets are active low and asynchronous at the pins. Each enters a two-flop synchronizer in its own domain, on
 assertion and on release, and the path from the pin to the first flop is bounded to one period of that clock (851 ps
-for ``rst_n``, 1,702 ps for ``cfg_rst_n``), with no hold check. Every ready and valid output is gated by the
+for ``rst_n``, 1,702 ps for ``cfg_rst_n``, 800 ps and 1,600 ps in the grade), with no hold check. Every ready and valid output is gated by the
 synchronized reset of its domain, and no port accepts a transfer while the logic behind it is in reset.
 
 =============  ===========  ====================================================================================
@@ -218,19 +226,19 @@ Port budgets
 A budget is the external share of the period at the block's pin, counted from the mean clock arrival at the block's
 registers. The SDC names the register that stands for that mean. The minimum delay is 0 ps on every port.
 
-======================================================  ===========  =========  =========
-ports                                                   clock        base       ECO
-======================================================  ===========  =========  =========
-``treq_valid``, ``treq_data`` in, ``treq_ready`` out    ``clk``      340 ps     340 ps
-``tcpl_ready`` in, ``tcpl_valid``, ``tcpl_data`` out    ``clk``      340 ps     425 ps
-``ireq_ready`` in, ``ireq_valid``, ``ireq_data`` out    ``clk``      340 ps     340 ps
-``icpl_valid``, ``icpl_data`` in, ``icpl_ready`` out    ``clk``      340 ps     425 ps
-``fill_valid``, ``fill_data`` in, ``fill_ready`` out    ``clk``      425 ps     425 ps
-``axi_*``                                               ``cfg_clk``  850 ps     850 ps
-``scan_in[0..30]``, ``scan_out[0..30]``                 ``clk``      340 ps     340 ps
-``scan_in[31]``, ``scan_out[31]``                       ``cfg_clk``  340 ps     340 ps
-every port in ``shift``                                 both         2.0 ns     2.0 ns
-======================================================  ===========  =========  =========
+======================================================  ===========  =========  =========  =========
+ports                                                   clock        base       ECO        grade
+======================================================  ===========  =========  =========  =========
+``treq_valid``, ``treq_data`` in, ``treq_ready`` out    ``clk``      340 ps     340 ps     320 ps
+``tcpl_ready`` in, ``tcpl_valid``, ``tcpl_data`` out    ``clk``      340 ps     425 ps     320 ps
+``ireq_ready`` in, ``ireq_valid``, ``ireq_data`` out    ``clk``      340 ps     340 ps     320 ps
+``icpl_valid``, ``icpl_data`` in, ``icpl_ready`` out    ``clk``      340 ps     425 ps     320 ps
+``fill_valid``, ``fill_data`` in, ``fill_ready`` out    ``clk``      425 ps     425 ps     400 ps
+``axi_*``                                               ``cfg_clk``  850 ps     850 ps     800 ps
+``scan_in[0..30]``, ``scan_out[0..30]``                 ``clk``      340 ps     340 ps     320 ps
+``scan_in[31]``, ``scan_out[31]``                       ``cfg_clk``  340 ps     340 ps     320 ps
+every port in ``shift``                                 both         2.0 ns     2.0 ns     2.0 ns
+======================================================  ===========  =========  =========  =========
 
 The budgets assume ``BUFx4_ASAP7_75t_L`` driving ``clk`` and ``cfg_clk``, ``BUFx2_ASAP7_75t_L`` driving every other
 input and 10 fF on every output. ``test_mode`` and ``scan_en`` are held low in ``func``.

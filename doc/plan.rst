@@ -444,6 +444,53 @@ Frozen in the ECO:
 The ECO netlist is proved equivalent to the frozen RTL and signed off again with its own configuration, which keeps
 the same limits, lists what is frozen and carries the 425 ps budgets.
 
+The 1.25 GHz grade
+------------------
+
+The grade re-implements the base revision at a ``clk`` period of 800 ps, on the same outline, pins, macros and
+``INFLIGHT_ENTRIES`` = 96. ``cfg_clk`` stays ``clk`` divided by two (1,600 ps), and shift stays at 200 MHz. Every port
+budget keeps its share of the period, and the memory power for the drop analysis scales with the clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - item
+     - base
+     - grade
+   * - ``clk``, ``cfg_clk``
+     - 851 ps, 1,702 ps
+     - 800 ps, 1,600 ps
+   * - ``treq_``, ``tcpl_``, ``ireq_``, ``icpl_`` and scan ports (40%)
+     - 340 ps
+     - 320 ps
+   * - ``fill_`` (50%)
+     - 425 ps
+     - 400 ps
+   * - ``axi_`` (50% of ``cfg_clk``)
+     - 850 ps
+     - 800 ps
+   * - memory power for IR drop
+     - 2.0 and 1.0 mW
+     - 2.13 and 1.07 mW
+
+What changed, and why:
+
+* The free-entry search. In the base, the worst path ran from ``u_intake.busy_q[92]`` to ``u_intake.busy_q[7]``
+  through the priority encoder over the 96 busy flags, a chain of about 24 AO331 and OA331 gates and 735 ps of logic
+  at SS. The grade takes the lowest idle entry from a prefix OR of the idle flags in seven steps and encodes its
+  index with an OR tree. It takes the same entry in the same cycle, so no cycle at the ports changes and no rule of
+  the specification moves. The define ``ATS_ALLOC_TREE`` selects it, and without the define the synthesized netlist
+  is that of 1.0, byte for byte.
+* Hold repair. In the base, the repair padded ends that met hold narrowly as well as those under its 10 ps margin,
+  which had been set for the fill and AXI4-Lite input holds. The grade pads only the ends under a 6 ps margin, and
+  keeps 12 ps on those inputs alone.
+* The completion budgets are closed at 320 ps with no flow margin. The late ECO is not applied to the grade.
+
+The grade builds in ``build/ats_fast`` (``make fast``) from ``constraints/ats_fast_func.sdc``, ``flow/fast.tcl``
+(settings read after ``flow/config.tcl``) and ``design_fast.json``, and is judged by ``signoff/ats_fast.toml``. The
+base and the ECO keep their RTL, constraints and layouts.
+
 Model checking
 --------------
 
