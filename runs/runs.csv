@@ -14,3 +14,7 @@ signoff-base,1733aba (layout of route-e96-e; THREADS=4),96,whole sign-off,+9.1,0
 signoff-eco,d706824 (ECO of route-e96-e; THREADS=4),96,whole sign-off (ECO),+13.7,0,+5.7,,0,16030,101182,eco.rst
 release-base,2d4a10d (THREADS=4),96,whole sign-off --release,+9.1,0,+5.7,,0,16029,101173,release.rst
 release-eco,2d4a10d (THREADS=4),96,whole sign-off --release (ECO),+13.7,0,+5.7,,0,16030,101182,release.rst
+place-fast,c062298 (1.25 GHz grade; THREADS=4),96,placement (ideal clocks),+49.6,0,+14.1,,,,84990,fast.rst
+route-fast-1,c062298 (grade; hold margin 3 ps with padding; THREADS=4),96,final layout,+34.2,0,+6.0,,0,16144,101966,fast.rst
+route-fast-2,9ea3c5f (grade; hold misses only at 6 ps; THREADS=4),96,final layout,+37.3,0,+2.4,1320 tracks on 1256 edges (adjusted capacity; free tracks left),0,15802,97160,fast.rst
+signoff-fast-slack,9ea3c5f (layout of route-fast-2; THREADS=4),96,sign-off slack electrical clocks,+40.4,0,+3.2,,,15802,97160,fast.rst
