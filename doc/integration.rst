@@ -243,10 +243,11 @@ every port in ``shift``                                 both         2.0 ns     
 The budgets assume ``BUFx4_ASAP7_75t_L`` driving ``clk`` and ``cfg_clk``, ``BUFx2_ASAP7_75t_L`` driving every other
 input and 10 fF on every output. ``test_mode`` and ``scan_en`` are held low in ``func``.
 
-Note that hold at ``fill_data`` rests on that driver. The fill capture registers of way 1 are clocked about 48 ps
-after the mean, and with an ideal driver they miss hold by up to 9.0 ps at SS (7.2 ps at TT, 7.1 ps at FF), which is
-what the Liberty views show. The top must hold ``fill_data`` at least 10 ps past the mean arrival (a minimum delay of
-10 ps in the terms of the budgets), or time the block with its real drivers.
+Note that hold at ``fill_data`` rests on that driver. The fill capture registers are clocked after the mean, and with
+an ideal driver they miss hold at FF by up to 2.9 ps in the base (way 0) and 7.3 ps in the grade (ways 2 and 3),
+which is what the Liberty views show. The views' worst hold is 5.6 ps short at SS and 1.6 ps at TT in the base, and
+5.1 ps and 4.4 ps in the grade. The top must hold ``fill_data`` at least 10 ps past the mean arrival (a minimum delay
+of 10 ps in the terms of the budgets), or time the block with its real drivers.
 
 Power
 -----
