@@ -49,6 +49,10 @@ exactly the ports of ``6_final.v``, with the same directions, and that VDD and V
 Views
 -----
 
+Each configuration hands over the same set of files under its own folder: ``build/ats/handoff``,
+``build/ats_eco/handoff`` and ``build/ats_fast/handoff``. The grade's timing views are at its 800 ps ``clk`` and its
+own budgets, and its SDC files are those of the grade.
+
 .. list-table::
    :header-rows: 1
    :widths: 32 68

@@ -4,7 +4,8 @@
 level (top module `ats_agent`). It answers Translation Requests from a 4-way hashed page table of 8,192 entries in 32
 SRAM banks, issues Invalidate Requests under 32 ITags and retires them against Invalidate Completions, and injects
 faults, delays and races from a schedule that the host programs over AXI4-Lite. It has 96 in-flight entries, a
-64-deep request queue and 39 SRAM macros: 70,795 cells after synthesis and 101,173 instances after routing.
+64-deep request queue and 39 SRAM macros: 70,795 cells after synthesis and 101,173 instances after routing. A faster
+speed grade of the base revision runs `clk` at 800 ps (1.25 GHz) on the same outline, pins and macros.
 
 ![routed layout](runs/ats_layout.png)
 
@@ -74,19 +75,23 @@ Open:
 
 ## Building
 
-The flow runs on the installed tools of the `chip` machine: the synthesis, place-and-route, simulation and
-equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD and KLayout for pictures and the GDS merge,
-Verilator, and the sign-off command `signoff`, which the project needs and which judges every result. `build/` may be
-a link to a cache folder, and make creates it otherwise.
+The flow needs a synthesis tool, a place-and-route tool that takes OpenROAD's commands, an event-driven simulator and
+an equivalence checker, which [tools/README.rst](tools/README.rst) names with their versions and the steps that each
+runs. It also needs OpenROAD and KLayout (with its Python module) for the pictures and the GDS merge, the ASAP7
+platform of OpenROAD-flow-scripts with its fakeram and fakeregfile views, GNU Make, Python 3 and the sign-off command
+`signoff`, which the project needs and which judges every result. The whole sign-off takes about 36 GB of memory a
+configuration. `build/` may be a link to a cache folder, and make creates it otherwise.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: lock, design, bench, mutants and coverage through `signoff`, the flow at full size to the final layout, the flow check (router violations and slack against `signoff/pending`), `signoff run --early` on the placed layout, the floorplan and SLVT checks, the scan shift and capture and four-state reset simulations and equivalence; it ends with a count of passed and failed checks |
+| `make test` | what CI runs: lock, design, bench, mutants and coverage through `signoff`, the flow at full size to the final layout, the flow check (router violations and slack against `signoff/pending`), `signoff run --early` on the placed layout, the floorplan and SLVT checks, the scan shift and capture and four-state reset simulations and equivalence; for the grade, lock, design and bench at 800 ps, its flow beside the base's, and its flow check, early sign-off, floorplan and SLVT checks and layout equivalence; it ends with a count of passed and failed checks |
 | `make synth`, `make place`, `make route`, `make finish` | the base flow up to each stage, restarting from the first stage whose inputs' content changed |
 | `make eco` | the late ECO on the routed base, under `build/ats_eco`, with its clock comparison, instance count and pin check |
-| `make handoff`, `make eco-handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each revision, under its `handoff` folder |
-| `make checks` | scan shift and capture, four-state reset and equivalence checks |
-| `make signoff` | both revisions and their views, a whole `signoff run` of `signoff/ats.toml` and of `signoff/ats_eco.toml`, the own checks, the ECO's equivalence, scan shift and clock-comparison fault copy; `SIGNOFF_ARGS` may add `--record` or `--release` |
+| `make fast` | the 1.25 GHz grade from RTL to GDS, under `build/ats_fast` (the same as `make finish DESIGN=ats_fast`) |
+| `make handoff`, `make eco-handoff`, `make fast-handoff` | GDS, LEF, netlist, SPEF at SS, TT and FF, and the SDC and Liberty at SS, TT and FF of both modes (`func` and `shift`), under each configuration's `handoff` folder |
+| `make checks`, `make fast-checks` | scan shift and capture, four-state reset and equivalence checks; for the grade also the flow, floorplan and SLVT checks |
+| `make clock-report`, `make hold-report` | the clock trees (insertion delay, levels, skew) and the hold buffers (count, area, chains, power) of a final layout; `DESIGN=ats_fast` for the grade |
+| `make signoff` | the three configurations and their views, a whole `signoff run` of `signoff/ats.toml`, `signoff/ats_eco.toml` and `signoff/ats_fast.toml` one at a time, the own checks, the ECO's equivalence, scan shift and clock-comparison fault copy; `SIGNOFF_ARGS` may add `--record` or `--release` |
 | `make model` | the two Murphi models of the invalidation protocol (outside CI; Debian package `rumur`) |
 
 `THREADS` (4 by default, the count at which every recorded run was made) sets every tool's threads. Runs repeat
