@@ -146,3 +146,27 @@ first five buffers, but an input delay gets no reconvergence credit, so the 5% O
 on both sides, about 34 ps or 4% of the period. Between two registers only the part below the common buffer takes
 it. A tree shorter by 80 ps would give such port paths about 8 ps back. With +37.3 ps in the flow and +40.4 ps at
 sign-off the tree's length does not limit the grade, so it was not shortened.
+
+Sign-off
+--------
+
+The whole sign-off of ``signoff/ats_fast.toml`` on route-fast-2 with ``--record`` (run ``signoff-fast``, commit
+1e76385) gave SIGNOFF PASS with 28 checks passed, and wrote its figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  power        4 of 4 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS ats-fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +40.4 ps at SS and hold +3.2 ps at FF in both modes, port register skew 24.1 ps of the 40 ps allowed, IR drop
+2.59% on VDD and 2.27% on VSS with the memories at 2.13 and 1.07 mW (estimates), 260.5 mW on the workload at TT
+(an estimate, since the memories' power is what the limits state), 71,835 synthesized cells, coverage 100% of lines
+and 99.3% of branches, and 18 of 20 control mutants caught (survivors 94 and 96, as in 1.0). DRC ran on 171 of the
+851 windows that the tool samples. The own checks passed on the same layout (``make fast-checks``): the flow check,
+scan shift and capture on every chain, four-state reset, the three equivalence proofs, the floorplan check against
+the base's outline, pins and keep-outs, and 6.0% SLVT cells.

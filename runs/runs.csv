@@ -18,3 +18,4 @@ place-fast,c062298 (1.25 GHz grade; THREADS=4),96,placement (ideal clocks),+49.6
 route-fast-1,c062298 (grade; hold margin 3 ps with padding; THREADS=4),96,final layout,+34.2,0,+6.0,,0,16144,101966,fast.rst
 route-fast-2,9ea3c5f (grade; hold misses only at 6 ps; THREADS=4),96,final layout,+37.3,0,+2.4,1320 tracks on 1256 edges (adjusted capacity; free tracks left),0,15802,97160,fast.rst
 signoff-fast-slack,9ea3c5f (layout of route-fast-2; THREADS=4),96,sign-off slack electrical clocks,+40.4,0,+3.2,,,15802,97160,fast.rst
+signoff-fast,1e76385 (layout of route-fast-2; THREADS=4),96,whole sign-off --record (grade),+40.4,0,+3.2,,0,15695,97160,fast.rst

@@ -56,3 +56,31 @@ ats-eco,setup_slack_ns,0.013746
 ats-eco,synth_cells,70795
 ats-eco,timed_endpoints,106895
 ats-eco,wire_length_um,1.21965e+06
+ats-fast,bench_after_release_latency_max_cycles,9
+ats-fast,bench_cycles,4153
+ats-fast,bench_drained_latency_max_cycles,9
+ats-fast,bench_fill_accept_wait_max_cycles,30
+ats-fast,bench_held_rate_d144_pct_of_ed,100
+ats-fast,bench_held_rate_d192_pct_of_ed,100
+ats-fast,bench_held_rate_d384_pct_of_ed,100
+ats-fast,bench_held_rate_d96_pct_of_ed,100
+ats-fast,bench_held_wait_under_full_rate_cycles,12
+ats-fast,bench_hit_latency_max_cycles,9
+ats-fast,bench_hit_throughput_pct,100
+ats-fast,bench_post_stall_latency_max_cycles,9
+ats-fast,bench_workload_end_ns,3213
+ats-fast,bench_workload_start_ns,846
+ats-fast,cell_area_um2,15695.3
+ats-fast,core_area_um2,79580.2
+ats-fast,die_area_um2,82105.2
+ats-fast,die_aspect,1.59619
+ats-fast,excepted_endpoints,16
+ats-fast,exceptions,8
+ats-fast,hold_slack_ns,0.003187
+ats-fast,max_delays_ns,2.4
+ats-fast,period_ns,0.8
+ats-fast,power_mw,260.503
+ats-fast,setup_slack_ns,0.040374
+ats-fast,synth_cells,71835
+ats-fast,timed_endpoints,106898
+ats-fast,wire_length_um,1.23577e+06
