@@ -22,9 +22,17 @@ check() {
   fi
 }
 
-# The grade's flow runs beside the function checks and the base's flow, on threads of its own.
+# The grade's flow and its early sign-off run beside the function checks and the base's flow, on threads of their
+# own. The early sign-off leaves its exit status in a file, so that a missing file counts as a failure.
 mkdir -p build
-make fast THREADS="$THREADS" > build/ci-fast-flow.log 2>&1 &
+rm -f build/ci-fast-early.status
+fast_jobs() {
+  make fast THREADS="$THREADS" > build/ci-fast-flow.log 2>&1 || return 1
+  signoff run signoff/ats_fast.toml --early build/ats_fast/3_place.def -j "$THREADS" --out build/signoff-early-fast \
+    > build/ci-fast-early.log 2>&1
+  echo $? > build/ci-fast-early.status
+}
+fast_jobs &
 fast_flow=$!
 
 fast_flow_done() {
@@ -33,6 +41,11 @@ fast_flow_done() {
   fi
   tail -20 build/ci-fast-flow.log
   return 1
+}
+
+fast_early_done() {
+  tail -3 build/ci-fast-early.log
+  [ "$(cat build/ci-fast-early.status 2>/dev/null)" = 0 ]
 }
 
 # FUNCTION
@@ -55,7 +68,7 @@ check equivalence make equiv
 # THE 1.25 GHz GRADE
 check flow-fast fast_flow_done
 check flow-check-fast make DESIGN=ats_fast flow-check THREADS="$THREADS"
-check early-fast signoff run signoff/ats_fast.toml --early build/ats_fast/3_place.def -j "$THREADS" --out build/signoff-early-fast
+check early-fast fast_early_done
 check floorplan-fast make DESIGN=ats_fast floorplan-check
 check vt-fast make DESIGN=ats_fast vt-check
 check equivalence-fast make DESIGN=ats_fast equiv_layout
