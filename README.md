@@ -9,38 +9,44 @@ speed grade of the base revision runs `clk` at 800 ps (1.25 GHz) on the same out
 
 ![routed layout](runs/ats_layout.png)
 
-**Status: both revisions pass their whole sign-off runs.** The base (340 ps budgets, `icpl_` on the west edge) passed
-every check of `signoff/ats.toml` in run `signoff-base`, and the ECO (425 ps budgets, `icpl_` on the south edge)
-gave SIGNOFF PASS for `signoff/ats_eco.toml` in run `signoff-eco`. Both runs' figures are recorded in
-`runs/signoff.csv`. Both also pass with the release bars (`--release`), listed under Release below.
+**Status: all three configurations pass their whole sign-off runs.** The base (340 ps budgets, `icpl_` on the west
+edge) passed every check of `signoff/ats.toml` in run `signoff-base`, and the ECO (425 ps budgets, `icpl_` on the
+south edge) gave SIGNOFF PASS for `signoff/ats_eco.toml` in run `signoff-eco`; both also pass with the release bars
+of release 1.0. The 1.25 GHz grade (800 ps, the base's interface) gave SIGNOFF PASS for `signoff/ats_fast.toml` in
+run `signoff-fast` (commit 94f7646 records it). All three runs' figures are recorded in `runs/signoff.csv`. Release
+1.1, the three configurations from one clean checkout with the release bars, is under Release below.
 
 ## Targets and results
 
 Base figures come from the whole sign-off run `signoff-base` on the layout of run route-e96-e (commit 1733aba, flow at
 4 threads; record `runs/signoff_base.rst`, figures in `runs/signoff.csv`), unless a row names another run. ECO figures
-come from the whole sign-off run `signoff-eco` on the ECO of that base (commit d706824; record `runs/eco.rst`). Run records are in `runs/`, and `runs/runs.csv` lists every run.
+come from the whole sign-off run `signoff-eco` on the ECO of that base (commit d706824; record `runs/eco.rst`). Grade
+figures come from the whole sign-off run `signoff-fast` on the layout of run route-fast-2 (commit 9ea3c5f for the
+layout, 1e76385 for the run; record `runs/fast.rst`). Run records are in `runs/`, and `runs/runs.csv` lists every run.
 
-| target | specification | base (340 ps budgets, `icpl_` west) | ECO (425 ps budgets, `icpl_` south) |
-|---|---|---|---|
-| core clock `clk` | 851 ps; setup at SS, hold at SS and FF; 25 ps and 8 ps uncertainty, 5% OCV (10% on the memories) | `slack` 36 of 36: setup +9.1 ps (func, SS), hold +5.7 ps (func, FF) | `slack` 36 of 36: setup +13.7 ps (func, SS), hold +5.7 ps (func, FF) |
-| `cfg_clk` | 1,702 ps, divided by two outside the block, related | timed with `clk`; `slack` and `crossings` pass | same |
-| port budgets | 340 ps (`treq_`, `tcpl_`, `ireq_`, `icpl_`), 425 ps (`fill_`), 850 ps (`axi_`), 2.0 ns in shift; ECO: `tcpl_` and `icpl_` 425 ps | `slack`, `sdc`, `constrained` pass | `tcpl_` and `icpl_` held to 425 ps ahead of the locked entries; `slack`, `sdc`, `constrained` pass |
-| port register skew | 5% of the period (42.55 ps) from the mean | `clocks` passes: 37.4 ps worst | `clocks` passes: 37.4 ps worst |
-| outline | about 1.6:1 at 66% | 362.016 x 226.800 um die (82,105 um2, 1.596:1); 66.9% of the placeable area (floorplan check) | unchanged (`frozen` outline) |
-| pins | transaction layer west, fill and AXI4-Lite north; ECO: `icpl_` south | floorplan check passes (west 456, north 376, east 66) | `icpl_` on M5 at the south edge from 2.412 um, 0.48 um pitch; `frozen` pins pass |
-| Vt | SLVT at most 25% of cells | 4.7% (SLVT check) | unchanged but 9 buffers |
-| IR drop | 3% per rail, memories at 2.0 and 1.0 mW (estimates) | `ir` passes: VDD 2.42%, VSS 2.14% | `ir` passes: VDD 2.42%, VSS 2.14% |
-| DRC, LVS | no error | `drc` (171 of 851 windows) and `lvs` pass | `drc` and `lvs` pass; `frozen` passes (clock tree, logic, outline, pins but `icpl_`) |
-| ECO size | at most 4% of instances added or moved | | 9 added, 1 moved of 101,173 (0.01%), `runs/eco.rst` |
-| ECO clock tree | frozen | | clock comparison passes (1,785 cells, 23,941 register leaves); fails on a copy with one buffer moved |
-| hit throughput | one translation a cycle | `hit_throughput_pct` 100 | same RTL |
-| hit latency | at most 11 cycles | `hit_latency_max_cycles` 9 | same RTL |
-| delayed rate | E/D | 100% of E/D at D = 96, 144, 192 and 384 | same RTL |
-| request queue | 64 requests absorbed | 64 queued under a stall, then drained (`+test=backpressure`) | same RTL |
-| size | about 85,000 instances; E from 16 to 96 | E = 96: 70,795 synthesized cells, 101,173 routed instances | 101,182 |
-| coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | same RTL |
-| mutants | 85% overall, 70% in control | `mutants` passes; 17 of 20 in control | same RTL |
-| equivalence | routed netlist equal to the RTL | `equiv` 6 of 6, `rtl` 7 of 7 (10 of 77,378 points on random runs); own check proves it | `equiv` 6 of 6, `rtl` 7 of 7; own check proves the ECO netlist equal to the RTL |
+| target | specification | base (340 ps budgets, `icpl_` west) | ECO (425 ps budgets, `icpl_` south) | 1.25 GHz grade (base interface) |
+|---|---|---|---|---|
+| core clock `clk` | 851 ps (grade 800 ps); setup at SS, hold at SS and FF; 25 ps and 8 ps uncertainty, 5% OCV (10% on the memories) | `slack` 36 of 36: setup +9.1 ps (func, SS), hold +5.7 ps (func, FF) | `slack` 36 of 36: setup +13.7 ps (func, SS), hold +5.7 ps (func, FF) | `slack` 36 of 36: setup +40.4 ps (func, SS), hold +3.2 ps (FF, both modes) |
+| `cfg_clk` | 1,702 ps (grade 1,600 ps), divided by two outside the block, related | timed with `clk`; `slack` and `crossings` pass | same | same |
+| port budgets | 340 ps (`treq_`, `tcpl_`, `ireq_`, `icpl_`), 425 ps (`fill_`), 850 ps (`axi_`), 2.0 ns in shift; ECO: `tcpl_` and `icpl_` 425 ps; grade: 320, 400 and 800 ps | `slack`, `sdc`, `constrained` pass | `tcpl_` and `icpl_` held to 425 ps ahead of the locked entries; `slack`, `sdc`, `constrained` pass | `slack`, `sdc`, `constrained` pass |
+| port register skew | 5% of the period from the mean (42.55 ps; grade 40 ps) | `clocks` passes: 37.4 ps worst | `clocks` passes: 37.4 ps worst | `clocks` passes: 24.1 ps worst |
+| outline | about 1.6:1 at 66% | 362.016 x 226.800 um die (82,105 um2, 1.596:1); 66.9% of the placeable area (floorplan check) | unchanged (`frozen` outline) | the base's outline, pins, keep-outs and macro orientation (floorplan check) |
+| pins | transaction layer west, fill and AXI4-Lite north; ECO: `icpl_` south | floorplan check passes (west 456, north 376, east 66) | `icpl_` on M5 at the south edge from 2.412 um, 0.48 um pitch; `frozen` pins pass | as the base |
+| Vt | SLVT at most 25% of cells | 4.7% (SLVT check) | unchanged but 9 buffers | 6.0% (SLVT check) |
+| IR drop | 3% per rail, memories at 2.0 and 1.0 mW (grade 2.13 and 1.07 mW; estimates) | `ir` passes: VDD 2.42%, VSS 2.14% | `ir` passes: VDD 2.42%, VSS 2.14% | `ir` passes: VDD 2.59%, VSS 2.27% |
+| DRC, LVS | no error | `drc` (171 of 851 windows) and `lvs` pass | `drc` and `lvs` pass; `frozen` passes (clock tree, logic, outline, pins but `icpl_`) | `drc` (171 of 851 windows) and `lvs` pass |
+| ECO size | at most 4% of instances added or moved | | 9 added, 1 moved of 101,173 (0.01%), `runs/eco.rst` | not applied |
+| ECO clock tree | frozen | | clock comparison passes (1,785 cells, 23,941 register leaves); fails on a copy with one buffer moved | |
+| hit throughput | one translation a cycle | `hit_throughput_pct` 100 | same RTL | 100, bench at 800 ps |
+| hit latency | at most 11 cycles | `hit_latency_max_cycles` 9 | same RTL | 9 |
+| delayed rate | E/D | 100% of E/D at D = 96, 144, 192 and 384 | same RTL | same |
+| request queue | 64 requests absorbed | 64 queued under a stall, then drained (`+test=backpressure`) | same RTL | same |
+| size | about 85,000 instances; E from 16 to 96 | E = 96: 70,795 synthesized cells, 101,173 routed instances | 101,182 | 71,835 synthesized cells, 97,160 routed instances |
+| hold buffers | (found in 1.0) | 16,078, 1,272.9 um2, 2.0 mW at TT | unchanged but 9 | 10,112, 780.5 um2, 1.2 mW at TT (`make hold-report`) |
+| power | (no bound) | 243.0 mW on the workload at TT (estimate) | | 260.5 mW (estimate) |
+| coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | same RTL | 100% and 99.3% |
+| mutants | 85% overall, 70% in control | `mutants` passes; 18 of 20 in control (release 1.0 run) | same RTL | `mutants` passes; 30 of 30 overall, 18 of 20 in control |
+| equivalence | routed netlist equal to the RTL | `equiv` 6 of 6, `rtl` 7 of 7 (10 of 77,378 points on random runs); own check proves it | `equiv` 6 of 6, `rtl` 7 of 7; own check proves the ECO netlist equal to the RTL | `equiv` 6 of 6, `rtl` 7 of 7; own checks prove the synthesized and layout netlists equal to the RTL |
 
 ## What is closed and what is open
 
@@ -62,6 +68,14 @@ Closed:
 - Own checks on both revisions: scan shift, scan capture (one capture edge on every chain against the synthesized
   netlist), four-state reset, equivalence of the synthesized and layout netlists to the RTL, floorplan, SLVT and
   hand-off pin checks, each seen to fail on a bad input.
+- The 1.25 GHz grade (`make fast`): the base revision at an 800 ps `clk` with a log-depth search for the free
+  in-flight entry, which picks the same entry in the same cycle (an assertion compares it with the priority encoder
+  in every bench cycle). Its placement met 800 ps with ideal clocks, its layout gave SIGNOFF PASS in run
+  `signoff-fast`, and every own check passes on it. Its hold repair pads only the ends under the margin, which took
+  the hold buffers from 1.0's 16,078 to 10,112. The 1.0 revisions rebuild to the same layouts beside it
+  (`runs/rebuild_1_0.rst`).
+- Hand-off views of every configuration in both modes: the SDC and the Liberty views at SS, TT and FF of `func` and
+  of `shift`.
 
 Open:
 
@@ -72,6 +86,10 @@ Open:
   with `tcpl_ready` high, an empty queue takes no request while the in-flight table is full, since queuing there
   would raise the held rate above E/D. DRC is judged on a sample of 171 of 851 windows. The memories have typical
   views only, so their timing, power and IR-drop figures are estimates.
+- The grade: the late ECO is not applied to it. 7,651 of its hold buffers sit on scan connections where hold truly
+  misses the 6 ps margin at FF; a chain order that follows the clock arrival could remove more of them, and was not
+  tried. The `+test=...` bench runs take their period from the design description, so the grade's bench runs at
+  800 ps, while the four-state reset simulation keeps its 851 ps clock, which does not bear on what it checks.
 
 ## Building
 
@@ -108,6 +126,10 @@ exactly at a fixed thread count.
   decided something.
 
 ## Release
+
+Release 1.1 adds the 1.25 GHz grade. Its release run, `make signoff SIGNOFF_ARGS=--release` on a clean checkout of
+commit 94f7646 for all three configurations, had not ended when this was written; `runs/release.rst` will hold its
+result.
 
 Release 1.0 is commit 2d4a10d (record `runs/release.rst`). `make signoff SIGNOFF_ARGS=--release` from a clean
 checkout of it rebuilt both revisions identically and gave SIGNOFF PASS for the base with the release bars, its
