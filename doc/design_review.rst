@@ -6,8 +6,9 @@ recomputing its area, budgets and rates. Each row is a fault shown by such a cas
 translation agent* now carries. Rows 1 to 10 come from the first reading, rows 11 to 16 from a second reading of the
 fixed plan. Rows 17 to 21 are faults that the protocol models and the testbench found in the specification and the
 RTL after that, with the same columns. Row 22 comes from the mutation check, rows 23 to 34 from a reading of the
-request admission that row 22 changed, against the requirements, the plan and the interface specification, and row
-35 from a bench run of a variant of that admission.
+request admission that row 22 changed, against the requirements, the plan and the interface specification, row
+35 from a bench run of a variant of that admission, and row 36 from the base's sign-off timing read at the 1.25 GHz
+grade's period.
 
 .. list-table::
    :header-rows: 1
@@ -272,6 +273,16 @@ request admission that row 22 changed, against the requirements, the plan and th
      - Not adopted: an empty queue takes no request while the table is full, and the queue fills under a stall. The
        interface specification says why.
      - ``+test=delay`` (rates within 5% of E/D), ``+test=backpressure`` (queue fill phases)
+   * - 36
+     - At 800 ps the free-entry search of the base cannot close. Its worst path runs from ``u_intake.busy_q[92]`` to
+       ``u_intake.busy_q[7]`` through a priority encoder over 96 busy flags, about 24 AO331 and OA331 gates and
+       735 ps of logic at SS, already in SLVT, and met 851 ps by 9.1 ps.
+     - high (grade)
+     - The grade takes the lowest idle entry from a prefix OR in seven steps and an OR tree for its index. It picks
+       the same entry in the same cycle, so no cycle at the ports and no rule of the specification changes, and no
+       further reading was needed.
+     - an assertion in ``ats_intake`` that compares the two searches in every cycle of every bench run at 800 ps;
+       run ``signoff-fast`` (setup +40.4 ps at SS)
 
 The macro area, the pin counts per edge, the ``tcpl`` path at 425 ps, the hold buffer's size against E, the dropped
 race invalidation and scan shift with synchronous resets were worked through the same way with no fault found. Every
