@@ -1,3 +1,25 @@
+Release 1.1
+===========
+
+Release 1.1 is commit 94f7646. From a clean checkout of that commit, with an empty build folder, ``make signoff
+SIGNOFF_ARGS=--release`` (THREADS=4) rebuilt the base, the ECO and the 1.25 GHz grade, wrote their hand-off views in
+both modes, ran the sign-off command with the release bars on all three configurations one at a time, and then the own
+checks. It ran from 01:14 to 04:33 and ended with exit status 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS ats: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ats-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ats-fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   sign-off exit status: base 0, ECO 0, 1.25 GHz grade 0
+
+Every ``record`` check passed, so each configuration's figures lie within 2% of ``runs/signoff.csv``. The base and
+ECO layouts were byte for byte those of release 1.0 (``6_final.def`` and ``6_final.v`` of both), and the grade's
+``6_final.def`` equalled that of run route-fast-2. The own checks that follow passed on every configuration: scan
+shift and capture, four-state reset, equivalence of the synthesized and layout netlists, floorplan and SLVT on the
+base and the grade, the grade's flow check, the hand-off pin checks, and the ECO's equivalence, scan shift, instance
+count and clock comparison, whose copy with one clock buffer moved gave its one expected difference.
+
 Release 1.0
 ===========
 

@@ -19,3 +19,6 @@ route-fast-1,c062298 (grade; hold margin 3 ps with padding; THREADS=4),96,final 
 route-fast-2,9ea3c5f (grade; hold misses only at 6 ps; THREADS=4),96,final layout,+37.3,0,+2.4,1320 tracks on 1256 edges (adjusted capacity; free tracks left),0,15802,97160,fast.rst
 signoff-fast-slack,9ea3c5f (layout of route-fast-2; THREADS=4),96,sign-off slack electrical clocks,+40.4,0,+3.2,,,15802,97160,fast.rst
 signoff-fast,1e76385 (layout of route-fast-2; THREADS=4),96,whole sign-off --record (grade),+40.4,0,+3.2,,0,15695,97160,fast.rst
+release11-base,94f7646 (THREADS=4),96,whole sign-off --release,+9.1,0,+5.7,,0,16029,101173,release.rst
+release11-eco,94f7646 (THREADS=4),96,whole sign-off --release (ECO),+13.7,0,+5.7,,0,16030,101182,release.rst
+release11-fast,94f7646 (THREADS=4),96,whole sign-off --release (grade),+40.4,0,+3.2,,0,15695,97160,release.rst

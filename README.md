@@ -13,8 +13,8 @@ speed grade of the base revision runs `clk` at 800 ps (1.25 GHz) on the same out
 edge) passed every check of `signoff/ats.toml` in run `signoff-base`, and the ECO (425 ps budgets, `icpl_` on the
 south edge) gave SIGNOFF PASS for `signoff/ats_eco.toml` in run `signoff-eco`; both also pass with the release bars
 of release 1.0. The 1.25 GHz grade (800 ps, the base's interface) gave SIGNOFF PASS for `signoff/ats_fast.toml` in
-run `signoff-fast` (commit 94f7646 records it). All three runs' figures are recorded in `runs/signoff.csv`. Release
-1.1, the three configurations from one clean checkout with the release bars, is under Release below.
+run `signoff-fast` (commit 94f7646 records it). All three runs' figures are recorded in `runs/signoff.csv`. All three
+also pass with the release bars in one clean-checkout run of release 1.1, listed under Release below.
 
 ## Targets and results
 
@@ -127,9 +127,11 @@ exactly at a fixed thread count.
 
 ## Release
 
-Release 1.1 adds the 1.25 GHz grade. Its release run, `make signoff SIGNOFF_ARGS=--release` on a clean checkout of
-commit 94f7646 for all three configurations, had not ended when this was written; `runs/release.rst` will hold its
-result.
+Release 1.1 is commit 94f7646 (record `runs/release.rst`). It adds the 1.25 GHz grade. `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of it rebuilt the three configurations, the base and the ECO identically
+to release 1.0, and gave SIGNOFF PASS with the release bars for `ats` (29 checks), `ats-eco` (30) and `ats-fast` (29),
+each within 2% of `runs/signoff.csv`. The own checks passed on all three, and `make signoff` ended with exit status 0.
+All three configurations are signed off.
 
 Release 1.0 is commit 2d4a10d (record `runs/release.rst`). `make signoff SIGNOFF_ARGS=--release` from a clean
 checkout of it rebuilt both revisions identically and gave SIGNOFF PASS for the base with the release bars, its
