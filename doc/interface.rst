@@ -350,7 +350,8 @@ The actions:
   of its release time and that transfer. If no ITag is free the invalidation is dropped and RACE_DROP_COUNT counts it,
   and the completion is still held.
 
-A UR from the context (disabled function, or a PASID not allowed) takes precedence over every action.
+A UR from the context (a function without a valid entry, a disabled function, or a PASID not allowed) takes precedence
+over every action.
 
 A held completion is released D cycles after its request was accepted. It leaves no earlier than its release time and
 no earlier than an undelayed completion would. While ``tcpl_ready`` is high it leaves at most 16 cycles after its
@@ -482,8 +483,10 @@ Configuration registers
 -----------------------
 
 AXI4-Lite, 32-bit data, 16-bit byte address, word aligned. WSTRB selects the bytes written in a read-write register, and
-any write to a command register acts on the whole register. An address not in the table is answered SLVERR. A read of a
-write-only register returns zero with OKAY.
+any write to a command register acts on the whole register. An address not in the table, or with bits 1:0 not zero,
+is answered SLVERR. A read of a write-only register returns zero with OKAY, and a write to a read-only register is
+answered OKAY and changes nothing. ARREADY is high while no read is in progress, and AWREADY and WREADY while no write
+is in progress.
 
 .. list-table::
    :header-rows: 1
@@ -588,6 +591,61 @@ For requests already past that stage the order is free.
 The slave takes one write and one read at a time. A write needs both its address and its data. The core takes a
 command from the slave on the ``clk`` edge that follows a ``cfg_clk`` edge, once, and holds its reply until the next
 ``cfg_clk`` edge.
+
+Injection count
+~~~~~~~~~~~~~~~
+
+The injection-count revision (configuration ``ats-eco2``, release 1.2) adds one register. The base, the late ECO and
+the 1.25 GHz grade do not have it and answer an access to 0x034 with SLVERR, as for any address not in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x034
+     - INJECT_COUNT
+     - RO
+     - 0
+     - 15:0 translations whose completion was built with an action of the schedule in effect (UR, CA, hold, strip
+       or race), wrapping; 31:16 read zero
+
+* A translation counts once, in its build stage: the cycle in which its completion is formed, exactly seven cycles
+  after its issue and so at least eight cycles after its acceptance. A completion that goes straight to the output is
+  offered in the cycle after its build stage. Parking, the hold buffer, a release slot, a race's ``ireq`` transfer
+  and the completion's departure add nothing. At most one translation counts in a cycle.
+* It counts when its schedule entry applies (see Injection) with action 1 to 5 and its context gives no UR. The
+  action and the count come from the same reading of the entry and of CONTROL.inject_enable, taken when the entry is
+  read for that request, so a translation counts exactly when its completion took the action. Action 0 counts
+  nothing, and the codes 6 and 7 act as 0 on the completion and count nothing.
+* A context UR (a function without a valid entry, a disabled function, or a PASID not allowed) takes precedence, so
+  that translation does not count, whatever its entry holds.
+* A strip counts whatever its mask, an empty mask included. A race counts whether its invalidation was issued or
+  dropped for want of a free ITag, since its completion is held in both cases. A hold counts whatever its delay.
+* The count is the number of counted translations since the last core reset, modulo 65,536. A write to it is
+  answered OKAY and changes nothing. An access to 0x034 takes no issue slot.
+* A core reset clears it, whatever the configuration reset does. Completions still held at that time are lost with
+  the rest of the core state, and the count does not take them again. A configuration reset does not change it: the core keeps counting, held completions leave, and a
+  read after the configuration reset follows the rule below.
+* A read returns the count as it stands after the ``clk`` edge on which the core takes the read command: every
+  counted translation whose build stage ended at or before that edge, and none whose build stage ended after it. The
+  order is fixed, not free. The reply is OKAY with the count, unless the core is in reset in the cycle after that edge,
+  when it is SLVERR with zero.
+* With no other configuration access waiting in the slave or the core, whatever the translation traffic, the core
+  takes a read on the first ``clk`` edge after the ``cfg_clk`` edge that follows the read address handshake. That is
+  three ``clk`` cycles after the handshake's edge, since ``cfg_clk`` rises with every other ``clk`` edge. An undelayed
+  request that issues in the cycle after its acceptance is therefore counted by such a read exactly when it was
+  accepted at least five ``clk`` cycles before the handshake's edge. A request that waited in the request queue or
+  behind an issue slot issues later, and its build stage still comes before its completion is first offered.
+
+Software tells this revision from the others by a read of 0x034, since ID and PARAMS are unchanged.
+
+Nothing else changes in this revision: every other register, every port and every cycle at the ports stay as in the
+late ECO (``ats-eco``), whose completion budgets and pin places it keeps, except that an access to 0x034 is answered
+OKAY where the late ECO answers SLVERR.
 
 Resets
 ------

@@ -174,10 +174,10 @@ Hits fill every stage every cycle. Any other use of a stage takes an issue slot,
 sends no request, so that every later stage is free in its turn. The users are an AXI4-Lite access to the context
 table or the schedule, a fill that has waited 4 cycles, and a held completion that finds no free output cycle.
 
-* Slots are made at the issue point, where requests leave the request queue. A slot is granted two cycles ahead, and
-  ``treq_ready`` is low in the acceptance cycle that would have fed it, so a request accepted into an empty queue is
-  never held back. With a backlog the queue head is held back one cycle. Lowering ``treq_ready`` alone would make no
-  empty slot while the queue holds requests.
+* Slots are made at the issue point, where requests leave the request queue. A slot is granted two cycles ahead.
+  ``treq_ready`` is low in the cycle of the slot, and the request that would have issued in it waits one cycle: in
+  the port register when the queue is empty, at the queue's head otherwise. Lowering ``treq_ready`` alone would make
+  no empty slot while the queue holds requests.
 * One slot is granted a cycle, fills first, then configuration accesses, then releases. A fill asks for a slot at
   most once in 5 cycles and a configuration access at most once for each AXI4-Lite command, so releases are never
   shut out.
