@@ -20,6 +20,12 @@ RTL_DEFINES = ATS_ALLOC_TREE
 FLOW_SETTINGS = flow/fast.tcl
 FLOORPLAN_REVISION = base
 endif
+# THE INJECTION-COUNT REVISION
+# DESIGN=ats_eco2 synthesizes the patched copies of the RTL (eco/eco2.mk) in build/ats_eco2, with the base's
+# synthesis settings, as the reference of the functional ECO and the source of its new logic.
+ifeq ($(DESIGN),ats_eco2)
+DESIGN_JSON = design_eco2.json
+endif
 DESIGN_JSON ?= design.json
 
 # SOURCES
@@ -31,6 +37,7 @@ RTL_INCLUDES ?= $(call design_key,inc)
 include tools/tools.mk
 include tools/checks.mk
 include eco/eco.mk
+include eco/eco2.mk
 
 STAMPS = $(BUILD_DIR)/stamps
 SETUP = flow/setup.tcl flow/port_buffers.tcl tools/layout.tcl
