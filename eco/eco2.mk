@@ -12,7 +12,7 @@ ECO2_ORIGINALS = $(wildcard rtl/*.sv) model/ats_ref_model.sv tb/ats_tb.sv tb/ats
 eco2_default_goal := $(.DEFAULT_GOAL)
 
 .PHONY: eco2-src eco2-synth eco2 eco2-layout eco2-clocks eco2-changes eco2-pins eco2-clock-fault eco2-equiv \
-        eco2-scan eco2-handoff
+        eco2-scan eco2-handoff eco2-image
 
 # PATCHED COPIES
 # The copies are made again whenever the sum of the originals and the patches changes; a patch that does not
@@ -41,7 +41,7 @@ eco2-synth: eco2-src
 ifneq ($(abspath $(BUILD_DIR)),$(abspath $(ECO2_DIR)))
 ECO2_SETUP = flow/setup.tcl tools/layout.tcl flow/config.tcl flow/timing.tcl flow/test_controls.tcl flow/port_buffers.tcl
 ECO2_MODES = $(ECO_MODES)
-ECO2_TARGETS = eco2 eco2-layout eco2-clocks eco2-changes eco2-pins eco2-clock-fault
+ECO2_TARGETS = eco2 eco2-layout eco2-clocks eco2-changes eco2-pins eco2-clock-fault eco2-image
 $(ECO2_DIR)/% $(ECO2_TARGETS): BUILD_DIR = $(ECO2_DIR)
 $(ECO2_DIR)/% $(ECO2_TARGETS): SDC_FILE = $(ECO_SDC)
 $(ECO2_DIR)/% $(ECO2_TARGETS): SHIFT_SDC_FILE = $(ECO_SHIFT_SDC)
@@ -108,7 +108,7 @@ $(ECO2_DIR)/reports/6_final.timing.rpt: $(ECO2_STAMPS)/6_final_timing.sum
 	@grep -E "^(slack|slew|router)" $@
 
 $(eval $(call eco2_sum,6_final_clocks,$(ECO2_DIR)/6_final.odb $(ECO2_DIR)/6_final.spef \
-    $(ECO2_DIR)/reports/eco2_1_patch.rpt $(ECO2_SETUP) $(ECO2_MODES) eco/eco2_clocks.tcl,$(LAYOUT_ENV),$(strip \
+    $(ECO2_DIR)/reports/eco2_1_patch.rpt $(ECO2_DIR)/eco2_0_edits.tcl $(ECO2_SETUP) $(ECO2_MODES) eco/eco2_clocks.tcl,$(LAYOUT_ENV),$(strip \
     $(ECO2_DIR)/reports/6_final.timing.rpt)))
 $(ECO2_DIR)/reports/eco2_clocks.rpt: $(ECO2_STAMPS)/6_final_clocks.sum
 	$(call layout,eco/eco2_clocks.tcl,6_final_clocks)
@@ -120,19 +120,25 @@ eco2-layout: $(ECO2_DIR)/6_final.gds $(ECO2_DIR)/reports/6_final.timing.rpt $(EC
 # The clock network against the late ECO's, with the new registers named as the only new sinks; the cells
 # added, removed, resized and moved against the 1% bound; placement and pins by the floorplan check's ECO
 # revision.
-eco2: eco2-layout eco2-clocks eco2-changes eco2-pins
+eco2: eco2-layout eco2-clocks eco2-changes eco2-pins eco2-image
 
 eco2-clocks: $(ECO2_DIR)/6_final.odb
 	$(call eco_check,scripts/compare_clocks.py $(ECO2_BASE)/6_final.def $(ECO2_DIR)/6_final.def --new-flops-ok, \
 	  $(ECO2_DIR)/reports/eco2_clocks_compare.rpt)
 
 eco2-changes: $(ECO2_DIR)/6_final.odb
-	$(call eco_check,scripts/eco_changes.py $(ECO2_BASE)/6_final.def $(ECO2_DIR)/6_final.def --limit-pct 1, \
+	$(call eco_check,scripts/eco_changes.py $(ECO2_BASE)/6_final.def $(ECO2_DIR)/6_final.def --limit-pct 1 --list 1000, \
 	  $(ECO2_DIR)/reports/eco2_changes.rpt)
 
 eco2-pins: $(ECO2_DIR)/6_final.odb
 	$(call eco_check,scripts/check_floorplan.py $(ECO2_DIR)/6_final.def --settings flow/config.tcl --revision eco, \
 	  $(ECO2_DIR)/reports/eco2_pins.rpt)
+
+# The layout with the added cells in red and the places of the removed ones in blue, whole and around them
+eco2-image: eco2-changes
+	$(PYTHON) scripts/eco_picture.py $(ECO2_BASE)/6_final.def $(ECO2_DIR)/6_final.def \
+	  --changes $(ECO2_DIR)/reports/eco2_changes.rpt --lef $(CELL_LEFS) --out $(ECO2_DIR)/6_final.png \
+	  --zoom-out $(ECO2_DIR)/6_final_changes.png
 
 # The clock comparison must find the one difference in a copy of this layout with one clock buffer moved by
 # one site, with the new registers still accepted.

@@ -65,3 +65,32 @@ dict for {name item} $loads {
   }
 }
 close $report
+
+# CHANGED ENDPOINTS
+# Setup at SS and hold at FF at the data pin of every register that the patch added or reconnected.
+set endpoints {}
+set file [open $build/eco2_0_edits.tcl]
+foreach line [split [string trim [read $file]] \n] {
+  set words [lassign $line kind]
+  if {$kind eq "flop" || ($kind eq "reconnect" && [lindex $words 1] eq "D")} {
+    lappend endpoints [lindex $words 0]
+  }
+}
+close $file
+set report [open $build/reports/eco2_clocks.rpt a]
+puts $report ""
+puts $report "Slack at the data pins of the new and reconnected registers, extracted wires, in ps."
+puts $report ""
+puts $report [format "%-48s %10s %10s" register "setup SS" "hold FF"]
+set worst_setup ""
+set worst_hold ""
+foreach name [lsort -unique $endpoints] {
+  set pin [[[$block findInst $name] findITerm D] getName]
+  set setup [get_property [find_timing_paths -to [get_pins $pin] -path_delay max -scenes SS] slack]
+  set hold [get_property [find_timing_paths -to [get_pins $pin] -path_delay min -scenes FF] slack]
+  puts $report [format "%-48s %10.1f %10.1f" $name $setup $hold]
+  if {$worst_setup eq "" || $setup < $worst_setup} { set worst_setup $setup }
+  if {$worst_hold eq "" || $hold < $worst_hold} { set worst_hold $hold }
+}
+puts $report [format "%-48s %10.1f %10.1f" "worst of [llength [lsort -unique $endpoints]]" $worst_setup $worst_hold]
+close $report
