@@ -310,19 +310,29 @@ fast-handoff:
 fast-checks:
 	$(MAKE) DESIGN=ats_fast flow-check checks floorplan-check vt-check THREADS=$(THREADS)
 
-# The three configurations are built and judged, one sign-off run at a time; SIGNOFF_ARGS may add --record or
-# --release.
+# The four configurations are built and judged, one sign-off run at a time; SIGNOFF_ARGS may add --record or
+# --release. Once the base is routed, the late ECO with the injection-count revision on top of it and the grade
+# build side by side, each on THREADS threads.
 SIGNOFF_ARGS ?=
+.PHONY: signoff-eco-revisions signoff-grade
+signoff-eco-revisions:
+	$(MAKE) -j1 eco eco-handoff THREADS=$(THREADS)
+	$(MAKE) -j1 eco2 eco2-handoff THREADS=$(THREADS)
+signoff-grade:
+	$(MAKE) -j1 fast fast-handoff THREADS=$(THREADS)
+
 signoff:
-	$(MAKE) finish handoff THREADS=$(THREADS)
-	$(MAKE) eco eco-handoff THREADS=$(THREADS)
-	$(MAKE) fast fast-handoff THREADS=$(THREADS)
+	$(MAKE) finish THREADS=$(THREADS)
+	$(MAKE) -j 3 handoff signoff-eco-revisions signoff-grade THREADS=$(THREADS)
 	signoff run signoff/ats.toml -j 4 $(SIGNOFF_ARGS); echo $$? > $(BUILD_DIR)/signoff.status
 	signoff run signoff/ats_eco.toml -j 4 $(SIGNOFF_ARGS); echo $$? > $(ECO_DIR)/signoff.status
 	signoff run signoff/ats_fast.toml -j 4 $(SIGNOFF_ARGS); echo $$? > $(FAST_DIR)/signoff.status
+	signoff run signoff/ats_eco2.toml -j 4 $(SIGNOFF_ARGS); echo $$? > $(ECO2_DIR)/signoff.status
 	$(MAKE) checks floorplan-check vt-check THREADS=$(THREADS)
 	$(MAKE) eco-equiv eco-clock-fault eco-scan THREADS=$(THREADS)
 	$(MAKE) fast-checks THREADS=$(THREADS)
+	$(MAKE) eco2-equiv eco2-clock-fault eco2-scan THREADS=$(THREADS)
 	@echo "sign-off exit status: base $$(cat $(BUILD_DIR)/signoff.status), ECO $$(cat $(ECO_DIR)/signoff.status)," \
-	  "1.25 GHz grade $$(cat $(FAST_DIR)/signoff.status)"
-	@test "$$(cat $(BUILD_DIR)/signoff.status)$$(cat $(ECO_DIR)/signoff.status)$$(cat $(FAST_DIR)/signoff.status)" = 000
+	  "1.25 GHz grade $$(cat $(FAST_DIR)/signoff.status), injection count $$(cat $(ECO2_DIR)/signoff.status)"
+	@test "$$(cat $(BUILD_DIR)/signoff.status)$$(cat $(ECO_DIR)/signoff.status)$$(cat $(FAST_DIR)/signoff.status)$$(cat \
+	  $(ECO2_DIR)/signoff.status)" = 0000

@@ -10,8 +10,9 @@ the centres of the pin shapes, in um from the die's origin.
 Revisions
 ---------
 
-We deliver two revisions at 1.175 GHz and a faster speed grade of the base. The revisions differ only in the budgets
-of the completion ports and in the place of the ``icpl_`` pins. The grade has the base's pins, outline, macros and
+We deliver three revisions at 1.175 GHz and a faster speed grade of the base. The base and the ECO differ only in the
+budgets of the completion ports and in the place of the ``icpl_`` pins. The injection-count revision is the ECO with
+one more read-only register, INJECT_COUNT at 0x034, and is the only one that carries it. The grade has the base's pins, outline, macros and
 function at an 800 ps ``clk``. The late ECO is not applied to the grade, so its ``icpl_`` pins stay on the west edge
 and its completion budgets are 320 ps.
 
@@ -36,11 +37,29 @@ and its completion budgets are 320 ps.
      - ``make fast``, then ``make fast-handoff``
      - ``clk`` 800 ps and ``cfg_clk`` 1,600 ps; every budget scaled to the period (320 ps on ``treq_``, ``tcpl_``,
        ``ireq_`` and ``icpl_``, 400 ps on ``fill_``, 800 ps on ``axi_``); ``icpl_`` on the west edge
+   * - injection count
+     - ``build/ats_eco2``
+     - ``make eco2``, then ``make eco2-handoff``
+     - the ECO with INJECT_COUNT; an access to 0x034 is answered OKAY, where the others answer SLVERR
 
 ``make finish`` runs synthesis, placement, the clock trees, routing and the final checks, and writes ``6_final.odb``,
 ``.def``, ``.v`` and ``.gds``. ``make eco`` runs the scripted ECO on the routed base database and writes the same
 files under the ECO's folder, with a copy of the base constraints patched to the new budgets. The ECO freezes the
 clock tree, the macros and every other pin, as *Plan of the ATS translation agent*, section ECO readiness, lays down.
+``make eco2`` runs the functional ECO on the ECO's routed database (same plan, section The functional ECO). For the
+top, nothing changes at the pins between the ECO and the injection-count revision: the same ports, pin places,
+budgets, constraints and clock tree, with 21 more registers on existing leaves.
+
+The new registers lengthen three scan chains. A tester program for the ECO must take the new lengths, and the scan
+ports, their order and the other 29 chains stay as they are.
+
+=====  =====================  ===============================
+chain  flops in the ECO       flops in the injection count
+=====  =====================  ===============================
+27     768                    785
+28     769                    771
+29     768                    770
+=====  =====================  ===============================
 
 ``make handoff`` reads the final files of the folder that ``BUILD_DIR`` names and never rebuilds them. It writes the
 views into that folder's ``handoff/`` and then checks that the Liberty views, the LEF and the written netlist have
@@ -50,7 +69,7 @@ Views
 -----
 
 Each configuration hands over the same set of files under its own folder: ``build/ats/handoff``,
-``build/ats_eco/handoff`` and ``build/ats_fast/handoff``. The grade's timing views are at its 800 ps ``clk`` and its
+``build/ats_eco/handoff``, ``build/ats_fast/handoff`` and ``build/ats_eco2/handoff``. The grade's timing views are at its 800 ps ``clk`` and its
 own budgets, and its SDC files are those of the grade.
 
 .. list-table::

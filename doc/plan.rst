@@ -491,6 +491,48 @@ The grade builds in ``build/ats_fast`` (``make fast``) from ``constraints/ats_fa
 (settings read after ``flow/config.tcl``) and ``design_fast.json``, and is judged by ``signoff/ats_fast.toml``. The
 base and the ECO keep their RTL, constraints and layouts.
 
+The functional ECO
+------------------
+
+Release 1.2 adds INJECT_COUNT (0x034, see the interface specification, Injection count) to the late ECO's layout as
+a functional ECO, the revision ``ats-eco2``. Nothing of the block is synthesized, floorplanned, placed or clocked
+again. The RTL change is small:
+
+* ``ats_inject`` carries one more bit down its action pipeline, set when the applying entry's action is 1 to 5. It
+  follows the existing action bits through their clock gates, so it comes from the same reading of the entry and of
+  ``inject_enable`` as the action.
+* ``ats_complete`` raises ``inject_inc`` in cycle 7 when that bit is set and the context gave no UR.
+* ``ats_config_regs`` registers ``inject_inc`` as it does the other counter increments, counts it in the build
+  cycle into a 16-bit register, and decodes 0x034 into a 22nd select bit that joins the read data and the response.
+
+That is 21 new registers. The patched RTL, synthesized with the base's settings, is the reference. The ECO takes
+from it only what the routed netlist lacks. Every net of both netlists is simulated under the same 10,240 random
+register and input states (in segments where one input in 2, 8 or 32 is set, or clear), and a net of the new
+netlist with the values of a routed net is taken from the routed netlist, unless a new register reaches it. The
+rest is copied gate by gate, and the gates that lost their loads go. The patched netlist must then give every
+register its data under a fresh set of states before any edit reaches the database, and the equivalence proofs
+follow on the routed result. The read data's 16 low bits and the response flag change their cones, since synthesis
+regroups the read multiplexer around the new select. That costs 196 copied gates and 139 removed ones, far more
+than the two gates a bit that a hand patch would take, but the whole patch stays within 0.3% of the instances.
+
+Placement, clocks and scan:
+
+* Each new cell is placed at the mean place of the cells it connects to, and legalization moves the new cells
+  alone. The read-multiplexer gates land among the configuration registers in the west strip, which was full, so
+  97 of them moved over 12 rows (40 um at most).
+* Each new register takes an existing leaf of its own clock (``clk``, or the gated clocks of two scheduler stages),
+  the one whose nearest register is closest, least loaded among leaves within 5 um of that, and never past the
+  block's largest leaf (44 sinks). No clock cell changes.
+* Each new register joins the chain of the nearest ``clk`` register, after it, and takes that register's scan enable.
+  The count's 17 registers go to chain 27, two to chain 28 and two to chain 29.
+* Repair may change only the nets whose pins the patch changed, the other nets of the cells on them, and those
+  cells. Every other net and cell, every register and the clock network are held.
+
+The revision builds in ``build/ats_eco2`` (``make eco2``) from ``build/ats_eco/6_final.odb``, which it only reads,
+and is judged by ``signoff/ats_eco2.toml``: the late ECO's constraints and 425 ps budgets, the patched RTL and its
+synthesis as references, the clock tree, ports, pins and outline frozen against the late ECO, and at most 1% of the
+instances added or moved.
+
 Model checking
 --------------
 
