@@ -8,7 +8,10 @@ fixed plan. Rows 17 to 21 are faults that the protocol models and the testbench 
 RTL after that, with the same columns. Row 22 comes from the mutation check, rows 23 to 34 from a reading of the
 request admission that row 22 changed, against the requirements, the plan and the interface specification, row
 35 from a bench run of a variant of that admission, and row 36 from the base's sign-off timing read at the 1.25 GHz
-grade's period.
+grade's period. Rows 37 to 57 come from a reading of the injection-count revision's interface change (INJECT_COUNT)
+given only the requirements, the plan and the interface specification, and asked to break the new register against
+resets, wrapping, the context UR, dropped races, held completions and a read that meets an increment. Their tests
+are phases of the revision's bench (``eco/eco2_bench.patch``) inside its twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -283,8 +286,136 @@ grade's period.
        further reading was needed.
      - an assertion in ``ats_intake`` that compares the two searches in every cycle of every bench run at 800 ps;
        run ``signoff-fast`` (setup +40.4 ps at SS)
+   * - 37
+     - A read can meet an increment only while translations flow, but the read edge was given only "with the slave
+       and the core idle", so the fixed order did not cover the one case that matters.
+     - high
+     - "Idle" now means no other configuration access waiting in the slave or the core, whatever the translation
+       traffic. A read that waits behind another access is taken later, and the same edge rule applies then.
+     - ``+test=inject`` (25 reads with a build stage two edges before to two after the take edge, for actions 1 to
+       5, each exact); a read that overlaps a write is not checked
+   * - 38
+     - "As it stands at the edge" and "ended at or before that edge" differ by one cycle.
+     - medium
+     - The text says "after the edge" and gives the rule at the ports: an undelayed request is counted by such a read
+       exactly when accepted at least five ``clk`` cycles before the read address handshake's edge.
+     - ``+test=inject`` (the alignment reads at offsets 0 and +1 tell the two readings apart; a copy that counts one
+       edge early or late fails)
+   * - 39
+     - When ARREADY is high was not given, so a bench could not place a read against one translation.
+     - medium
+     - ARREADY is high while no read is in progress, and AWREADY and WREADY while no write is, for every revision.
+     - ``+test=inject`` (alignment reads)
+   * - 40
+     - The issue cycle of a request that waited in the queue is not given at the ports, so its build stage cannot be
+       placed exactly.
+     - low
+     - No change to admission. The specification says its build stage still comes before its completion is first
+       offered, which bounds the read's value.
+     - ``+test=random`` seeds 1 and 2 and ``+test=config`` (reads under traffic against the model's range of 1 to 3)
+   * - 41
+     - The plan said a request accepted into an empty queue is never held back by a slot; the interface says it waits
+       one cycle in the port register. The build stage, and with it the count, differ by one cycle.
+     - medium
+     - The plan's slot bullet now says what the interface and the RTL do. The fault was older than the revision.
+     - ``+test=backpressure`` and ``+test=config`` (slot timing, unchanged)
+   * - 42
+     - A core reset that meets a read of 0x034 had no defined reply.
+     - medium
+     - The reply is OKAY with the count unless the core is in reset in the cycle after the take edge, when it is
+       SLVERR with zero.
+     - ``+test=reset_core`` (reads back to back from 8 cycles after ``rst_n`` falls: SLVERR with zero in reset, the
+       first OKAY read returns 0); a read on the exact edge where the reset takes effect is not aligned
+   * - 43
+     - The configuration-reset sentence left out counts made after the reset, and overlapping resets were left to the
+       reader.
+     - low
+     - A configuration reset does not change the count, and a core reset clears it whatever the configuration reset
+       does.
+     - ``+test=reset_cfg`` (20 translations counted during a configuration reset, 60 read after it; configuration
+       resets of 2 to 4 cycles during the wrap)
+   * - 44
+     - After a configuration reset during a configuration write, whether the write took effect decides later counts.
+     - low
+     - None. The Resets section already says a command that the core has taken completes; a host reads CONTROL back.
+     - none
+   * - 45
+     - A function without a valid context entry was missing from the context UR in Injection and in the count.
+     - medium
+     - Both now list a function without a valid entry with a disabled function and a PASID not allowed.
+     - ``+test=inject`` (count cases on a function never written, a disabled one and a PASID not allowed)
+   * - 46
+     - "Applies" and "with an action of the schedule in effect" could be read to count a context UR, or to leave out an
+       empty strip.
+     - medium
+     - The rule is now "its entry applies with action 1 to 5 and its context gives no UR", and an empty strip counts.
+     - ``+test=inject`` (count cases: strip with an empty mask on a hit and a miss, context UR against every action)
+   * - 47
+     - What codes 6 and 7 do to the completion was not given.
+     - low
+     - They act as 0 on the completion and count nothing.
+     - ``+test=inject`` (count cases with codes 6 and 7, masks and delays set)
+   * - 48
+     - A schedule entry or ``inject_enable`` rewritten while a request is in flight could make the count follow other
+       contents than the completion did.
+     - medium
+     - The action and the count come from the same reading of the entry and of ``inject_enable``, taken when the
+       entry is read for that request.
+     - ``+test=config`` and ``+test=random`` (schedule writes under traffic, reads against the model's range);
+       ``+test=inject`` (``inject_enable`` low leaves the count unchanged)
+   * - 49
+     - How early a hold with a short delay leaves is not quantified.
+     - low
+     - None for the count, which counts every hold whatever its delay. The leaving time stays as Injection gives it.
+     - ``+test=delay`` (every hold counted, 4,247), ``+test=inject`` (holds of 0, 3 and 25)
+   * - 50
+     - That a parked or held completion, a release slot, a race's ``ireq`` transfer or the departure add nothing was
+       not said.
+     - low
+     - Said in one sentence.
+     - ``+test=inject`` (a hold of 400 counted 40 cycles after acceptance, a race counted while its Invalidate
+       Request waits on ``ireq_ready`` low, neither counted again when it leaves)
+   * - 51
+     - Whether an access to 0x034 takes an issue slot was not said.
+     - low
+     - It takes none.
+     - not tested directly; reads of 0x034 under traffic in ``+test=config`` and ``+test=random`` pass with the
+       model's timing of every completion
+   * - 52
+     - Writes to read-only registers and unaligned addresses had no rule outside INJECT_COUNT.
+     - low
+     - The Configuration registers section now gives both for every register.
+     - ``+test=config`` (a write to 0x034 answered OKAY and changing nothing); the other read-only registers and
+       unaligned addresses are not tested in this revision
+   * - 53
+     - The read edge is given for INJECT_COUNT only, not for SEQUENCE, STATUS and the other counters.
+     - low
+     - None. The other registers keep their rules of the late ECO, and the revision changes none of them.
+     - none
+   * - 54
+     - That at most one translation counts a cycle, and that the count starts at the last core reset, was not said.
+     - low
+     - Both are said.
+     - ``+test=reset_cfg`` (65,676 translations at one a cycle, the count wraps once and reads exactly 200)
+   * - 55
+     - Software cannot tell the revision apart, since ID is unchanged.
+     - low
+     - None to ID, which the late ECO's software reads. The specification says a read of 0x034 tells the revision.
+     - ``+test=config`` (0x034 answers OKAY)
+   * - 56
+     - The plan had no section for the revision: which unit holds the counter, which database it starts from, and
+       how the ECO's limits are met.
+     - medium
+     - The plan now has a section on the functional ECO.
+     - run ``signoff-eco2`` (``frozen``, ``goals``, ``equiv``, ``rtl``)
+   * - 57
+     - "Every cycle at the ports stays as in the late ECO" contradicted the new answer at 0x034.
+     - low
+     - The sentence now names the exception.
+     - ``+test=config``
 
 The macro area, the pin counts per edge, the ``tcpl`` path at 425 ps, the hold buffer's size against E, the dropped
 race invalidation and scan shift with synchronous resets were worked through the same way with no fault found. Every
 bench run and both models named in the last column pass on the RTL of the commit that adds row 21, and every bench
-run named in rows 22 to 35 passes on the RTL of commit 1733aba.
+run named in rows 22 to 35 passes on the RTL of commit 1733aba. Every bench run named in rows 37 to 57 passes on
+the injection-count revision's patched RTL, bench and model in run ``signoff-eco2``.
