@@ -22,3 +22,8 @@ signoff-fast,1e76385 (layout of route-fast-2; THREADS=4),96,whole sign-off --rec
 release11-base,94f7646 (THREADS=4),96,whole sign-off --release,+9.1,0,+5.7,,0,16029,101173,release.rst
 release11-eco,94f7646 (THREADS=4),96,whole sign-off --release (ECO),+13.7,0,+5.7,,0,16030,101182,release.rst
 release11-fast,94f7646 (THREADS=4),96,whole sign-off --release (grade),+40.4,0,+3.2,,0,15695,97160,release.rst
+eco2-patch,1176ac6 (ECO of release 1.1; THREADS=4),96,functional ECO patch at global route (ats-eco2),,,,17,,,,eco2.rst
+eco2-patch-padding,1176ac6 with one site of padding on new cells (not kept),96,functional ECO patch at global route (ats-eco2),,,,13,,,,eco2.rst
+eco2-repair,1176ac6 (THREADS=4),96,functional ECO repair at global route (ats-eco2),+3.1,0,+10.0,36,,,,eco2.rst
+eco2-route,1176ac6 (THREADS=4),96,functional ECO routed and extracted (ats-eco2),+6.1,0,+8.9,,0,,101321,eco2.rst
+signoff-eco2,44fa66d (layout of 1176ac6; THREADS=4),96,whole sign-off --record (ats-eco2),+13.7,0,+5.7,,0,15942,101321,eco2.rst

@@ -56,6 +56,35 @@ ats-eco,setup_slack_ns,0.013746
 ats-eco,synth_cells,70795
 ats-eco,timed_endpoints,106895
 ats-eco,wire_length_um,1.21965e+06
+ats-eco2,bench_after_release_latency_max_cycles,9
+ats-eco2,bench_cycles,4153
+ats-eco2,bench_drained_latency_max_cycles,9
+ats-eco2,bench_fill_accept_wait_max_cycles,30
+ats-eco2,bench_held_rate_d144_pct_of_ed,100
+ats-eco2,bench_held_rate_d192_pct_of_ed,100
+ats-eco2,bench_held_rate_d384_pct_of_ed,100
+ats-eco2,bench_held_rate_d96_pct_of_ed,100
+ats-eco2,bench_held_wait_under_full_rate_cycles,12
+ats-eco2,bench_hit_latency_max_cycles,9
+ats-eco2,bench_hit_throughput_pct,100
+ats-eco2,bench_post_stall_latency_max_cycles,9
+ats-eco2,bench_workload_end_ns,3418
+ats-eco2,bench_workload_start_ns,900
+ats-eco2,cell_area_um2,15942.1
+ats-eco2,core_area_um2,79580.2
+ats-eco2,die_area_um2,82105.2
+ats-eco2,die_aspect,1.59619
+ats-eco2,eco_changed_cells_pct,0.28521
+ats-eco2,excepted_endpoints,10
+ats-eco2,exceptions,8
+ats-eco2,hold_slack_ns,0.005677
+ats-eco2,max_delays_ns,2.553
+ats-eco2,period_ns,0.851
+ats-eco2,power_mw,243.033
+ats-eco2,setup_slack_ns,0.013746
+ats-eco2,synth_cells,70967
+ats-eco2,timed_endpoints,106979
+ats-eco2,wire_length_um,1.22591e+06
 ats-fast,bench_after_release_latency_max_cycles,9
 ats-fast,bench_cycles,4153
 ats-fast,bench_drained_latency_max_cycles,9
