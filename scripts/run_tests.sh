@@ -48,12 +48,34 @@ fast_early_done() {
   [ "$(cat build/ci-fast-early.status 2>/dev/null)" = 0 ]
 }
 
+# The late ECO and the injection-count revision start from the base's layout, so they run in the background once
+# the base's flow has ended, beside the own checks.
+rm -f build/ci-eco.status
+eco_jobs() {
+  { make eco THREADS="$THREADS" && make eco2 THREADS="$THREADS"; } > build/ci-eco-flow.log 2>&1
+  echo $? > build/ci-eco.status
+}
+
+eco_flow_done() {
+  wait "$eco_flow"
+  grep -E '^(compare_clocks|eco_changes|check_floorplan):' build/ci-eco-flow.log
+  if [ "$(cat build/ci-eco.status 2>/dev/null)" = 0 ]; then
+    return 0
+  fi
+  tail -20 build/ci-eco-flow.log
+  return 1
+}
+
 # FUNCTION
 check function signoff run signoff/ats.toml --only lock,design,bench,mutants,coverage -j "$THREADS" --out build/signoff-ci
 check function-fast signoff run signoff/ats_fast.toml --only lock,design,bench -j "$THREADS" --out build/signoff-ci-fast
+check function-eco2 sh -c "make eco2-src && signoff run signoff/ats_eco2.toml --only lock,design,bench -j $THREADS \
+  --out build/signoff-ci-eco2"
 
 # LAYOUT
 check flow make finish THREADS="$THREADS"
+eco_jobs &
+eco_flow=$!
 check flow-check make flow-check THREADS="$THREADS"
 check early signoff run signoff/ats.toml --early build/ats/3_place.def -j "$THREADS" --out build/signoff-early
 check floorplan make floorplan-check
@@ -72,6 +94,10 @@ check early-fast fast_early_done
 check floorplan-fast make DESIGN=ats_fast floorplan-check
 check vt-fast make DESIGN=ats_fast vt-check
 check equivalence-fast make DESIGN=ats_fast equiv_layout
+
+# THE LATE ECO AND THE INJECTION-COUNT REVISION
+check flow-eco eco_flow_done
+check scan-shift-eco2 make eco2-scan
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
