@@ -5,16 +5,20 @@ level (top module `ats_agent`). It answers Translation Requests from a 4-way has
 SRAM banks, issues Invalidate Requests under 32 ITags and retires them against Invalidate Completions, and injects
 faults, delays and races from a schedule that the host programs over AXI4-Lite. It has 96 in-flight entries, a
 64-deep request queue and 39 SRAM macros: 70,795 cells after synthesis and 101,173 instances after routing. A faster
-speed grade of the base revision runs `clk` at 800 ps (1.25 GHz) on the same outline, pins and macros.
+speed grade of the base revision runs `clk` at 800 ps (1.25 GHz) on the same outline, pins and macros, and the
+injection-count revision adds one register (INJECT_COUNT) to the late ECO as a functional ECO on its routed layout.
 
 ![routed layout](runs/ats_layout.png)
 
-**Status: all three configurations pass their whole sign-off runs.** The base (340 ps budgets, `icpl_` on the west
+**Status: all four configurations pass their whole sign-off runs.** The base (340 ps budgets, `icpl_` on the west
 edge) passed every check of `signoff/ats.toml` in run `signoff-base`, and the ECO (425 ps budgets, `icpl_` on the
 south edge) gave SIGNOFF PASS for `signoff/ats_eco.toml` in run `signoff-eco`; both also pass with the release bars
 of release 1.0. The 1.25 GHz grade (800 ps, the base's interface) gave SIGNOFF PASS for `signoff/ats_fast.toml` in
 run `signoff-fast` (commit 94f7646 records it). All three runs' figures are recorded in `runs/signoff.csv`. All three
-also pass with the release bars in one clean-checkout run of release 1.1, listed under Release below.
+also pass with the release bars in one clean-checkout run of release 1.1, listed under Release below. The
+injection-count revision (`ats-eco2`, the late ECO with INJECT_COUNT at 0x034) gave SIGNOFF PASS for
+`signoff/ats_eco2.toml` in run `signoff-eco2` (commit 03f3bf3 records it); release 1.2, which judges all four from
+one clean checkout, is under Release below.
 
 ## Targets and results
 
@@ -22,31 +26,33 @@ Base figures come from the whole sign-off run `signoff-base` on the layout of ru
 4 threads; record `runs/signoff_base.rst`, figures in `runs/signoff.csv`), unless a row names another run. ECO figures
 come from the whole sign-off run `signoff-eco` on the ECO of that base (commit d706824; record `runs/eco.rst`). Grade
 figures come from the whole sign-off run `signoff-fast` on the layout of run route-fast-2 (commit 9ea3c5f for the
-layout, 1e76385 for the run; record `runs/fast.rst`). Run records are in `runs/`, and `runs/runs.csv` lists every run.
+layout, 1e76385 for the run; record `runs/fast.rst`). Injection-count figures come from the whole sign-off run
+`signoff-eco2` on the layout of commit 1176ac6 with the bench of commit 44fa66d (record `runs/eco2.rst`). Run records
+are in `runs/`, and `runs/runs.csv` lists every run.
 
-| target | specification | base (340 ps budgets, `icpl_` west) | ECO (425 ps budgets, `icpl_` south) | 1.25 GHz grade (base interface) |
-|---|---|---|---|---|
-| core clock `clk` | 851 ps (grade 800 ps); setup at SS, hold at SS and FF; 25 ps and 8 ps uncertainty, 5% OCV (10% on the memories) | `slack` 36 of 36: setup +9.1 ps (func, SS), hold +5.7 ps (func, FF) | `slack` 36 of 36: setup +13.7 ps (func, SS), hold +5.7 ps (func, FF) | `slack` 36 of 36: setup +40.4 ps (func, SS), hold +3.2 ps (FF, both modes) |
-| `cfg_clk` | 1,702 ps (grade 1,600 ps), divided by two outside the block, related | timed with `clk`; `slack` and `crossings` pass | same | same |
-| port budgets | 340 ps (`treq_`, `tcpl_`, `ireq_`, `icpl_`), 425 ps (`fill_`), 850 ps (`axi_`), 2.0 ns in shift; ECO: `tcpl_` and `icpl_` 425 ps; grade: 320, 400 and 800 ps | `slack`, `sdc`, `constrained` pass | `tcpl_` and `icpl_` held to 425 ps ahead of the locked entries; `slack`, `sdc`, `constrained` pass | `slack`, `sdc`, `constrained` pass |
-| port register skew | 5% of the period from the mean (42.55 ps; grade 40 ps) | `clocks` passes: 37.4 ps worst | `clocks` passes: 37.4 ps worst | `clocks` passes: 24.1 ps worst |
-| outline | about 1.6:1 at 66% | 362.016 x 226.800 um die (82,105 um2, 1.596:1); 66.9% of the placeable area (floorplan check) | unchanged (`frozen` outline) | the base's outline, pins, keep-outs and macro orientation (floorplan check) |
-| pins | transaction layer west, fill and AXI4-Lite north; ECO: `icpl_` south | floorplan check passes (west 456, north 376, east 66) | `icpl_` on M5 at the south edge from 2.412 um, 0.48 um pitch; `frozen` pins pass | as the base |
-| Vt | SLVT at most 25% of cells | 4.7% (SLVT check) | unchanged but 9 buffers | 6.0% (SLVT check) |
-| IR drop | 3% per rail, memories at 2.0 and 1.0 mW (grade 2.13 and 1.07 mW; estimates) | `ir` passes: VDD 2.42%, VSS 2.14% | `ir` passes: VDD 2.42%, VSS 2.14% | `ir` passes: VDD 2.59%, VSS 2.27% |
-| DRC, LVS | no error | `drc` (171 of 851 windows) and `lvs` pass | `drc` and `lvs` pass; `frozen` passes (clock tree, logic, outline, pins but `icpl_`) | `drc` (171 of 851 windows) and `lvs` pass |
-| ECO size | at most 4% of instances added or moved | | 9 added, 1 moved of 101,173 (0.01%), `runs/eco.rst` | not applied |
-| ECO clock tree | frozen | | clock comparison passes (1,785 cells, 23,941 register leaves); fails on a copy with one buffer moved | |
-| hit throughput | one translation a cycle | `hit_throughput_pct` 100 | same RTL | 100, bench at 800 ps |
-| hit latency | at most 11 cycles | `hit_latency_max_cycles` 9 | same RTL | 9 |
-| delayed rate | E/D | 100% of E/D at D = 96, 144, 192 and 384 | same RTL | same |
-| request queue | 64 requests absorbed | 64 queued under a stall, then drained (`+test=backpressure`) | same RTL | same |
-| size | about 85,000 instances; E from 16 to 96 | E = 96: 70,795 synthesized cells, 101,173 routed instances | 101,182 | 71,835 synthesized cells, 97,160 routed instances |
-| hold buffers | (found in 1.0) | 16,078, 1,272.9 um2, 2.0 mW at TT | unchanged but 9 | 10,112, 780.5 um2, 1.2 mW at TT (`make hold-report`) |
-| power | (no bound) | 243.0 mW on the workload at TT (estimate) | | 260.5 mW (estimate) |
-| coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | same RTL | 100% and 99.3% |
-| mutants | 85% overall, 70% in control | `mutants` passes; 18 of 20 in control (release 1.0 run) | same RTL | `mutants` passes; 30 of 30 overall, 18 of 20 in control |
-| equivalence | routed netlist equal to the RTL | `equiv` 6 of 6, `rtl` 7 of 7 (10 of 77,378 points on random runs); own check proves it | `equiv` 6 of 6, `rtl` 7 of 7; own check proves the ECO netlist equal to the RTL | `equiv` 6 of 6, `rtl` 7 of 7; own checks prove the synthesized and layout netlists equal to the RTL |
+| target | specification | base (340 ps budgets, `icpl_` west) | ECO (425 ps budgets, `icpl_` south) | 1.25 GHz grade (base interface) | injection count (ECO with INJECT_COUNT) |
+|---|---|---|---|---|---|
+| core clock `clk` | 851 ps (grade 800 ps); setup at SS, hold at SS and FF; 25 ps and 8 ps uncertainty, 5% OCV (10% on the memories) | `slack` 36 of 36: setup +9.1 ps (func, SS), hold +5.7 ps (func, FF) | `slack` 36 of 36: setup +13.7 ps (func, SS), hold +5.7 ps (func, FF) | `slack` 36 of 36: setup +40.4 ps (func, SS), hold +3.2 ps (FF, both modes) | `slack` 36 of 36: setup +13.7 ps (func, SS), hold +5.7 ps (func, FF); +117.5 ps and +14.8 ps at the 38 new and reconnected registers (flow report) |
+| `cfg_clk` | 1,702 ps (grade 1,600 ps), divided by two outside the block, related | timed with `clk`; `slack` and `crossings` pass | same | same | same |
+| port budgets | 340 ps (`treq_`, `tcpl_`, `ireq_`, `icpl_`), 425 ps (`fill_`), 850 ps (`axi_`), 2.0 ns in shift; ECO: `tcpl_` and `icpl_` 425 ps; grade: 320, 400 and 800 ps | `slack`, `sdc`, `constrained` pass | `tcpl_` and `icpl_` held to 425 ps ahead of the locked entries; `slack`, `sdc`, `constrained` pass | `slack`, `sdc`, `constrained` pass | the late ECO's; `slack`, `sdc`, `constrained` pass |
+| port register skew | 5% of the period from the mean (42.55 ps; grade 40 ps) | `clocks` passes: 37.4 ps worst | `clocks` passes: 37.4 ps worst | `clocks` passes: 24.1 ps worst | `clocks` passes: 37.3 ps worst |
+| outline | about 1.6:1 at 66% | 362.016 x 226.800 um die (82,105 um2, 1.596:1); 66.9% of the placeable area (floorplan check) | unchanged (`frozen` outline) | the base's outline, pins, keep-outs and macro orientation (floorplan check) | unchanged (`frozen` outline) |
+| pins | transaction layer west, fill and AXI4-Lite north; ECO: `icpl_` south | floorplan check passes (west 456, north 376, east 66) | `icpl_` on M5 at the south edge from 2.412 um, 0.48 um pitch; `frozen` pins pass | as the base | as the late ECO (`frozen` pins and pin order) |
+| Vt | SLVT at most 25% of cells | 4.7% (SLVT check) | unchanged but 9 buffers | 6.0% (SLVT check) | not measured apart (8 Vt swaps of new cells) |
+| IR drop | 3% per rail, memories at 2.0 and 1.0 mW (grade 2.13 and 1.07 mW; estimates) | `ir` passes: VDD 2.42%, VSS 2.14% | `ir` passes: VDD 2.42%, VSS 2.14% | `ir` passes: VDD 2.59%, VSS 2.27% | `ir` passes: VDD 2.42%, VSS 2.14% |
+| DRC, LVS | no error | `drc` (171 of 851 windows) and `lvs` pass | `drc` and `lvs` pass; `frozen` passes (clock tree, logic, outline, pins but `icpl_`) | `drc` (171 of 851 windows) and `lvs` pass | `drc` (171 of 851 windows) and `lvs` pass; `frozen` passes (ports, clock tree with the 21 new sinks, outline, pins) |
+| ECO size | at most 4% of instances added or moved | | 9 added, 1 moved of 101,173 (0.01%), `runs/eco.rst` | not applied | at most 1%: 278 added, 139 removed, none moved of 97,611 placed cells (0.285%, `goals`) |
+| ECO clock tree | frozen | | clock comparison passes (1,785 cells, 23,941 register leaves); fails on a copy with one buffer moved | | clock comparison with the late ECO passes, the 21 new registers on existing leaves within 2.6 ps of each leaf's mean; fails on a copy with one buffer moved |
+| hit throughput | one translation a cycle | `hit_throughput_pct` 100 | same RTL | 100, bench at 800 ps | 100 (patched bench) |
+| hit latency | at most 11 cycles | `hit_latency_max_cycles` 9 | same RTL | 9 | 9 |
+| delayed rate | E/D | 100% of E/D at D = 96, 144, 192 and 384 | same RTL | same | 100% of E/D |
+| request queue | 64 requests absorbed | 64 queued under a stall, then drained (`+test=backpressure`) | same RTL | same | same |
+| size | about 85,000 instances; E from 16 to 96 | E = 96: 70,795 synthesized cells, 101,173 routed instances | 101,182 | 71,835 synthesized cells, 97,160 routed instances | 70,967 synthesized cells, 101,321 routed instances |
+| hold buffers | (found in 1.0) | 16,078, 1,272.9 um2, 2.0 mW at TT | unchanged but 9 | 10,112, 780.5 um2, 1.2 mW at TT (`make hold-report`) | the late ECO's and 3 more |
+| power | (no bound) | 243.0 mW on the workload at TT (estimate) | | 260.5 mW (estimate) | 243.0 mW (estimate) |
+| coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | same RTL | 100% and 99.3% | 100% of lines, 99.3% of branches of the patched RTL |
+| mutants | 85% overall, 70% in control | `mutants` passes; 18 of 20 in control (release 1.0 run) | same RTL | `mutants` passes; 30 of 30 overall, 18 of 20 in control | `mutants` passes: 30 of 30, 18 of 20 in control (none in the new logic in the default draw) |
+| equivalence | routed netlist equal to the RTL | `equiv` 6 of 6, `rtl` 7 of 7 (10 of 77,378 points on random runs); own check proves it | `equiv` 6 of 6, `rtl` 7 of 7; own check proves the ECO netlist equal to the RTL | `equiv` 6 of 6, `rtl` 7 of 7; own checks prove the synthesized and layout netlists equal to the RTL | `equiv` 6 of 6 and `rtl` 7 of 7 against the patched RTL; own checks prove the layout netlist equal to the patched RTL and its synthesis |
 
 ## What is closed and what is open
 
@@ -74,6 +80,14 @@ Closed:
   `signoff-fast`, and every own check passes on it. Its hold repair pads only the ends under the margin, which took
   the hold buffers from 1.0's 16,078 to 10,112. The 1.0 revisions rebuild to the same layouts beside it
   (`runs/rebuild_1_0.rst`).
+- The injection-count revision (`make eco2`): INJECT_COUNT at 0x034, specified in the interface specification
+  (Injection count) and read by an independent review (rows 37 to 57), put into the late ECO's routed layout as a
+  functional ECO. The patched RTL, synthesized with the base's settings, is the reference; only the logic with no
+  match in the routed netlist was copied (196 gates, 21 scan registers on existing clock leaves and in the nearest
+  chains, 139 gates removed), repair touched only the changed nets and their neighbours, and the clock network is
+  unchanged but for the new sinks. It passes its whole sign-off (`signoff-eco2`), three equivalence proofs, scan
+  shift through every chain and its hand-off pin check. The patched bench checks the count in every run that can
+  see it, and fails on 16 broken copies (`runs/eco2.rst`, review rows).
 - Hand-off views of every configuration in both modes: the SDC and the Liberty views at SS, TT and FF of `func` and
   of `shift`.
 
@@ -86,6 +100,11 @@ Open:
   with `tcpl_ready` high, an empty queue takes no request while the in-flight table is full, since queuing there
   would raise the held rate above E/D. DRC is judged on a sample of 171 of 851 windows. The memories have typical
   views only, so their timing, power and IR-drop figures are estimates.
+- The injection-count revision: its patch copies 196 gates where a hand patch would need about two gates a bit, since synthesis
+  regrouped the read multiplexer; global routing left 36 edges of overflow in the west strip, which detailed
+  routing cleared. No mutant of the default draw lies in the new logic; a read that overlaps a configuration write
+  and a core reset on the exact edge of a read are not aligned by the bench. Other mutant draws (seed 12) fail the
+  bar on survivors in the base logic.
 - The grade: the late ECO is not applied to it. 7,651 of its hold buffers sit on scan connections where hold truly
   misses the 6 ps margin at FF; a chain order that follows the clock arrival could remove more of them, and was not
   tried. The `+test=...` bench runs take their period from the design description, so the grade's bench runs at
@@ -102,14 +121,15 @@ configuration. `build/` may be a link to a cache folder, and make creates it oth
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: lock, design, bench, mutants and coverage through `signoff`, the flow at full size to the final layout, the flow check (router violations and slack against `signoff/pending`), `signoff run --early` on the placed layout, the floorplan and SLVT checks, the scan shift and capture and four-state reset simulations and equivalence; for the grade, lock, design and bench at 800 ps, its flow beside the base's, and its flow check, early sign-off, floorplan and SLVT checks and layout equivalence; it ends with a count of passed and failed checks |
+| `make test` | what CI runs: lock, design, bench, mutants and coverage through `signoff`, the flow at full size to the final layout, the flow check (router violations and slack against `signoff/pending`), `signoff run --early` on the placed layout, the floorplan and SLVT checks, the scan shift and capture and four-state reset simulations and equivalence; for the grade, lock, design and bench at 800 ps, its flow beside the base's, and its flow check, early sign-off, floorplan and SLVT checks and layout equivalence; for the injection-count revision, lock, design and bench on the patched copies, and the late ECO and the revision routed in the background after the base (with their clock comparisons, instance counts and pin checks) and scan shift through the revision's chains. CI routes all four configurations; it ends with a count of passed and failed checks |
 | `make synth`, `make place`, `make route`, `make finish` | the base flow up to each stage, restarting from the first stage whose inputs' content changed |
 | `make eco` | the late ECO on the routed base, under `build/ats_eco`, with its clock comparison, instance count and pin check |
+| `make eco2` | the injection-count revision on the late ECO's routed layout, under `build/ats_eco2`: patched copies and their synthesis, the patch, its stages, the clock comparison, instance count, pin check and picture |
 | `make fast` | the 1.25 GHz grade from RTL to GDS, under `build/ats_fast` (the same as `make finish DESIGN=ats_fast`) |
-| `make handoff`, `make eco-handoff`, `make fast-handoff` | GDS, LEF, netlist, SPEF at SS, TT and FF, and the SDC and Liberty at SS, TT and FF of both modes (`func` and `shift`), under each configuration's `handoff` folder |
+| `make handoff`, `make eco-handoff`, `make fast-handoff`, `make eco2-handoff` | GDS, LEF, netlist, SPEF at SS, TT and FF, and the SDC and Liberty at SS, TT and FF of both modes (`func` and `shift`), under each configuration's `handoff` folder |
 | `make checks`, `make fast-checks` | scan shift and capture, four-state reset and equivalence checks; for the grade also the flow, floorplan and SLVT checks |
 | `make clock-report`, `make hold-report` | the clock trees (insertion delay, levels, skew) and the hold buffers (count, area, chains, power) of a final layout; `DESIGN=ats_fast` for the grade |
-| `make signoff` | the three configurations and their views, a whole `signoff run` of `signoff/ats.toml`, `signoff/ats_eco.toml` and `signoff/ats_fast.toml` one at a time, the own checks, the ECO's equivalence, scan shift and clock-comparison fault copy; `SIGNOFF_ARGS` may add `--record` or `--release` |
+| `make signoff` | the four configurations and their views (the late ECO with the injection-count revision beside the grade), a whole `signoff run` of `signoff/ats.toml`, `signoff/ats_eco.toml`, `signoff/ats_fast.toml` and `signoff/ats_eco2.toml` one at a time, the own checks, both ECOs' equivalence, scan shift and clock-comparison fault copies; `SIGNOFF_ARGS` may add `--record` or `--release` |
 | `make model` | the two Murphi models of the invalidation protocol (outside CI; Debian package `rumur`) |
 
 `THREADS` (4 by default, the count at which every recorded run was made) sets every tool's threads. Runs repeat
@@ -126,6 +146,12 @@ exactly at a fixed thread count.
   decided something.
 
 ## Release
+
+Release 1.2 adds the injection-count revision. Its release run, `make signoff SIGNOFF_ARGS=--release` from a clean
+checkout of commit d61cab8 for all four configurations, had not ended when this README was written; until
+`runs/release.rst` records it, release 1.2 is open and release 1.1 is the latest release. A clean checkout of
+commit c38719e rebuilt the base and the ECO with `6_final.def` byte for byte as in release 1.0, and the revision's
+layout as in run `signoff-eco2`; the grade is left to the release run.
 
 Release 1.1 is commit 94f7646 (record `runs/release.rst`). It adds the 1.25 GHz grade. `make signoff
 SIGNOFF_ARGS=--release` from a clean checkout of it rebuilt the three configurations, the base and the ECO identically
