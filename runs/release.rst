@@ -1,3 +1,27 @@
+Release 1.2
+===========
+
+Release 1.2 is commit d61cab8. From a clean checkout of that commit, with an empty build folder, ``make signoff
+SIGNOFF_ARGS=--release`` (THREADS=4) routed the base, then built the late ECO with the injection-count revision on
+top of it beside the 1.25 GHz grade and the base's views, ran the sign-off command with the release bars on all four
+configurations one at a time, and then the own checks. It ran from 08:26 to 12:03 and ended with exit status 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS ats: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ats-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ats-fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ats-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   sign-off exit status: base 0, ECO 0, 1.25 GHz grade 0, injection count 0
+
+Every ``record`` check passed, so each configuration's figures lie within 2% of ``runs/signoff.csv``. The base, the
+late ECO and the grade rebuilt byte for byte as in release 1.1 (``1_synth.v``, ``6_final.def`` and ``6_final.v`` of
+each, compared by SHA-256), and the injection-count revision's ``6_final.def`` and ``6_final.v`` equalled those of
+run ``signoff-eco2``. The own checks that follow passed on every configuration: scan shift and capture, four-state
+reset, equivalence of the synthesized and layout netlists (for the revision, against the patched RTL), floorplan and
+SLVT on the base and the grade, the grade's flow check, the hand-off pin checks, both ECOs' scan shift, instance
+counts and clock comparisons, whose copies with one clock buffer moved each gave their one expected difference.
+
 Release 1.1
 ===========
 

@@ -27,3 +27,4 @@ eco2-patch-padding,1176ac6 with one site of padding on new cells (not kept),96,f
 eco2-repair,1176ac6 (THREADS=4),96,functional ECO repair at global route (ats-eco2),+3.1,0,+10.0,36,,,,eco2.rst
 eco2-route,1176ac6 (THREADS=4),96,functional ECO routed and extracted (ats-eco2),+6.1,0,+8.9,,0,,101321,eco2.rst
 signoff-eco2,44fa66d (layout of 1176ac6; THREADS=4),96,whole sign-off --record (ats-eco2),+13.7,0,+5.7,,0,15942,101321,eco2.rst
+release12-eco2,d61cab8 (THREADS=4),96,whole sign-off --release (ats-eco2),+13.7,0,+5.7,,0,15942,101321,release.rst

@@ -17,8 +17,8 @@ of release 1.0. The 1.25 GHz grade (800 ps, the base's interface) gave SIGNOFF P
 run `signoff-fast` (commit 94f7646 records it). All three runs' figures are recorded in `runs/signoff.csv`. All three
 also pass with the release bars in one clean-checkout run of release 1.1, listed under Release below. The
 injection-count revision (`ats-eco2`, the late ECO with INJECT_COUNT at 0x034) gave SIGNOFF PASS for
-`signoff/ats_eco2.toml` in run `signoff-eco2` (commit 03f3bf3 records it); release 1.2, which judges all four from
-one clean checkout, is under Release below.
+`signoff/ats_eco2.toml` in run `signoff-eco2` (commit 03f3bf3 records it); all four pass with the release bars in the
+clean-checkout run of release 1.2 under Release below.
 
 ## Targets and results
 
@@ -147,11 +147,11 @@ exactly at a fixed thread count.
 
 ## Release
 
-Release 1.2 adds the injection-count revision. Its release run, `make signoff SIGNOFF_ARGS=--release` from a clean
-checkout of commit d61cab8 for all four configurations, had not ended when this README was written; until
-`runs/release.rst` records it, release 1.2 is open and release 1.1 is the latest release. A clean checkout of
-commit c38719e rebuilt the base and the ECO with `6_final.def` byte for byte as in release 1.0, and the revision's
-layout as in run `signoff-eco2`; the grade is left to the release run.
+Release 1.2 is commit d61cab8 (record `runs/release.rst`). It adds the injection-count revision. `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of it rebuilt the base, the ECO and the grade byte for byte as in
+release 1.1, built the revision as in run `signoff-eco2`, and gave SIGNOFF PASS with the release bars for `ats` (29
+checks), `ats-eco` (30), `ats-fast` (29) and `ats-eco2` (30), each within 2% of `runs/signoff.csv`. The own checks
+passed on all four, and `make signoff` ended with exit status 0. All four configurations are signed off.
 
 Release 1.1 is commit 94f7646 (record `runs/release.rst`). It adds the 1.25 GHz grade. `make signoff
 SIGNOFF_ARGS=--release` from a clean checkout of it rebuilt the three configurations, the base and the ECO identically
