@@ -28,3 +28,6 @@ eco2-repair,1176ac6 (THREADS=4),96,functional ECO repair at global route (ats-ec
 eco2-route,1176ac6 (THREADS=4),96,functional ECO routed and extracted (ats-eco2),+6.1,0,+8.9,,0,,101321,eco2.rst
 signoff-eco2,44fa66d (layout of 1176ac6; THREADS=4),96,whole sign-off --record (ats-eco2),+13.7,0,+5.7,,0,15942,101321,eco2.rst
 release12-eco2,d61cab8 (THREADS=4),96,whole sign-off --release (ats-eco2),+13.7,0,+5.7,,0,15942,101321,release.rst
+release12-base,d61cab8 (THREADS=4),96,whole sign-off --release,+9.1,0,+5.7,,0,16029,101173,release.rst
+release12-eco,d61cab8 (THREADS=4),96,whole sign-off --release (ECO),+13.7,0,+5.7,,0,16030,101182,release.rst
+release12-fast,d61cab8 (THREADS=4),96,whole sign-off --release (grade),+40.4,0,+3.2,,0,15695,97160,release.rst
