@@ -29,7 +29,9 @@ $(ECO2_SRC)/.patched: $(ECO2_STAMPS)/src.sum
 	  patch -p1 -s -d $(ECO2_SRC).new --no-backup-if-mismatch -F0 < $$patch || exit 1; done
 	@rm -rf $(ECO2_SRC) && mv $(ECO2_SRC).new $(ECO2_SRC) && touch $@
 
-eco2-src: $(ECO2_SRC)/.patched
+# The revision's design description names the late ECO's constraints, which this revision keeps, so the
+# copies come with them: a sign-off of the revision's function alone needs no layout.
+eco2-src: $(ECO2_SRC)/.patched $(ECO_MODES)
 
 # REFERENCE NETLIST
 # The patched RTL synthesized as the base is, in a make of its own with DESIGN=ats_eco2.
