@@ -293,7 +293,9 @@ are phases of the revision's bench (``eco/eco2_bench.patch``) inside its twelve 
      - "Idle" now means no other configuration access waiting in the slave or the core, whatever the translation
        traffic. A read that waits behind another access is taken later, and the same edge rule applies then.
      - ``+test=inject`` (25 reads with a build stage two edges before to two after the take edge, for actions 1 to
-       5, each exact); a read that overlaps a write is not checked
+       5, each exact); ``+test=config`` (45 reads beside a configuration write: 17 with the write first, 16 on the
+       same edge, 12 with the read first, each within the edges from three after the read address handshake to the
+       read's data handshake; 9 of them in an idle pipeline, where exactly one value is right)
    * - 38
      - "As it stands at the edge" and "ended at or before that edge" differ by one cycle.
      - medium
@@ -325,7 +327,8 @@ are phases of the revision's bench (``eco/eco2_bench.patch``) inside its twelve 
      - The reply is OKAY with the count unless the core is in reset in the cycle after the take edge, when it is
        SLVERR with zero.
      - ``+test=reset_core`` (reads back to back from 8 cycles after ``rst_n`` falls: SLVERR with zero in reset, the
-       first OKAY read returns 0); a read on the exact edge where the reset takes effect is not aligned
+       first OKAY read returns 0; 9 reads with the reset taking effect from three edges before to three after the
+       take edge, each OKAY with the count or SLVERR with zero as the rule gives)
    * - 43
      - The configuration-reset sentence left out counts made after the reset, and overlapping resets were left to the
        reader.
@@ -379,14 +382,15 @@ are phases of the revision's bench (``eco/eco2_bench.patch``) inside its twelve 
      - Whether an access to 0x034 takes an issue slot was not said.
      - low
      - It takes none.
-     - not tested directly; reads of 0x034 under traffic in ``+test=config`` and ``+test=random`` pass with the
-       model's timing of every completion
+     - ``+test=reset_cfg`` (the wrap's 65,676 requests are accepted in 65,676 consecutive cycles with 16 reads of
+       0x034 among them)
    * - 52
      - Writes to read-only registers and unaligned addresses had no rule outside INJECT_COUNT.
      - low
      - The Configuration registers section now gives both for every register.
-     - ``+test=config`` (a write to 0x034 answered OKAY and changing nothing); the other read-only registers and
-       unaligned addresses are not tested in this revision
+     - ``+test=config`` (writes to 0x034 and four writes to each of the nine other read-only registers, held at
+       nonzero values, answered OKAY and changing nothing; 0x035 to 0x037 answered SLVERR); other unaligned
+       addresses are not tested
    * - 53
      - The read edge is given for INJECT_COUNT only, not for SEQUENCE, STATUS and the other counters.
      - low

@@ -1,6 +1,6 @@
-diff -ru a/model/ats_ref_model.sv b/model/ats_ref_model.sv
---- a/model/ats_ref_model.sv	2026-12-23 06:24:31.360005890 +0000
-+++ b/model/ats_ref_model.sv	2026-12-23 06:34:33.830102175 +0000
+diff -ruN a/model/ats_ref_model.sv b/model/ats_ref_model.sv
+--- a/model/ats_ref_model.sv	2026-12-23 15:29:44.411656653 +0000
++++ b/model/ats_ref_model.sv	2026-12-23 15:29:44.418226442 +0000
 @@ -10,6 +10,8 @@
    localparam int LATENCY_BOUND = 11;
    localparam int RELEASE_SLACK = 16;   // held completion, cycles after release
@@ -28,13 +28,14 @@ diff -ru a/model/ats_ref_model.sv b/model/ats_ref_model.sv
  
      function new(int id, logic [127:0] req, logic [7:0] seq, longint a);
        this.id = id;
-@@ -405,6 +411,16 @@
+@@ -405,6 +411,17 @@
      longint        completed;
      longint        accepted;
  
 +    // injection count since the core reset
 +    bit            count_any;       // some outcome of the last prediction counts
 +    bit            count_all;       // every outcome counts
++    outcome_t      count_outs[$];   // outcomes of the last prediction, told apart by their count too
 +    longint        count_base_lo;   // folded translations, none of which a later read can leave out
 +    longint        count_base_hi;
 +    txn_c          count_q[$];      // completed translations that may count, not yet folded
@@ -45,7 +46,7 @@ diff -ru a/model/ats_ref_model.sv b/model/ats_ref_model.sv
      function new(int inflight_entries);
        this.inflight_entries = inflight_entries;
        for (int i = 0; i < 256; i++) begin
-@@ -431,6 +447,8 @@
+@@ -431,6 +448,8 @@
        phase = 0;
        completed = 0;
        accepted = 0;
@@ -54,7 +55,7 @@ diff -ru a/model/ats_ref_model.sv b/model/ats_ref_model.sv
        core_reset(0);
      endfunction
  
-@@ -481,6 +499,10 @@
+@@ -481,6 +500,10 @@
        fill_wait_from = NEVER;
        events.delete();
        backlog = 0;
@@ -65,16 +66,17 @@ diff -ru a/model/ats_ref_model.sv b/model/ats_ref_model.sv
      endfunction
  
      // HOST-SIDE WRITES
-@@ -602,6 +624,8 @@
+@@ -602,6 +625,9 @@
        logic [7:0] fn;
        outs.delete();
        unknown = "";
 +      count_any = 1;
 +      count_all = 0;
++      count_outs.delete();
        req = t.req;
        vpn = req_vpn(req);
        fn = req_fn(req);
-@@ -675,13 +699,27 @@
+@@ -675,13 +701,70 @@
                  return;
                end
                foreach (looks[li])
@@ -85,14 +87,16 @@ diff -ru a/model/ats_ref_model.sv b/model/ats_ref_model.sv
              foreach (looks[li])
 -              add_outcome(outs, build(req, t.seq, c, ctx_ur, eff, eff_known, looks[li], 0, '0));
 +              add_counted(outs, build(req, t.seq, c, ctx_ur, eff, eff_known, looks[li], 0, '0));
-         end
-       end
++        end
++      end
 +      if (unknown == "" && outs.size() == 0)
 +        count_all = 0;
 +    endfunction
 +
-+    // The first outcome sets the count flags, and every other one can only widen them.
++    // The first outcome sets the count flags, and every other one can only widen them. Outcomes that differ only in
++    // their count (an empty strip against none) are one outcome for the completion checks, so they are kept apart here.
 +    function void add_counted(ref outcome_t outs[$], input outcome_t o);
++      bit dup;
 +      if (outs.size() == 0) begin
 +        count_any = o.counts;
 +        count_all = o.counts;
@@ -100,11 +104,52 @@ diff -ru a/model/ats_ref_model.sv b/model/ats_ref_model.sv
 +        count_any |= o.counts;
 +        count_all &= o.counts;
 +      end
++      dup = 0;
++      foreach (count_outs[k])
++        if (count_outs[k].tcpl === o.tcpl && count_outs[k].care === o.care && count_outs[k].counts == o.counts &&
++            count_outs[k].eff_pasid == o.eff_pasid)
++          dup = 1;
++      if (!dup)
++        count_outs.push_back(o);
 +      add_outcome(outs, o);
++    endfunction
++
++    // The action and the count come from one reading of the entry, so only the outcomes that the transferred
++    // completion matches decide whether it counts.
++    function void count_from_completion(txn_c x, logic [127:0] d, longint t, ref outcome_t couts[$]);
++      bit seen;
++      bit any_match;
++      bit all_match;
++      seen = 0;
++      any_match = 0;
++      all_match = 1;
++      foreach (couts[k]) begin
++        int rule;
++        bit ok;
++        logic [127:0] e;
++        rule = rwx_rule(x, couts[k].eff_pasid, t);
++        ok = ((d ^ couts[k].tcpl) & couts[k].care) == '0;
++        if (!ok && rule != RWX_EXACT) begin
++          e = couts[k].tcpl;
++          e[50:48] = 3'b000;
++          ok = ((d ^ e) & couts[k].care) == '0;
++        end
++        if (ok && rule == RWX_MUST && d[50:48] != 3'b000)
++          ok = 0;
++        if (ok) begin
++          seen = 1;
++          any_match |= couts[k].counts;
++          all_match &= couts[k].counts;
+         end
+       end
++      if (seen) begin
++        x.count_lo = all_match;
++        x.count_hi = any_match;
++      end
      endfunction
  
      function version_t pt_unknown();
-@@ -717,6 +755,7 @@
+@@ -717,6 +800,7 @@
        o.ctx_ur = ctx_ur;
        o.eff_pasid = eff;
        o.hit = 0;
@@ -112,7 +157,7 @@ diff -ru a/model/ats_ref_model.sv b/model/ats_ref_model.sv
        o.tcpl[15:0] = req[15:0];
        o.tcpl[23:16] = req[23:16];
        o.tcpl[43:24] = eff;
-@@ -754,6 +793,7 @@
+@@ -754,6 +838,7 @@
        if (!applies)
          return o;
        action = s[3:1];
@@ -120,19 +165,24 @@ diff -ru a/model/ats_ref_model.sv b/model/ats_ref_model.sv
        case (action)
          ACT_UR, ACT_CA: begin
            o.tcpl[55:48] = '0;
-@@ -1027,6 +1067,11 @@
+@@ -1027,6 +1112,16 @@
        if (x.v == NEVER)
          x.v = t;
        predict(x, x.a, t, outs, unknown);
 +      x.count_lo = count_all && unknown == "";
 +      x.count_hi = count_any || unknown != "";
++      if (unknown == "") begin
++        outcome_t couts[$];
++        couts = count_outs;
++        count_from_completion(x, d, t, couts);
++      end
 +      x.build_known = issued_next(x);
 +      if (x.count_hi)
 +        count_q.push_back(x);
        if (unknown != "") begin
          fail($sformatf("bench error: tag %0h depends on state the bench never wrote (%s)", tag, unknown));
          return;
-@@ -1426,6 +1471,82 @@
+@@ -1426,6 +1521,82 @@
        end
      endfunction
  
@@ -215,9 +265,9 @@ diff -ru a/model/ats_ref_model.sv b/model/ats_ref_model.sv
      function int pending_commands();
        int n;
        n = 0;
-diff -ru a/tb/ats_tb.sv b/tb/ats_tb.sv
---- a/tb/ats_tb.sv	2026-12-23 06:24:31.360426168 +0000
-+++ b/tb/ats_tb.sv	2026-12-23 06:30:59.485876449 +0000
+diff -ruN a/tb/ats_tb.sv b/tb/ats_tb.sv
+--- a/tb/ats_tb.sv	2026-12-23 15:29:44.412466141 +0000
++++ b/tb/ats_tb.sv	2026-12-23 15:29:44.418797653 +0000
 @@ -17,6 +17,7 @@
    localparam logic [15:0] A_RACE_DROP = 16'h028;
    localparam logic [15:0] A_RETIRED = 16'h02C;
@@ -306,9 +356,9 @@ diff -ru a/tb/ats_tb.sv b/tb/ats_tb.sv
      ireq_count = 0;
      stall_cycles = 0;
      writes_posted = 0;
-diff -ru a/tb/ats_tests.svh b/tb/ats_tests.svh
---- a/tb/ats_tests.svh	2026-12-23 06:24:31.360787685 +0000
-+++ b/tb/ats_tests.svh	2026-12-23 07:03:26.697787703 +0000
+diff -ruN a/tb/ats_tests.svh b/tb/ats_tests.svh
+--- a/tb/ats_tests.svh	2026-12-23 15:29:44.412699839 +0000
++++ b/tb/ats_tests.svh	2026-12-23 15:37:35.591274250 +0000
 @@ -95,6 +95,37 @@
        check_itag_busy(what);
      endtask
@@ -589,16 +639,324 @@ diff -ru a/tb/ats_tests.svh b/tb/ats_tests.svh
        set_inject(0);
  
        // free ITags one at a time in a scattered order; each lets one queued command go
-@@ -1970,7 +2185,7 @@
+@@ -1962,6 +2177,305 @@
+     endtask
+ 
+     // CONFIGURATION
++    // READ-ONLY REGISTERS UNDER WRITES
++    // Every ITag is held busy, three commands wait behind them, and one race and one Invalidate Completion bit have
++    // been dropped, so that no counter stands at its reset value while the registers are written.
++    task ro_writes_kept(input int p);
++      logic [15:0] ro_regs[9] = '{A_ID, A_PARAMS, A_STATUS, A_ITAG_BUSY, A_UNEXPECTED, A_RACE_DROP, A_RETIRED,
++                                   A_SEQUENCE, A_INJECT_COUNT};
++      logic [15:0] rw_regs[4] = '{A_CONTROL, A_INV_ADDR_LO, A_INV_ADDR_HI, A_INV_CONTROL};
++      logic [31:0] held[9];
++      logic [31:0] values[4];
++      logic [31:0] d;
++      logic [1:0] resp;
++      bit ok;
++      int n0;
++      int s;
++      wait_idle();
++      wait_itags_free();
++      auto_icpl = 0;
++      wait_cycles(2 * ITAG_MARGIN);
++      send_icpl(32'h0000_0001, 1, cycle + 2);
++      wait_cycles(2 * ITAG_MARGIN);
++      n0 = ireq_count;
++      for (int k = 0; k < 32; k++)
++        invalidate(rnd52(), 20'h0fade, 1, 0);
++      wait_ireq_xfers(n0 + 32);
++      for (int k = 0; k < 3; k++)
++        invalidate(rnd52(), 20'h0fad0 + k, 1, k);
++      s = model.seq_next;
++      sch_program(s, make_sched(1, ACT_RACE, 0, 30, 0, 0, 0, 0, 0, 0));
++      set_inject(1);
++      send(rwx_req(p), cycle + 2);
++      wait_cycles(100);
++      set_inject(0);
++      check_counters("read-only registers held");
++      model.checks++;
++      if (model.outstanding.size())
++        bench_fail($sformatf("read-only registers held: %0d translations still outstanding", model.outstanding.size()));
++
++      // values before the writes
++      foreach (ro_regs[k]) begin
++        rd(ro_regs[k], held[k]);
++        $display("read-only register %h holds %h", ro_regs[k], held[k]);
++        model.checks++;
++        if (held[k] == 32'd0)
++          bench_fail($sformatf("read-only register %h is zero before the writes", ro_regs[k]));
++      end
++
++      // every write answered OKAY, and every register read again after the writes to each one
++      foreach (ro_regs[k]) begin
++        values = '{32'hffff_ffff, 32'h0000_0000, ~held[k], held[k] ^ 32'h0000_0001};
++        foreach (values[v]) begin
++          axi_write(ro_regs[k], values[v], v == 3 ? 4'b0001 : 4'hf, resp, ok);
++          model.checks++;
++          if (!ok || resp !== OKAY)
++            bench_fail($sformatf("write of %h to read-only register %h answered %b", values[v], ro_regs[k], resp));
++        end
++        foreach (ro_regs[j]) begin
++          rd(ro_regs[j], d);
++          expect_eq(d, held[j], '1, $sformatf("register %h after writes to read-only register %h", ro_regs[j],
++                                                 ro_regs[k]));
++        end
++      end
++      foreach (rw_regs[k])
++        rd_check(rw_regs[k], reg_mirror[rw_regs[k]], '1,
++                 $sformatf("read-write register %h after writes to the read-only registers", rw_regs[k]));
++
++      // the ITags free again and the queued commands leave
++      auto_icpl = 1;
++      send_icpl(32'hffff_ffff, 1, cycle + 2);
++      wait_ireq_xfers(n0 + 35);
++      wait_itags_free();
++      wait_idle();
++      check_counters("after writes to the read-only registers");
++    endtask
++
++    // READS OF INJECT_COUNT BESIDE A WRITE
++    // Only with no other access waiting is a read taken on edge h + 3 of its address handshake h. A read that meets a
++    // write is compared over edges h + 3 to its data handshake, with every translation counted at one a cycle so that
++    // a count taken outside that window is seen.
++    int beside_write_first;
++    int beside_read_first;
++    int beside_same_edge;
++    int beside_apart;
++    int beside_tight;
++
++    function wop_t beside_op(int kind, int k, bit enable = 1);
++      wop_t op;
++      int idx;
++      case (kind)
++        0: op = wop(OP_PLAIN, A_INV_ADDR_LO, 32'(k + 1) << 12);
++        1: op = wop(OP_PLAIN, A_INJECT_COUNT, k[0] ? 32'h0 : 32'hffff_ffff);
++        2: op = wop(OP_CONTROL, A_CONTROL, {31'd0, enable});
++        default: begin
++          idx = (model.seq_next + 128) % 256;
++          op = wop(OP_SCH, A_SCH_COMMAND, 32'h8000_0000 | idx);
++          op.index = idx;
++          op.entry = sch_stage();
++        end
++      endcase
++      return op;
++    endfunction
++
++    // The write has taken effect once it is answered: a read-write register holds the value and the schedule entry
++    // holds its new strip mask. The model checks that a write to INJECT_COUNT changed nothing.
++    task beside_effect(input wop_t op, input result_t w, input string what);
++      model.checks++;
++      if (!w.ok || w.resp !== OKAY)
++        bench_fail($sformatf("%s: write of %h to %h answered %b", what, op.data, op.addr, w.resp));
++      case (op.kind)
++        OP_SCH: begin
++          sch_mem[op.index] = op.entry;
++          sch_mem_known[op.index] = 1;
++        end
++        default:
++          if (op.addr == A_INV_ADDR_LO || op.addr == A_CONTROL)
++            rd_check(op.addr, op.data, '1, {what, ": register written beside the read"});
++      endcase
++    endtask
++
++    function void beside_classify(result_t w, result_t r);
++      if (w.t_hs < r.t_ar && r.t_ar < w.t_b)
++        beside_write_first++;
++      else if (w.t_hs == r.t_ar)
++        beside_same_edge++;
++      else if (r.t_ar < w.t_hs && w.t_hs < r.t_r)
++        beside_read_first++;
++      else
++        beside_apart++;
++    endfunction
++
++    task beside_pair(input wop_t op, input int lead, output result_t w, output result_t r, output logic [31:0] d);
++      fork
++        begin
++          if (lead < 0)
++            repeat (-lead) @(posedge cfg_clk);
++          post_write(op, w);
++        end
++        begin
++          if (lead > 0)
++            repeat (lead) @(posedge cfg_clk);
++          rd_count(d, r);
++        end
++      join
++    endtask
++
++    // A read posted for address handshake h and a write posted for its handshake on h - 2 * lead.
++    task beside_planned(input wop_t op, input longint h, input int lead, output result_t w, output result_t r,
++                        output logic [31:0] d);
++      fork
++        begin
++          wait_until(h - 2 * lead - 3);
++          #(period_ns * 0.5);
++          post_write(op, w);
++        end
++        begin
++          wait_until(h - 3);
++          #(period_ns * 0.5);
++          rd_count(d, r);
++        end
++      join
++    endtask
++
++    task beside_read(input wop_t op, input int lead, input string what);
++      result_t w;
++      result_t r;
++      logic [31:0] d;
++      beside_pair(op, lead, w, r, d);
++      model.checks++;
++      if (!r.ok || r.resp !== OKAY)
++        bench_fail($sformatf("%s: read of INJECT_COUNT answered %b", what, r.resp));
++      else
++        model.inject_count_check(d, r.t_ar + 3, r.busy ? r.t_r : r.t_ar + 3, what);
++      beside_classify(w, r);
++      beside_effect(op, w, what);
++    endtask
++
++    task count_beside_writes(input int p);
++      logic [31:0] d;
++      logic [31:0] count0;
++      result_t w;
++      result_t r;
++      wop_t op;
++      string what;
++      logic [127:0] entry;
++      int written[$];
++      beside_write_first = 0;
++      beside_read_first = 0;
++      beside_same_edge = 0;
++      beside_apart = 0;
++      beside_tight = 0;
++      sch_all(make_sched(1, ACT_STRIP, 4'b0000, 0, 0, 0, 0, 0, 0, 0));
++      set_inject(1);
++      wait_idle();
++      check_count("beside writes: before the traffic", d);
++
++      // full-rate counted traffic; the read starts from three bus cycles before the write to four after it
++      stream(2000, cycle + 2);
++      wait_cycles(40);
++      for (int k = 0; k < 32; k++) begin
++        int kind;
++        int lead;
++        kind = k % 4;
++        lead = k / 4 - 3;
++        what = $sformatf("beside writes: read posted %0d bus cycles after a write to %h", lead, beside_op(kind, k).addr);
++        if (kind == 3) begin
++          entry = make_sched(1, ACT_STRIP, 4'(k / 4), 0, 0, 0, 0, 0, 0, 0);
++          wr(A_SCH_DATA0, entry[31:0]);
++        end
++        op = beside_op(kind, k);
++        if (kind == 3)
++          written.push_back(op.index);
++        beside_read(op, lead, what);
++      end
++      while (treq_q.size())
++        wait_cycles(50);
++      wait_idle();
++      foreach (written[k])
++        sch_readback(written[k], "beside writes: schedule entry");
++
++      // Tight reads in an idle pipeline: one translation is built on edge h + 3 and must be counted, and one on the
++      // edge after the data handshake and must not be, so exactly one value is right.
++      for (int k = 0; k < 9; k++) begin
++        int kind;
++        int lead;
++        int dr;
++        longint h;
++        logic [15:0] tag0;
++        logic [15:0] tag1;
++        txn_c x0;
++        txn_c x1;
++        kind = k % 3;
++        lead = k / 3 - 1;
++        what = $sformatf("beside writes, tight: read handshake %0d bus cycles after a write to %h", lead,
++                         beside_op(kind, k).addr);
++        wait_idle();
++        check_count({what, ": before"}, count0);
++
++        // the same plan without translations gives the data handshake
++        @(posedge cfg_clk);
++        h = cycle + 16;
++        op = beside_op(kind, k);
++        beside_planned(op, h, lead, w, r, d);
++        beside_effect(op, w, {what, ", plan"});
++        dr = int'(r.t_r - r.t_ar);
++        model.checks++;
++        if (r.t_ar != h || w.t_hs != h - 2 * lead || !r.busy)
++          bench_fail($sformatf("%s: plan read at %0d and write at %0d (busy %b), planned %0d and %0d", what, r.t_ar,
++                               w.t_hs, r.busy, h, h - 2 * lead));
++        check_count({what, ": plan"}, count0);
++
++        @(posedge cfg_clk);
++        h = cycle + 24;
++        tag0 = next_tag;
++        send(rwx_req(p), h + 3 - BUILD_LATENCY - 1);
++        tag1 = next_tag;
++        send(rwx_req(p), h + dr + 1 - BUILD_LATENCY - 1);
++        op = beside_op(kind, k + 1);
++        beside_planned(op, h, lead, w, r, d);
++        wait_accepted(tag0, x0);
++        wait_accepted(tag1, x1);
++        model.checks++;
++        if (x0 == null || x1 == null || x0.a != h + 3 - BUILD_LATENCY || x1.a != h + dr + 1 - BUILD_LATENCY ||
++            r.t_ar != h || r.t_r != h + dr || w.t_hs != h - 2 * lead || !r.ok || r.resp !== OKAY)
++          bench_fail($sformatf("%s: accepted at %0d and %0d, read at %0d to %0d (%b), write at %0d; planned %0d, %0d, %0d to %0d, %0d",
++                               what, x0 == null ? -1 : x0.a, x1 == null ? -1 : x1.a, r.t_ar, r.t_r, r.resp, w.t_hs,
++                               h + 3 - BUILD_LATENCY, h + dr + 1 - BUILD_LATENCY, h, h + dr, h - 2 * lead));
++        else begin
++          beside_tight++;
++          beside_classify(w, r);
++          model.inject_count_check(d, h + 3, h + dr, what);
++          expect_eq(d, {16'd0, count0[15:0] + 16'd1}, '1, {what, ": INJECT_COUNT"});
++        end
++        beside_effect(op, w, what);
++      end
++
++      // Writes of 0 to CONTROL beside a read, each set again 20 cycles after its response. These come last because
++      // every translation that may read the entry during such a write widens the model's bounds for good. The
++      // translations accepted between a write and the next must not count.
++      stream(400, cycle + 2);
++      wait_cycles(40);
++      for (int k = 0; k < 4; k++) begin
++        beside_read(beside_op(2, k, 0), k - 1,
++                    $sformatf("beside writes: read posted %0d bus cycles after a write of 0 to CONTROL", k - 1));
++        wait_cycles(20);
++        set_inject(1);
++        wait_cycles(40);
++      end
++      while (treq_q.size())
++        wait_cycles(50);
++      wait_idle();
++      check_count("beside writes: after inject_enable was cleared four times", d);
++      set_inject(0);
++      $display("injection count: %0d reads beside a write (%0d with the write first, %0d on the same edge, %0d with the read first, %0d apart), %0d of them tight",
++               beside_write_first + beside_same_edge + beside_read_first + beside_apart, beside_write_first,
++               beside_same_edge, beside_read_first, beside_apart, beside_tight);
++      model.checks++;
++      if (beside_write_first < 4 || beside_read_first < 4 || beside_same_edge < 2 || beside_tight != 9)
++        bench_fail("beside writes: a read order was not reached, or a tight read missed its plan");
++    endtask
++
+     task test_config();
+       logic [31:0] d;
+       logic [1:0] resp;
+@@ -1970,8 +2484,8 @@
                                      16'h050, 16'h054, 16'h058, 16'h05C};
        logic [15:0] ro_regs[9] = '{A_ID, A_PARAMS, A_STATUS, A_ITAG_BUSY, A_UNEXPECTED, A_RACE_DROP, A_RETIRED,
                                     A_SEQUENCE, A_STATUS};
 -      logic [15:0] holes[14] = '{16'h034, 16'h038, 16'h03C, 16'h04C, 16'h064, 16'h068, 16'h07C, 16'h080, 16'h100,
-+      logic [15:0] holes[13] = '{16'h038, 16'h03C, 16'h04C, 16'h064, 16'h068, 16'h07C, 16'h080, 16'h100,
-                                  16'h400, 16'h1000, 16'h8000, 16'hFFFC, 16'h0FC};
+-                                 16'h400, 16'h1000, 16'h8000, 16'hFFFC, 16'h0FC};
++      logic [15:0] holes[16] = '{16'h035, 16'h036, 16'h037, 16'h038, 16'h03C, 16'h04C, 16'h064, 16'h068, 16'h07C,
++                                 16'h080, 16'h100, 16'h400, 16'h1000, 16'h8000, 16'hFFFC, 16'h0FC};
        int n0;
  
-@@ -1984,6 +2199,7 @@
+       // reset values
+@@ -1984,6 +2498,7 @@
        rd_check(A_RACE_DROP, 0, '1, "RACE_DROP_COUNT reset value");
        rd_check(A_RETIRED, 0, '1, "RETIRED_COUNT reset value");
        rd_check(A_SEQUENCE, 0, '1, "SEQUENCE reset value");
@@ -606,7 +964,7 @@ diff -ru a/tb/ats_tests.svh b/tb/ats_tests.svh
        rd_check(A_INV_COMMAND, 0, '1, "INV_COMMAND reads zero");
        rd_check(A_CTX_COMMAND, 0, '1, "CTX_COMMAND reads zero");
        rd_check(A_SCH_COMMAND, 0, '1, "SCH_COMMAND reads zero");
-@@ -2012,6 +2228,9 @@
+@@ -2012,6 +2527,9 @@
                   $sformatf("read-only register %h after a write", ro_regs[k]));
        end
  
@@ -616,7 +974,7 @@ diff -ru a/tb/ats_tests.svh b/tb/ats_tests.svh
        // addresses outside the map
        foreach (holes[k]) begin
          rd(holes[k], d, SLVERR);
-@@ -2104,6 +2323,7 @@
+@@ -2104,6 +2622,7 @@
            sch_program((s + 200 + k) % 256, make_sched(1, (k % 3 == 0) ? ACT_CA : ACT_STRIP, k[3:0], 0, 0, 0, 0, 0, 0,
                                                        0), 1);
          sch_readback((s + 210) % 256, "schedule entry under traffic");
@@ -624,7 +982,7 @@ diff -ru a/tb/ats_tests.svh b/tb/ats_tests.svh
          // invalidations under traffic, one request per write
          n0 = ireq_count;
          for (int k = 0; k < 4; k++)
-@@ -2119,6 +2339,15 @@
+@@ -2119,6 +2638,93 @@
        set_inject(0);
        rd_check(A_SEQUENCE, {24'd0, model.seq_next}, '1, "SEQUENCE after the traffic");
        rd_check(A_STATUS, 0, 32'h0003_0fff, "STATUS idle after the traffic");
@@ -637,10 +995,88 @@ diff -ru a/tb/ats_tests.svh b/tb/ats_tests.svh
 +      wr(A_INJECT_COUNT, 32'h0);
 +      wr(A_INJECT_COUNT, 32'hffff_ffff, 4'b0011);
 +      check_count_is("INJECT_COUNT after writes", d[15:0]);
++
++      // read-only registers and INJECT_COUNT beside writes, with a page that grants every permission
++      begin
++        int p;
++        p = rwx_page(F_A, 2);
++        wait_fills();
++        ro_writes_kept(p);
++        count_beside_writes(p);
++      end
++    endtask
++
++    // READS AT THE EDGE WHERE A CORE RESET TAKES EFFECT
++    // rst_n falls just after edge c, so the core is in reset from edge c + 2, the second edge after the fall. A read
++    // whose address handshake is on edge h is taken on edge T = h + 3 with the bus and the core idle. It is answered
++    // SLVERR with zero when the core is in reset in the cycle after T, that is when c + 2 <= T, and OKAY with the
++    // count otherwise. The offset is c + 2 - T, so offsets of 0 and below give SLVERR and 1 and above give OKAY.
++    task count_reset_edge();
++      logic [31:0] count0;
++      logic [31:0] d;
++      result_t r;
++      longint h;
++      longint c;
++      int swept;
++      swept = 0;
++      for (int k = 0; k < 9; k++) begin
++        int offset;
++        bit late;
++        string what;
++        offset = (k < 7) ? k - 3 : k - 7;
++        late = (k >= 7);
++        what = $sformatf("core reset in effect %0d edges after the read is taken", offset);
++        if (late)
++          what = {what, ", late fall"};
++        wait_idle();
++        contexts(0);
++        set_inject(1);
++        stream(3 + k, cycle + 2);
++        wait_idle();
++        check_count({what, ": before"}, count0);
++        model.checks++;
++        if (count0 == 32'd0)
++          bench_fail({what, ": nothing counted before the reset"});
++
++        @(posedge cfg_clk);
++        h = cycle + 16;
++        c = h + 3 + offset - 2;
++        fork
++          begin
++            wait_until(h - 3);
++            #(period_ns * 0.5);
++            rd_count(d, r);
++          end
++          begin
++            wait_until(c - 1);
++            #(period_ns * 0.5);
++            core_reset(20, late);
++          end
++        join
++        model.checks++;
++        if (r.t_ar != h || core_flush_at != c + 2 || r.busy || !r.ok)
++          bench_fail($sformatf("%s: read address taken at %0d, reset in effect at %0d; planned %0d and %0d", what,
++                               r.t_ar, core_flush_at, h, c + 2));
++        else begin
++          swept++;
++          if (offset <= 0) begin
++            if (r.resp !== SLVERR || d !== 32'd0)
++              bench_fail($sformatf("%s: INJECT_COUNT answered %b with %h, expected SLVERR with zero", what, r.resp, d));
++          end else if (r.resp !== OKAY || d !== count0)
++            bench_fail($sformatf("%s: INJECT_COUNT answered %b with %h, expected OKAY with %h", what, r.resp, d,
++                                 count0));
++        end
++        wait (cycle > core_low_to + 2);
++        check_count_is({what, ": after the reset"}, 0);
++      end
++      $display("injection count: %0d reads met a core reset as planned", swept);
++      model.checks++;
++      if (swept != 9)
++        bench_fail($sformatf("injection count: %0d of 9 reads met a core reset as planned", swept));
      endtask
  
      // CORE RESET
-@@ -2169,7 +2398,7 @@
+@@ -2169,7 +2775,7 @@
        page_pool(40);
        auto_icpl = 1;
  
@@ -649,7 +1085,7 @@ diff -ru a/tb/ats_tests.svh b/tb/ats_tests.svh
          string what;
          int offset;
          what = $sformatf("core reset %0d", scenario);
-@@ -2357,6 +2586,44 @@
+@@ -2357,6 +2963,44 @@
              wr(A_INV_CONTROL, 32'h0);
              auto_icpl = 1;
            end
@@ -694,7 +1130,7 @@ diff -ru a/tb/ats_tests.svh b/tb/ats_tests.svh
            default: begin
              // idle
              wait_cycles(20);
-@@ -2365,6 +2632,13 @@
+@@ -2365,6 +3009,14 @@
          endcase
          after_core_reset(what);
        end
@@ -704,11 +1140,12 @@ diff -ru a/tb/ats_tests.svh b/tb/ats_tests.svh
 +      stream(25, cycle + 2);
 +      wait_idle();
 +      check_count_is("core reset: counted after the last reset", 25);
++      count_reset_edge();
 +      set_inject(0);
      endtask
  
      // CONFIGURATION RESET
-@@ -2453,6 +2727,52 @@
+@@ -2453,6 +3105,58 @@
        wait_ireq_xfers(ireq_count + 1);
        stream(100, cycle + 2);
        wait_idle();
@@ -745,7 +1182,9 @@ diff -ru a/tb/ats_tests.svh b/tb/ats_tests.svh
 +        bench_fail("configuration reset: the 20 translations did not all pass while the domain was in reset");
 +      check_count_is("configuration reset: first read after the reset", 60);
 +
-+      // the wrap, with configuration resets in the traffic
++      // the wrap, with configuration resets in the traffic; reads of INJECT_COUNT take no issue slot, so every request
++      // is accepted in the cycle after the one before
++      base = model.next_txn_id;
 +      stream(65536 + 200 - 60, cycle + 2);
 +      for (int k = 0; k < 8; k++) begin
 +        wait_cycles(7600);
@@ -756,12 +1195,16 @@ diff -ru a/tb/ats_tests.svh b/tb/ats_tests.svh
 +      while (treq_q.size())
 +        wait_cycles(100);
 +      wait_idle();
++      model.checks++;
++      if (model.by_id[base + 65675].a - model.by_id[base].a != 65675)
++        bench_fail($sformatf("wrap: 65,676 requests took %0d cycles to accept",
++                             model.by_id[base + 65675].a - model.by_id[base].a + 1));
 +      check_count_is("wrap: INJECT_COUNT after 65,736 translations", 200);
 +      set_inject(0);
      endtask
  
      // BACKPRESSURE
-@@ -2625,6 +2945,7 @@
+@@ -2625,6 +3329,7 @@
                6: rd(A_STATUS, d);
                7: rd(A_ITAG_BUSY, d);
                8: rd(A_SEQUENCE, d);
@@ -769,7 +1212,7 @@ diff -ru a/tb/ats_tests.svh b/tb/ats_tests.svh
                default: wait_cycles(urange(1, 60));
              endcase
            end
-@@ -2632,6 +2953,7 @@
+@@ -2632,6 +3337,7 @@
            ireq_ready_pct = 100;
            wait_idle(60000);
            set_inject(0);
