@@ -12,7 +12,7 @@ ECO2_ORIGINALS = $(wildcard rtl/*.sv) model/ats_ref_model.sv tb/ats_tb.sv tb/ats
 eco2_default_goal := $(.DEFAULT_GOAL)
 
 .PHONY: eco2-src eco2-synth eco2 eco2-layout eco2-clocks eco2-changes eco2-pins eco2-clock-fault eco2-equiv \
-        eco2-scan eco2-handoff eco2-image
+        eco2-scan eco2-handoff eco2-image eco2-faults
 
 # PATCHED COPIES
 # The copies are made again whenever the sum of the originals and the patches changes; a patch that does not
@@ -164,6 +164,12 @@ eco2-equiv: eco2-src
 eco2-scan:
 	$(MAKE) DESIGN=ats_eco2 scan_shift BUILD_DIR=$(ECO2_DIR) CHECKS_DIR=$(ECO2_DIR)/checks \
 	  SCAN_CHAIN_REPORT=$(ECO2_DIR)/reports/3_4_scan_chains.rpt
+
+# FAULTS
+# Faults written by hand into the revision's own RTL, each judged by the revision's bench in a copy of its own; the
+# table goes to ECO2_DIR/faults/faults.txt, and a fault that the bench misses ends it with status 1.
+eco2-faults: eco2-src
+	eco/eco2_faults.sh $(THREADS)
 
 # HAND-OFF
 eco2-handoff:
