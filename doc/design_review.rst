@@ -422,4 +422,5 @@ The macro area, the pin counts per edge, the ``tcpl`` path at 425 ps, the hold b
 race invalidation and scan shift with synchronous resets were worked through the same way with no fault found. Every
 bench run and both models named in the last column pass on the RTL of the commit that adds row 21, and every bench
 run named in rows 22 to 35 passes on the RTL of commit 1733aba. Every bench run named in rows 37 to 57 passes on
-the injection-count revision's patched RTL, bench and model in run ``signoff-eco2``.
+the injection-count revision's patched RTL, bench and model in run ``signoff-eco2``, and with the bench's later
+checks (rows 37, 42, 51 and 52) in run ``signoff-eco2-b``.

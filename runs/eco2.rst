@@ -198,5 +198,88 @@ the exception ``select_q?21?*`` did not match, since the check matches the datab
 
 Not run or not judged: no mutant of the default draw lies in the new logic. Three more draws (seeds 11 to 13, run
 for review only) put one mutant there, the applying-action bit of ``ats_inject``, which the inject run catches; the
-seed-12 draw fails the bar with 25 of 30 on survivors in the base logic. A read of INJECT_COUNT that overlaps a
-write, and a core reset on the exact edge of a read, are not aligned by the bench.
+seed-12 draw fails the bar with 25 of 30 on survivors in the base logic. At this run, a read of INJECT_COUNT that
+overlaps a write and a core reset on the exact edge of a read were not aligned by the bench; the next section adds
+both.
+
+The bench after release 1.2
+---------------------------
+
+The revision's bench and model patch (``eco/eco2_bench.patch``) gained directed checks inside the existing runs
+(still 12), written from the interface specification by an author who did not read the revision's RTL. The model
+now takes a translation's count only from the outcomes that its transferred completion matched, since the action
+and the count come from one reading of the entry.
+
+- ``+test=config``: 0x035 to 0x037 answered SLVERR for reads and writes. 45 reads of 0x034 beside a configuration
+  write (to INV_ADDR_LO, INJECT_COUNT, CONTROL or SCH_COMMAND): 17 with the write first, 16 on the same edge, 12
+  with the read first, under a stream that counts one translation a cycle; each count lies between the edge three
+  after the read address handshake and the read's data handshake, each write answers OKAY and takes effect. Nine of
+  them run in an idle pipeline with one translation built on the earliest take edge and one on the edge after the
+  data handshake, so that exactly one value is right. Four more meet writes of 0 to CONTROL, whose translations
+  must not count. The run fails if any of the three orders is not reached. The nine read-only registers, held at
+  nonzero values (every ITag busy, three commands queued, one dropped race, one unexpected completion), each take
+  four writes answered OKAY, and all nine read back unchanged after each.
+- ``+test=reset_core``: nine reads whose core reset takes effect from three edges before to three after the read's
+  take edge (``rst_n`` falling a quarter and three quarters of a cycle after an edge): SLVERR with zero when the core
+  is in reset in the cycle after the take edge, else OKAY with the count held, each exact and each plan checked.
+- ``+test=reset_cfg``: the wrap's 65,676 requests are accepted in 65,676 consecutive cycles while 0x034 is read 16
+  times, so a read takes no issue slot.
+
+Each new check was run once with a wrong expectation and failed (for example OKAY expected one reset offset too
+early, a read-only write expected SLVERR, the write-overlap window cut to its lower end). ``+test=config`` now runs
+24,789 cycles (13,227 before) and ``+test=reset_core`` 24,001 (21,641); the longest run, ``+test=reset_cfg``, took about 3 s. ``signoff run
+--only design,bench,coverage,mutants`` on the new patch: design, bench, coverage (lines 100%, branches 99.28%) and
+mutants (30 of 30, 18 of 20 in control, survivors 94 and 96) pass.
+
+Run ``signoff-eco2-b``: ``signoff run signoff/ats_eco2.toml`` (whole, no bars added) at commit 4b5bba7 with this
+bench, on the same layout as ``signoff-eco2`` (``1_synth.v``, ``6_final.def`` and ``6_final.v`` equal by SHA-256 to
+the release 1.2 run's), THREADS=4, 50 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed (survivors 94 and 96, as before)
+   PASS  record       31 of 31 items passed
+   figures: setup_slack_ns=0.013746 hold_slack_ns=0.005677 cell_area_um2=15942 power_mw=243.03
+            eco_changed_cells_pct=0.28521
+   SIGNOFF PASS ats-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Faults in the revision's own RTL (``make eco2-faults``, ``eco/eco2_faults.sh``, THREADS=4, commit 4b5bba7): 13
+faults written by hand into copies of the patched RTL, each through the bench:
+
+.. code-block:: text
+
+   ctx_ur_counted             caught   test=inject test=random,seed=2
+   valid_ignored              MISSED   the bench passes
+   no_core_clear              caught   test=inject test=reset_core
+   race_not_counted           caught   test=inject test=itag test=config test=random,seed=2
+   ur_not_counted             caught   test=inject test=random,seed=1 test=random,seed=2
+   codes_6_7_counted          caught   test=inject
+   schedule_not_applied       caught   test=delay test=inject test=config test=reset_core test=random,seed=1 test=random,seed=2
+   empty_strip_not_counted    caught   test=inject test=config test=reset_core test=reset_cfg test=random,seed=1
+   one_edge_early             caught   test=inject test=reset_core test=reset_cfg
+   one_edge_late              caught   test=inject test=config test=reset_core test=reset_cfg
+   wrap_at_15_bits            caught   test=reset_cfg
+   upper_half_not_zero        caught   (all eight runs that read 0x034)
+   not_decoded                caught   (all eight runs that read 0x034)
+   eco2_faults: 12 of 13 faults caught
+
+``valid_ignored`` drops ``valid7`` from the increment, leaving ``act_any & ~ctx_ur``. The scheduler clears its action
+register outside the translation's valid cycle, so ``act_any`` is high only with ``valid7``, and the fault is
+argued to change nothing. The equivalence tool, given the faulted RTL against the revision's synthesized netlist,
+found no relation between the registers and ended INCONCLUSIVE, so the argument is not proved; the fault stays in
+the list as a miss, and ``make eco2-faults`` ends with status 1.
+
+Weaknesses of the new checks: the upper end of a write-overlap read's window is the data handshake, the only bound
+the specification gives, so a design that took such a read a few edges later would pass; the order of a read and a
+write on the same edge is open and both are accepted; no context or invalidation command write meets a count read;
+the core-reset sweep runs on an idle bus with a count that stands still; ITAG_BUSY is held at all ones, so a write
+that could only set its bits would not be seen; unaligned addresses other than 0x035 to 0x037 are not tested.
+

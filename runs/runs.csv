@@ -31,3 +31,5 @@ release12-eco2,d61cab8 (THREADS=4),96,whole sign-off --release (ats-eco2),+13.7,
 release12-base,d61cab8 (THREADS=4),96,whole sign-off --release,+9.1,0,+5.7,,0,16029,101173,release.rst
 release12-eco,d61cab8 (THREADS=4),96,whole sign-off --release (ECO),+13.7,0,+5.7,,0,16030,101182,release.rst
 release12-fast,d61cab8 (THREADS=4),96,whole sign-off --release (grade),+40.4,0,+3.2,,0,15695,97160,release.rst
+signoff-eco2-b,4b5bba7 (layout of 1176ac6; THREADS=4),96,whole sign-off (ats-eco2; bench after release 1.2),+13.7,0,+5.7,,0,15942,101321,eco2.rst
+eco2-faults,4b5bba7 (THREADS=4),96,13 hand faults in the revision's RTL through its bench: 12 caught,,,,,,,,eco2.rst

@@ -18,7 +18,8 @@ run `signoff-fast` (commit 94f7646 records it). All three runs' figures are reco
 also pass with the release bars in one clean-checkout run of release 1.1, listed under Release below. The
 injection-count revision (`ats-eco2`, the late ECO with INJECT_COUNT at 0x034) gave SIGNOFF PASS for
 `signoff/ats_eco2.toml` in run `signoff-eco2` (commit 03f3bf3 records it); all four pass with the release bars in the
-clean-checkout run of release 1.2 under Release below.
+clean-checkout run of release 1.2 under Release below. After the release its bench gained checks, and the whole
+sign-off run `signoff-eco2-b` on the same layout passes with them (30 checks, figures within 2% of the record).
 
 ## Targets and results
 
@@ -27,7 +28,8 @@ Base figures come from the whole sign-off run `signoff-base` on the layout of ru
 come from the whole sign-off run `signoff-eco` on the ECO of that base (commit d706824; record `runs/eco.rst`). Grade
 figures come from the whole sign-off run `signoff-fast` on the layout of run route-fast-2 (commit 9ea3c5f for the
 layout, 1e76385 for the run; record `runs/fast.rst`). Injection-count figures come from the whole sign-off run
-`signoff-eco2` on the layout of commit 1176ac6 with the bench of commit 44fa66d (record `runs/eco2.rst`). Run records
+`signoff-eco2` on the layout of commit 1176ac6 with the bench of commit 44fa66d, which run `signoff-eco2-b` repeats
+with the bench of commit 4b5bba7 (record `runs/eco2.rst`). Run records
 are in `runs/`, and `runs/runs.csv` lists every run.
 
 | target | specification | base (340 ps budgets, `icpl_` west) | ECO (425 ps budgets, `icpl_` south) | 1.25 GHz grade (base interface) | injection count (ECO with INJECT_COUNT) |
@@ -59,7 +61,7 @@ are in `runs/`, and `runs/runs.csv` lists every run.
 Closed:
 
 - Specification (`doc/interface.rst`), plan with floorplan, clocking, power and sizing (`doc/plan.rst`), the review
-  table with 35 faults and their fixes (`doc/design_review.rst`), and the integration notes (`doc/integration.rst`).
+  table with 57 faults and their fixes (`doc/design_review.rst`), and the integration notes (`doc/integration.rst`).
 - Two Murphi models of the invalidation protocol pass (`make model`), and each of 24 broken copies fails.
 - RTL at E = 96 with all 39 macros behind wrappers. The request queue now absorbs 64 requests under a stalled
   completion port and drains before new requests are taken. The self-checking testbench passes all 12 runs, with
@@ -87,7 +89,10 @@ Closed:
   chains, 139 gates removed), repair touched only the changed nets and their neighbours, and the clock network is
   unchanged but for the new sinks. It passes its whole sign-off (`signoff-eco2`), three equivalence proofs, scan
   shift through every chain and its hand-off pin check. The patched bench checks the count in every run that can
-  see it, and fails on 16 broken copies (`runs/eco2.rst`, review rows).
+  see it, and fails on 16 broken copies written apart from the revision's RTL and on 12 of 13 faults written into
+  that RTL (`make eco2-faults`; `runs/eco2.rst`, review rows). Since release 1.2 it also checks reads beside
+  configuration writes, a core reset at every edge around a read's take edge, writes to every read-only register
+  and that a read takes no issue slot.
 - Hand-off views of every configuration in both modes: the SDC and the Liberty views at SS, TT and FF of `func` and
   of `shift`.
 
@@ -102,9 +107,12 @@ Open:
   views only, so their timing, power and IR-drop figures are estimates.
 - The injection-count revision: its patch copies 196 gates where a hand patch would need about two gates a bit, since synthesis
   regrouped the read multiplexer; global routing left 36 edges of overflow in the west strip, which detailed
-  routing cleared. No mutant of the default draw lies in the new logic; a read that overlaps a configuration write
-  and a core reset on the exact edge of a read are not aligned by the bench. Other mutant draws (seed 12) fail the
-  bar on survivors in the base logic.
+  routing cleared. No mutant of the default draw lies in the new logic. Of the faults written into its RTL, one
+  (the increment without its valid term) survives: argued to change nothing, since the action is zero outside its
+  valid cycle, but the equivalence tool left it undecided, so `make eco2-faults` ends with status 1. A read beside
+  a write is bounded only by its data handshake, the same-edge order of a read and a write is open, no command
+  write meets a count read, the reset sweep runs on an idle bus, and unaligned addresses other than 0x035 to 0x037
+  are not tested. Other mutant draws (seed 12) fail the bar on survivors in the base logic.
 - The grade: the late ECO is not applied to it. 7,651 of its hold buffers sit on scan connections where hold truly
   misses the 6 ps margin at FF; a chain order that follows the clock arrival could remove more of them, and was not
   tried. The `+test=...` bench runs take their period from the design description, so the grade's bench runs at
@@ -125,6 +133,7 @@ configuration. `build/` may be a link to a cache folder, and make creates it oth
 | `make synth`, `make place`, `make route`, `make finish` | the base flow up to each stage, restarting from the first stage whose inputs' content changed |
 | `make eco` | the late ECO on the routed base, under `build/ats_eco`, with its clock comparison, instance count and pin check |
 | `make eco2` | the injection-count revision on the late ECO's routed layout, under `build/ats_eco2`: patched copies and their synthesis, the patch, its stages, the clock comparison, instance count, pin check and picture |
+| `make eco2-faults` | 13 faults written into copies of the revision's RTL, each through the revision's bench; the table goes to `build/ats_eco2/faults/faults.txt`, and a fault that the bench misses ends it with status 1 |
 | `make fast` | the 1.25 GHz grade from RTL to GDS, under `build/ats_fast` (the same as `make finish DESIGN=ats_fast`) |
 | `make handoff`, `make eco-handoff`, `make fast-handoff`, `make eco2-handoff` | GDS, LEF, netlist, SPEF at SS, TT and FF, and the SDC and Liberty at SS, TT and FF of both modes (`func` and `shift`), under each configuration's `handoff` folder |
 | `make checks`, `make fast-checks` | scan shift and capture, four-state reset and equivalence checks; for the grade also the flow, floorplan and SLVT checks |
@@ -151,7 +160,11 @@ Release 1.2 is commit d61cab8 (record `runs/release.rst`). It adds the injection
 SIGNOFF_ARGS=--release` from a clean checkout of it rebuilt the base, the ECO and the grade byte for byte as in
 release 1.1, built the revision as in run `signoff-eco2`, and gave SIGNOFF PASS with the release bars for `ats` (29
 checks), `ats-eco` (30), `ats-fast` (29) and `ats-eco2` (30), each within 2% of `runs/signoff.csv`. The own checks
-passed on all four, and `make signoff` ended with exit status 0. All four configurations are signed off.
+passed on all four, and `make signoff` ended with exit status 0. All four configurations are signed off. Since the
+release: commit 763b36f makes the late ECO's constraint copies with the revision's patched sources, which CI's
+check of the revision's function needed before any layout (no result changes); commit 1eebeb2 adds checks to the
+revision's bench; commit 4b5bba7 adds `make eco2-faults`. Run `signoff-eco2-b` signs the revision off again with
+that bench; the release run was not repeated.
 
 Release 1.1 is commit 94f7646 (record `runs/release.rst`). It adds the 1.25 GHz grade. `make signoff
 SIGNOFF_ARGS=--release` from a clean checkout of it rebuilt the three configurations, the base and the ECO identically
