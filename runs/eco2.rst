@@ -274,8 +274,9 @@ faults written by hand into copies of the patched RTL, each through the bench:
 ``valid_ignored`` drops ``valid7`` from the increment, leaving ``act_any & ~ctx_ur``. The scheduler clears its action
 register outside the translation's valid cycle, so ``act_any`` is high only with ``valid7``, and the fault is
 argued to change nothing. The equivalence tool, given the faulted RTL against the revision's synthesized netlist,
-found no relation between the registers and ended INCONCLUSIVE, so the argument is not proved; the fault stays in
-the list as a miss, and ``make eco2-faults`` ends with status 1.
+found no relation between the registers and ended INCONCLUSIVE; a second attempt with both resets named (held low
+for 6 cycles) ran out of its search budget after 1,211 s, INCONCLUSIVE too. So the argument is not proved; the fault
+stays in the list as a miss, and ``make eco2-faults`` ends with status 1.
 
 Weaknesses of the new checks: the upper end of a write-overlap read's window is the data handshake, the only bound
 the specification gives, so a design that took such a read a few edges later would pass; the order of a read and a
