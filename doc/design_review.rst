@@ -11,7 +11,8 @@ request admission that row 22 changed, against the requirements, the plan and th
 grade's period. Rows 37 to 57 come from a reading of the injection-count revision's interface change (INJECT_COUNT)
 given only the requirements, the plan and the interface specification, and asked to break the new register against
 resets, wrapping, the context UR, dropped races, held completions and a read that meets an increment. Their tests
-are phases of the revision's bench (``eco/eco2_bench.patch``) inside its twelve runs.
+are phases of the revision's bench (``eco/eco2_bench.patch``) inside its twelve runs. Row 58 comes from the
+low-power revision's memory clock gates, whose proof against the base's RTL the equivalence check cannot give.
 
 .. list-table::
    :header-rows: 1
@@ -417,10 +418,25 @@ are phases of the revision's bench (``eco/eco2_bench.patch``) inside its twelve 
      - low
      - The sentence now names the exception.
      - ``+test=config``
+   * - 58
+     - The low-power revision gates each memory clock pin (``ATS_MEMORY_CLOCK_GATES``). A gate that dropped an edge
+       on which the memory's enable is high would lose a read or a write; one that passed an idle edge would spend
+       the power that it is for. The equivalence check proves the revision's netlists against the revision's own
+       RTL only: against the base's RTL the memories are black boxes whose clock inputs differ by construction, so
+       that proof was not run.
+     - medium
+     - Each gate's enable is the memory's own enable (``ce_in``, ``wen_in`` or ``ren_in``) or the test enable, and
+       the memory models act on no edge with it low. Each memory wrapper asserts that no edge reaches the memory
+       without its enable or the test enable; the assertion failed in every bench run on a copy with the enable
+       tied high. A gate opened by ``ce_in && we_in``, which drops the reads, failed every bench run with model
+       errors.
+     - every bench run of the low-power revision (the wrappers' assertions); dropped edges by the bench's
+       checks of every completion, not by an assertion of their own
 
 The macro area, the pin counts per edge, the ``tcpl`` path at 425 ps, the hold buffer's size against E, the dropped
 race invalidation and scan shift with synchronous resets were worked through the same way with no fault found. Every
 bench run and both models named in the last column pass on the RTL of the commit that adds row 21, and every bench
 run named in rows 22 to 35 passes on the RTL of commit 1733aba. Every bench run named in rows 37 to 57 passes on
 the injection-count revision's patched RTL, bench and model in run ``signoff-eco2``, and with the bench's later
-checks (rows 37, 42, 51 and 52) in run ``signoff-eco2-b``.
+checks (rows 37, 42, 51 and 52) in run ``signoff-eco2-b``. Every bench run passes on the low-power revision's RTL
+in run ``signoff-lp-bench`` (row 58).

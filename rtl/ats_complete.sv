@@ -435,6 +435,9 @@ module ats_complete #(
   assign hold_raddr = 7'(cand_index_next);
 
   ats_regfile_128x64 u_hold_lo (
+`ifdef ATS_MEMORY_CLOCK_GATES
+    .test_enable (test_mode_i),
+`endif
     .wclk      (clk),
     .wen_in    (park),
     .waddr_in  (hold_waddr),
@@ -447,6 +450,9 @@ module ats_complete #(
   );
 
   ats_regfile_128x64 u_hold_hi (
+`ifdef ATS_MEMORY_CLOCK_GATES
+    .test_enable (test_mode_i),
+`endif
     .wclk      (clk),
     .wen_in    (park),
     .waddr_in  (hold_waddr),

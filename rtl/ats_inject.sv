@@ -142,6 +142,9 @@ module ats_inject (
   assign ram_addr = slot_take ? sch_index : issue_seq;
 
   ats_sram_256x64 u_sched_lo (
+`ifdef ATS_MEMORY_CLOCK_GATES
+    .test_enable (test_mode_i),
+`endif
     .clk     (clk),
     .ce_in   (ram_ce),
     .we_in   (ram_we),
@@ -151,6 +154,9 @@ module ats_inject (
   );
 
   ats_sram_256x64 u_sched_hi (
+`ifdef ATS_MEMORY_CLOCK_GATES
+    .test_enable (test_mode_i),
+`endif
     .clk     (clk),
     .ce_in   (ram_ce),
     .we_in   (ram_we),

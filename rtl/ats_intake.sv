@@ -261,6 +261,9 @@ module ats_intake #(
   assign queue_head  = request_t'(queue_rdata[RECORD_WIDTH-1:0]);
 
   ats_regfile_64x64 u_queue_lo (
+`ifdef ATS_MEMORY_CLOCK_GATES
+    .test_enable (test_mode_i),
+`endif
     .wclk      (clk),
     .wen_in    (enqueue),
     .waddr_in  (tail_q),
@@ -273,6 +276,9 @@ module ats_intake #(
   );
 
   ats_regfile_64x64 u_queue_hi (
+`ifdef ATS_MEMORY_CLOCK_GATES
+    .test_enable (test_mode_i),
+`endif
     .wclk      (clk),
     .wen_in    (enqueue),
     .waddr_in  (tail_q),
@@ -341,6 +347,9 @@ module ats_intake #(
   assign ctx_addr = ctx_gnt_q ? ctx_index : issue_request.func;
 
   ats_sram_256x64 u_context (
+`ifdef ATS_MEMORY_CLOCK_GATES
+    .test_enable (test_mode_i),
+`endif
     .clk     (clk),
     .ce_in   (ctx_ce),
     .we_in   (ctx_we),

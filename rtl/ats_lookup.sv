@@ -155,6 +155,9 @@ module ats_lookup (
 
     for (genvar b = 0; b < 8; b++) begin : g_bank
       ats_sram_256x128 u_bank (
+`ifdef ATS_MEMORY_CLOCK_GATES
+        .test_enable (test_mode_i),
+`endif
         .clk     (clk),
         .ce_in   (bank_ce[b]),
         .we_in   (bank_we[b]),

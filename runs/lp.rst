@@ -179,6 +179,6 @@ In the order of the breakdown:
 The memory clock gate changes no behavior: the memory models act only on an edge with the enable high and
 hold contents and outputs on any other, so a gate that passes exactly those edges leaves every read and
 write as it was. The equivalence tool compares the memories as black boxes, whose clock pins differ, so the
-change carries the review row "Memory clock gates" (Design review) and an assertion in each memory wrapper
+change carries row 58 of *Design review of the ATS translation agent* and an assertion in each memory wrapper
 that no edge reaches the memory without its enable or the test enable; the bench's runs show the other
 direction, since a memory that missed an enabled edge would return wrong data.
