@@ -20,6 +20,16 @@ RTL_DEFINES = ATS_ALLOC_TREE
 FLOW_SETTINGS = flow/fast.tcl
 FLOORPLAN_REVISION = base
 endif
+# THE LOW-POWER REVISION
+# DESIGN=ats_lp builds the base at the base's constraints in build/ats_lp: a clock gate in front of each
+# memory clock pin (a define, which the base's netlist does not see) and flow settings that come after
+# flow/config.tcl's.
+ifeq ($(DESIGN),ats_lp)
+DESIGN_JSON = design_lp.json
+RTL_DEFINES = ATS_MEMORY_CLOCK_GATES
+FLOW_SETTINGS = flow/lp.tcl
+FLOORPLAN_REVISION = base
+endif
 # THE INJECTION-COUNT REVISION
 # DESIGN=ats_eco2 synthesizes the patched copies of the RTL (eco/eco2.mk) in build/ats_eco2, with the base's
 # synthesis settings, as the reference of the functional ECO and the source of its new logic.
@@ -310,29 +320,45 @@ fast-handoff:
 fast-checks:
 	$(MAKE) DESIGN=ats_fast flow-check checks floorplan-check vt-check THREADS=$(THREADS)
 
-# The four configurations are built and judged, one sign-off run at a time; SIGNOFF_ARGS may add --record or
-# --release. Once the base is routed, the late ECO with the injection-count revision on top of it and the grade
-# build side by side, each on THREADS threads.
+# THE LOW-POWER REVISION'S TARGETS
+# The low-power revision in its own make, under build/ats_lp.
+LP_DIR = build/ats_lp
+.PHONY: lp lp-handoff lp-checks
+lp:
+	$(MAKE) DESIGN=ats_lp finish THREADS=$(THREADS)
+lp-handoff:
+	$(MAKE) DESIGN=ats_lp handoff THREADS=$(THREADS)
+lp-checks:
+	$(MAKE) DESIGN=ats_lp flow-check checks floorplan-check vt-check THREADS=$(THREADS)
+
+# The five configurations are built and judged, one sign-off run at a time; SIGNOFF_ARGS may add --record or
+# --release. Once the base is routed, the late ECO with the injection-count revision on top of it, the grade and
+# the low-power revision build side by side, each on THREADS threads.
 SIGNOFF_ARGS ?=
-.PHONY: signoff-eco-revisions signoff-grade
+.PHONY: signoff-eco-revisions signoff-grade signoff-lp
 signoff-eco-revisions:
 	$(MAKE) -j1 eco eco-handoff THREADS=$(THREADS)
 	$(MAKE) -j1 eco2 eco2-handoff THREADS=$(THREADS)
 signoff-grade:
 	$(MAKE) -j1 fast fast-handoff THREADS=$(THREADS)
+signoff-lp:
+	$(MAKE) -j1 lp lp-handoff THREADS=$(THREADS)
 
 signoff:
 	$(MAKE) finish THREADS=$(THREADS)
-	$(MAKE) -j 3 handoff signoff-eco-revisions signoff-grade THREADS=$(THREADS)
+	$(MAKE) -j 4 handoff signoff-eco-revisions signoff-grade signoff-lp THREADS=$(THREADS)
 	signoff run signoff/ats.toml -j 4 $(SIGNOFF_ARGS); echo $$? > $(BUILD_DIR)/signoff.status
 	signoff run signoff/ats_eco.toml -j 4 $(SIGNOFF_ARGS); echo $$? > $(ECO_DIR)/signoff.status
 	signoff run signoff/ats_fast.toml -j 4 $(SIGNOFF_ARGS); echo $$? > $(FAST_DIR)/signoff.status
 	signoff run signoff/ats_eco2.toml -j 4 $(SIGNOFF_ARGS); echo $$? > $(ECO2_DIR)/signoff.status
+	signoff run signoff/ats_lp.toml -j 4 $(SIGNOFF_ARGS); echo $$? > $(LP_DIR)/signoff.status
 	$(MAKE) checks floorplan-check vt-check THREADS=$(THREADS)
 	$(MAKE) eco-equiv eco-clock-fault eco-scan THREADS=$(THREADS)
 	$(MAKE) fast-checks THREADS=$(THREADS)
 	$(MAKE) eco2-equiv eco2-clock-fault eco2-scan THREADS=$(THREADS)
+	$(MAKE) lp-checks THREADS=$(THREADS)
 	@echo "sign-off exit status: base $$(cat $(BUILD_DIR)/signoff.status), ECO $$(cat $(ECO_DIR)/signoff.status)," \
-	  "1.25 GHz grade $$(cat $(FAST_DIR)/signoff.status), injection count $$(cat $(ECO2_DIR)/signoff.status)"
+	  "1.25 GHz grade $$(cat $(FAST_DIR)/signoff.status), injection count $$(cat $(ECO2_DIR)/signoff.status)," \
+	  "low power $$(cat $(LP_DIR)/signoff.status)"
 	@test "$$(cat $(BUILD_DIR)/signoff.status)$$(cat $(ECO_DIR)/signoff.status)$$(cat $(FAST_DIR)/signoff.status)$$(cat \
-	  $(ECO2_DIR)/signoff.status)" = 0000
+	  $(ECO2_DIR)/signoff.status)$$(cat $(LP_DIR)/signoff.status)" = 00000

@@ -30,16 +30,27 @@ puts "duty-cycle clock gates replaced: $swapped"
 # their arrival follows no register and each corner moves it differently, which costs hold buffers at the
 # memory inputs. Their clock pins leave the clock nets for the build and are hung on the register tree
 # after it.
+# A memory clock pin behind a clock gate of its own (the low-power revision) keeps its gate, and the gate's
+# clock pin leaves the clock nets instead: the gate takes the place of the memory's clock buffer below.
 set memory_clocks {}
+set memory_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^ICGx} [[[$driver getInst] getMaster] getName]]} {
+      set gate_clock [[$driver getInst] findITerm CLK]
+      lappend memory_gates [list [$driver getInst] $iterm [[$gate_clock getNet] getName]]
+      $gate_clock disconnect
+      continue
+    }
     lappend memory_clocks [list $iterm [[$iterm getNet] getName]]
     $iterm disconnect
   }
 }
 puts "memory clock pins taken off: [llength $memory_clocks]"
+puts "memory clock gates taken off: [llength $memory_gates]"
 
 # TREE
 build_clock_tree $cts_root_buffer $cts_buffers $cts_max_skew $cts_max_slew
@@ -133,6 +144,39 @@ foreach key [dict keys $memories] {
   puts [format "%s: clock buffer beside %s, %.1f um from its clock pins" [$memory getName] \
     [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
+# A memory clock gate is set beside the register leaf nearest its memory's clock pin, fed like a memory's
+# clock buffer, and sized to drive the memory's clock net.
+foreach item $memory_gates {
+  lassign $item gate iterm root_name
+  if {![dict exists $leaves $root_name]} {
+    dict set leaves $root_name [register_leaves [$block findNet $root_name]]
+  }
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach leaf [dict get $leaves $root_name] {
+    lassign $leaf inst leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no register leaf of $root_name for [$gate getName]"
+  }
+  regexp {_ASAP7_75t_(\w+)$} [[$gate getMaster] getName] -> vt
+  $gate swapMaster [[ord::get_db] findMaster ${memory_clock_gate_cell}_ASAP7_75t_$vt]
+  [$gate findITerm CLK] connect [[$best findITerm A] getNet]
+  $gate setLocation {*}[$best getLocation]
+  $gate setPlacementStatus PLACED
+  set net [[$gate findITerm GCLK] getNet]
+  $net setSigType CLOCK
+  lappend memory_buffers [list $gate [$iterm getInst] [$iterm getMTerm] CLK]
+  route_net_on_layers $memory_clock_layers [$net getName]
+  assign_ndr -ndr $clock_ndr_name -net [$net getName]
+  puts [format "%s: clock gate beside %s, %.1f um from its clock pin" [$gate getName] \
+    [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
 global_connect
 
 set clock_tree_built 1
@@ -141,12 +185,13 @@ for {set round 0} {$round < 4} {incr round} {
   set mean [mean_clock_arrival clk SS]
   set raised 0
   foreach item $memory_buffers {
-    lassign $item buffer memory mterm
+    lassign $item buffer memory mterm input
+    if {$input eq ""} { set input A }
     set late [expr {[pin_arrival "[$memory getName]/[$mterm getName]" SS] - $mean}]
-    set higher [feed_net [[$buffer findITerm A] getNet]]
+    set higher [feed_net [[$buffer findITerm $input] getNet]]
     if {$late > $memory_clock_lag && $higher ne "NULL"} {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $higher
+      [$buffer findITerm $input] disconnect
+      [$buffer findITerm $input] connect $higher
       incr raised
     }
   }

@@ -1,0 +1,30 @@
+# Settings of the low-power revision, read after flow/config.tcl when make runs with DESIGN=ats_lp.
+# Each section holds what differs from flow/config.tcl's section of the same name; the stages read the sections
+# in the same order.
+
+# CONSTRAINTS
+
+# SCAN
+
+# GLOBAL PLACEMENT
+
+# REPAIR
+
+# DETAILED PLACEMENT
+
+# CLOCK TREE
+# Memory clock gates
+# Each memory clock pin is behind a clock gate of its own, which takes the place of the base's memory clock
+# buffer (BUFx12f) beside the nearest register leaf. The largest gate without the duty-cycle latch drives the
+# memory's clock net, up to some 85 um from the leaf to the north banks' pins.
+set memory_clock_gate_cell ICGx5
+
+# Hold
+# The base's hold repair padded ends that met hold narrowly as well as those under its 10 ps margin, so
+# 12,721 of its 16,078 hold buffers sit on 10,926 scan connections, most of which met hold. The revision pads
+# only the ends under the margin, as the 1.25 GHz grade does; the margin stays the base's.
+set hold_missed_only 1
+
+# ROUTING
+
+# FINISH
