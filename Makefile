@@ -22,11 +22,11 @@ FLOORPLAN_REVISION = base
 endif
 # THE LOW-POWER REVISION
 # DESIGN=ats_lp builds the base at the base's constraints in build/ats_lp: a clock gate in front of each
-# memory clock pin (a define, which the base's netlist does not see) and flow settings that come after
-# flow/config.tcl's.
+# memory clock pin and the grade's log-depth entry search (defines, which the base's netlist does not see), and
+# flow settings that come after flow/config.tcl's.
 ifeq ($(DESIGN),ats_lp)
 DESIGN_JSON = design_lp.json
-RTL_DEFINES = ATS_MEMORY_CLOCK_GATES
+RTL_DEFINES = ATS_MEMORY_CLOCK_GATES ATS_ALLOC_TREE
 FLOW_SETTINGS = flow/lp.tcl
 FLOORPLAN_REVISION = base
 endif

@@ -286,7 +286,8 @@ low-power revision's memory clock gates, whose proof against the base's RTL the 
        the same entry in the same cycle, so no cycle at the ports and no rule of the specification changes, and no
        further reading was needed.
      - an assertion in ``ats_intake`` that compares the two searches in every cycle of every bench run at 800 ps;
-       run ``signoff-fast`` (setup +40.4 ps at SS)
+       run ``signoff-fast`` (setup +40.4 ps at SS). The low-power revision takes the same search, and the assertion
+       runs in its bench at 851 ps (row 58's runs)
    * - 37
      - A read can meet an increment only while translations flow, but the read edge was given only "with the slave
        and the core idle", so the fixed order did not cover the one case that matters.
