@@ -24,6 +24,10 @@ set memory_clock_gate_cell ICGx5
 # 12,721 of its 16,078 hold buffers sit on 10,926 scan connections, most of which met hold. The revision pads
 # only the ends under the margin, as the 1.25 GHz grade does; the margin stays the base's.
 set hold_missed_only 1
+# With that, sign-off read the fill inputs' hold at FF at +0.5 ps (fill_data[109] to
+# u_lookup.g_way[2].u_way.fill_entry_q[109]), the flow at +4.1 ps: the fill and AXI4-Lite inputs take 12 ps,
+# as in the grade.
+set hold_port_margins {clk {fill_valid fill_data[*]} 12 cfg_clk {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready} 12}
 
 # ROUTING
 
