@@ -48,6 +48,31 @@ fast_early_done() {
   [ "$(cat build/ci-fast-early.status 2>/dev/null)" = 0 ]
 }
 
+# The low-power revision is placed, not routed, and judged by an early sign-off on its placement, in the
+# background in the same way.
+rm -f build/ci-lp-early.status
+lp_jobs() {
+  make DESIGN=ats_lp place THREADS="$THREADS" > build/ci-lp-flow.log 2>&1 || return 1
+  signoff run signoff/ats_lp.toml --early build/ats_lp/3_place.def -j "$THREADS" --out build/signoff-early-lp \
+    > build/ci-lp-early.log 2>&1
+  echo $? > build/ci-lp-early.status
+}
+lp_jobs &
+lp_flow=$!
+
+lp_flow_done() {
+  if wait "$lp_flow"; then
+    return 0
+  fi
+  tail -20 build/ci-lp-flow.log
+  return 1
+}
+
+lp_early_done() {
+  tail -3 build/ci-lp-early.log
+  [ "$(cat build/ci-lp-early.status 2>/dev/null)" = 0 ]
+}
+
 # The late ECO and the injection-count revision start from the base's layout, so they run in the background once
 # the base's flow has ended, beside the own checks.
 rm -f build/ci-eco.status
@@ -69,6 +94,7 @@ eco_flow_done() {
 # FUNCTION
 check function signoff run signoff/ats.toml --only lock,design,bench,mutants,coverage -j "$THREADS" --out build/signoff-ci
 check function-fast signoff run signoff/ats_fast.toml --only lock,design,bench -j "$THREADS" --out build/signoff-ci-fast
+check function-lp signoff run signoff/ats_lp.toml --only lock,design,bench -j "$THREADS" --out build/signoff-ci-lp
 check function-eco2 sh -c "make eco2-src && signoff run signoff/ats_eco2.toml --only lock,design,bench -j $THREADS \
   --out build/signoff-ci-eco2"
 
@@ -94,6 +120,11 @@ check early-fast fast_early_done
 check floorplan-fast make DESIGN=ats_fast floorplan-check
 check vt-fast make DESIGN=ats_fast vt-check
 check equivalence-fast make DESIGN=ats_fast equiv_layout
+
+# THE LOW-POWER REVISION (placed only)
+check place-lp lp_flow_done
+check early-lp lp_early_done
+check floorplan-lp make DESIGN=ats_lp floorplan-check
 
 # THE LATE ECO AND THE INJECTION-COUNT REVISION
 check flow-eco eco_flow_done
