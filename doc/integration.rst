@@ -10,11 +10,12 @@ the centres of the pin shapes, in um from the die's origin.
 Revisions
 ---------
 
-We deliver three revisions at 1.175 GHz and a faster speed grade of the base. The base and the ECO differ only in the
+We deliver four revisions at 1.175 GHz and a faster speed grade of the base. The base and the ECO differ only in the
 budgets of the completion ports and in the place of the ``icpl_`` pins. The injection-count revision is the ECO with
 one more read-only register, INJECT_COUNT at 0x034, and is the only one that carries it. The grade has the base's pins, outline, macros and
 function at an 800 ps ``clk``. The late ECO is not applied to the grade, so its ``icpl_`` pins stay on the west edge
-and its completion budgets are 320 ps.
+and its completion budgets are 320 ps. The low-power revision has the base's pins, budgets and function and
+spends less power in its memories.
 
 .. list-table::
    :header-rows: 1
@@ -41,6 +42,11 @@ and its completion budgets are 320 ps.
      - ``build/ats_eco2``
      - ``make eco2``, then ``make eco2-handoff``
      - the ECO with INJECT_COUNT; an access to 0x034 is answered OKAY, where the others answer SLVERR
+   * - low power
+     - ``build/ats_lp``
+     - ``make lp``, then ``make lp-handoff``
+     - the base's pins, budgets, constraints and function; each memory clock pin behind a clock gate opened by the
+       memory's enable or ``test_mode``, and the grade's entry search
 
 ``make finish`` runs synthesis, placement, the clock trees, routing and the final checks, and writes ``6_final.odb``,
 ``.def``, ``.v`` and ``.gds``. ``make eco`` runs the scripted ECO on the routed base database and writes the same
@@ -49,6 +55,12 @@ clock tree, the macros and every other pin, as *Plan of the ATS translation agen
 ``make eco2`` runs the functional ECO on the ECO's routed database (same plan, section The functional ECO). For the
 top, nothing changes at the pins between the ECO and the injection-count revision: the same ports, pin places,
 budgets, constraints and clock tree, with 21 more registers on existing leaves.
+
+The low-power revision is the base for the top: the same ports, pin places, budgets and constraints, and the
+same cycles at the ports. Inside, the memories are clocked only on edges where they are accessed, so its power
+on the workload is about half the base's (see Power), and its clock tree, hold buffers and scan chain contents
+are its own. In ``shift`` and in scan capture (``test_mode`` high) every memory clock gate is open, as in the
+base.
 
 The new registers lengthen three scan chains. A tester program for the ECO must take the new lengths, and the scan
 ports, their order and the other 29 chains stay as they are.
@@ -304,7 +316,8 @@ VSS    2.14%      15.0      71%                  0.86% (6.0 mV)
 =====  =========  ========  ===================  ====================
 
 The memories' power is the 2.0 mW per 256x128 macro and 1.0 mW per other macro of the specification, so these
-figures are estimates. The ECO adds 9 buffers and moves no strap, so its drop is that of the base within the
+figures are estimates. The low-power revision draws about half the base's power on the workload (127 mW against
+243.0 mW at TT); its own sign-off run gives its drop. The ECO adds 9 buffers and moves no strap, so its drop is that of the base within the
 analysis' resolution; its own sign-off run gives its figures.
 
 Estimates and open items

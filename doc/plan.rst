@@ -533,6 +533,41 @@ and is judged by ``signoff/ats_eco2.toml``: the late ECO's constraints and 425 p
 synthesis as references, the clock tree, ports, pins and outline frozen against the late ECO, and at most 1% of the
 instances added or moved.
 
+The low-power revision
+----------------------
+
+Release 1.3 adds ``ats-lp``: the base at the base's clock, constraints, interface, outline, pins and macro places,
+with at most 225 mW on the workload at TT (7.5% under the base's 243.0 mW). What draws the base's power, from its
+whole sign-off run (``runs/lp.rst`` gives the tables by kind and by unit):
+
+* The 39 memories take 212.6 mW: 71.0 mW of the specification's fixed figures, which no change of the logic
+  reduces, and 141.6 mW from their Liberty views, of which 135.9 mW is their 43 clock pins. A memory clock pin
+  costs 3.16 mW at 1.175 GHz whether the memory is accessed or not, and the base clocks every memory on every
+  edge, while on the workload the lookup banks are enabled on 10% of the cycles and the completion's hold
+  register files on none.
+* The logic, its clock network and its hold buffers take 30.4 mW: clock buffers 7.4 mW, registers 15.7 mW, hold
+  buffers 0.8 mW, other logic 6.2 mW.
+
+What changed:
+
+* Each memory clock pin is behind a clock gate opened by the memory's own enable (``ce_in``, or ``wen_in`` and
+  ``ren_in`` of a register file) or by ``test_mode`` (define ``ATS_MEMORY_CLOCK_GATES``). The memory models act on
+  no edge with the enable low, so no read or write changes; each wrapper asserts that no edge reaches the memory
+  without its enable or the test enable (review row 58). The clock tree step puts each gate where the base puts
+  the memory's clock buffer, beside the nearest register leaf, and feeds it as that buffer is fed.
+* Hold repair pads only the ends under the margin, as the 1.25 GHz grade's does.
+* The free-entry search is the grade's log-depth search (define ``ATS_ALLOC_TREE``, review row 36). With the
+  gates the clock tree came out differently, and the base's ripple search, whose 803 ps of data path met 851 ps
+  by 1.8 ps in the base's flow report, missed by 35.2 ps on a launch-to-capture skew 32 ps worse than the base's.
+
+* The fill and AXI4-Lite inputs take a 12 ps hold margin in the flow, as in the grade: with only the missed ends
+  padded, sign-off read the fill inputs' hold at FF at +0.5 ps.
+
+What it saved (whole sign-off run ``signoff-lp``, ``runs/lp.rst``): 127.2 mW on the workload at TT, 115.8 mW
+(47.7%) under the base. The memories' Liberty power fell from 141.6 to 26.8 mW, the clock buffers from 7.4 to
+6.5 mW (the memory clock buffers went) and the hold buffers from 0.84 to 0.67 mW (16,078 to 14,227); the gates
+add 0.16 mW. The static drop fell from 2.42% to 1.18% on VDD. Setup is +37.6 ps at SS and hold +2.9 ps at FF.
+
 Model checking
 --------------
 

@@ -33,3 +33,12 @@ release12-eco,d61cab8 (THREADS=4),96,whole sign-off --release (ECO),+13.7,0,+5.7
 release12-fast,d61cab8 (THREADS=4),96,whole sign-off --release (grade),+40.4,0,+3.2,,0,15695,97160,release.rst
 signoff-eco2-b,4b5bba7 (layout of 1176ac6; THREADS=4),96,whole sign-off (ats-eco2; bench after release 1.2),+13.7,0,+5.7,,0,15942,101321,eco2.rst
 eco2-faults,4b5bba7 (THREADS=4),96,13 hand faults in the revision's RTL through its bench: 12 caught,,,,,,,,eco2.rst
+lp-1,b16ccc5 (memory clock gates; hold misses only; THREADS=4),96,final layout,-35.2,-78.1,+8.6,,0,15923,99773,lp.rst
+signoff-lp-power1,b16ccc5 (layout of lp-1; THREADS=4),96,sign-off power (127.8 mW),,,,,,,,lp.rst
+signoff-early-lp,b16ccc5 (placement of lp-1; THREADS=4),96,sign-off --early on the placement: lock placement constrained sdc pass,,,,,,,,lp.rst
+signoff-lp-bench,398b3b4,96,sign-off bench on the revision's RTL: 16 of 16; copies with the gate enable tied high or opened by ce_in && we_in fail every run,,,,,,,,lp.rst
+lp-2,bc94c9c (and the grade's entry search; THREADS=4),96,final layout,+41.6,0,+4.1,,0,15939,100410,lp.rst
+signoff-lp-r2,bc94c9c (layout of lp-2; THREADS=4),96,sign-off slack electrical power clocks (127.2 mW),+44.5,0,+0.5,,,,100410,lp.rst
+lp-3,366ac7d (and 12 ps hold margin on fill and AXI4-Lite inputs; THREADS=4),96,final layout,+36.4,0,+4.5,,0,15904,100508,lp.rst
+signoff-lp,366ac7d (layout of lp-3; THREADS=4),96,whole sign-off --record (ats-lp; 127.2 mW),+37.6,0,+2.9,,0,15797,100508,lp.rst
+lp-checks,366ac7d (layout of lp-3; THREADS=4),96,own checks: flow scan shift and capture reset equivalence floorplan SLVT: all pass,,,,,,,,lp.rst

@@ -113,3 +113,31 @@ ats-fast,setup_slack_ns,0.040374
 ats-fast,synth_cells,71835
 ats-fast,timed_endpoints,106898
 ats-fast,wire_length_um,1.23577e+06
+ats-lp,bench_after_release_latency_max_cycles,9
+ats-lp,bench_cycles,4153
+ats-lp,bench_drained_latency_max_cycles,9
+ats-lp,bench_fill_accept_wait_max_cycles,30
+ats-lp,bench_held_rate_d144_pct_of_ed,100
+ats-lp,bench_held_rate_d192_pct_of_ed,100
+ats-lp,bench_held_rate_d384_pct_of_ed,100
+ats-lp,bench_held_rate_d96_pct_of_ed,100
+ats-lp,bench_held_wait_under_full_rate_cycles,12
+ats-lp,bench_hit_latency_max_cycles,9
+ats-lp,bench_hit_throughput_pct,100
+ats-lp,bench_post_stall_latency_max_cycles,9
+ats-lp,bench_workload_end_ns,3418
+ats-lp,bench_workload_start_ns,900
+ats-lp,cell_area_um2,15796.8
+ats-lp,core_area_um2,79580.2
+ats-lp,die_area_um2,82105.2
+ats-lp,die_aspect,1.59619
+ats-lp,excepted_endpoints,10
+ats-lp,exceptions,8
+ats-lp,hold_slack_ns,0.002877
+ats-lp,max_delays_ns,2.553
+ats-lp,period_ns,0.851
+ats-lp,power_mw,127.182
+ats-lp,setup_slack_ns,0.037552
+ats-lp,synth_cells,72500
+ats-lp,timed_endpoints,106981
+ats-lp,wire_length_um,1.2083e+06

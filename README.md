@@ -7,6 +7,8 @@ faults, delays and races from a schedule that the host programs over AXI4-Lite. 
 64-deep request queue and 39 SRAM macros: 70,795 cells after synthesis and 101,173 instances after routing. A faster
 speed grade of the base revision runs `clk` at 800 ps (1.25 GHz) on the same outline, pins and macros, and the
 injection-count revision adds one register (INJECT_COUNT) to the late ECO as a functional ECO on its routed layout.
+The low-power revision is the base with a clock gate in front of each memory clock pin, at about half the base's
+power on the workload.
 
 ![routed layout](runs/ats_layout.png)
 
@@ -20,6 +22,10 @@ injection-count revision (`ats-eco2`, the late ECO with INJECT_COUNT at 0x034) g
 `signoff/ats_eco2.toml` in run `signoff-eco2` (commit 03f3bf3 records it); all four pass with the release bars in the
 clean-checkout run of release 1.2 under Release below. After the release its bench gained checks, and the whole
 sign-off run `signoff-eco2-b` on the same layout passes with them (30 checks, figures within 2% of the record).
+The low-power revision (`ats-lp`) gave SIGNOFF PASS for `signoff/ats_lp.toml` in run `signoff-lp` (the commit
+that adds `runs/lp.rst`'s lp-3 section records it) at 127.2 mW on the workload, against the goal of at most 225 mW and the base's 243.0 mW. Release 1.3,
+a clean-checkout release run of all five configurations, has not been run yet, so `ats-lp` is signed off by its
+whole run but not released.
 
 ## Targets and results
 
@@ -29,39 +35,40 @@ come from the whole sign-off run `signoff-eco` on the ECO of that base (commit d
 figures come from the whole sign-off run `signoff-fast` on the layout of run route-fast-2 (commit 9ea3c5f for the
 layout, 1e76385 for the run; record `runs/fast.rst`). Injection-count figures come from the whole sign-off run
 `signoff-eco2` on the layout of commit 1176ac6 with the bench of commit 44fa66d, which run `signoff-eco2-b` repeats
-with the bench of commit 4b5bba7 (record `runs/eco2.rst`). Run records
+with the bench of commit 4b5bba7 (record `runs/eco2.rst`). Low-power figures come from the whole sign-off run
+`signoff-lp` on the layout of commit 366ac7d (record `runs/lp.rst`). Run records
 are in `runs/`, and `runs/runs.csv` lists every run.
 
-| target | specification | base (340 ps budgets, `icpl_` west) | ECO (425 ps budgets, `icpl_` south) | 1.25 GHz grade (base interface) | injection count (ECO with INJECT_COUNT) |
-|---|---|---|---|---|---|
-| core clock `clk` | 851 ps (grade 800 ps); setup at SS, hold at SS and FF; 25 ps and 8 ps uncertainty, 5% OCV (10% on the memories) | `slack` 36 of 36: setup +9.1 ps (func, SS), hold +5.7 ps (func, FF) | `slack` 36 of 36: setup +13.7 ps (func, SS), hold +5.7 ps (func, FF) | `slack` 36 of 36: setup +40.4 ps (func, SS), hold +3.2 ps (FF, both modes) | `slack` 36 of 36: setup +13.7 ps (func, SS), hold +5.7 ps (func, FF); +117.5 ps and +14.8 ps at the 38 new and reconnected registers (flow report) |
-| `cfg_clk` | 1,702 ps (grade 1,600 ps), divided by two outside the block, related | timed with `clk`; `slack` and `crossings` pass | same | same | same |
-| port budgets | 340 ps (`treq_`, `tcpl_`, `ireq_`, `icpl_`), 425 ps (`fill_`), 850 ps (`axi_`), 2.0 ns in shift; ECO: `tcpl_` and `icpl_` 425 ps; grade: 320, 400 and 800 ps | `slack`, `sdc`, `constrained` pass | `tcpl_` and `icpl_` held to 425 ps ahead of the locked entries; `slack`, `sdc`, `constrained` pass | `slack`, `sdc`, `constrained` pass | the late ECO's; `slack`, `sdc`, `constrained` pass |
-| port register skew | 5% of the period from the mean (42.55 ps; grade 40 ps) | `clocks` passes: 37.4 ps worst | `clocks` passes: 37.4 ps worst | `clocks` passes: 24.1 ps worst | `clocks` passes: 37.3 ps worst |
-| outline | about 1.6:1 at 66% | 362.016 x 226.800 um die (82,105 um2, 1.596:1); 66.9% of the placeable area (floorplan check) | unchanged (`frozen` outline) | the base's outline, pins, keep-outs and macro orientation (floorplan check) | unchanged (`frozen` outline) |
-| pins | transaction layer west, fill and AXI4-Lite north; ECO: `icpl_` south | floorplan check passes (west 456, north 376, east 66) | `icpl_` on M5 at the south edge from 2.412 um, 0.48 um pitch; `frozen` pins pass | as the base | as the late ECO (`frozen` pins and pin order) |
-| Vt | SLVT at most 25% of cells | 4.7% (SLVT check) | unchanged but 9 buffers | 6.0% (SLVT check) | not measured apart (8 Vt swaps of new cells) |
-| IR drop | 3% per rail, memories at 2.0 and 1.0 mW (grade 2.13 and 1.07 mW; estimates) | `ir` passes: VDD 2.42%, VSS 2.14% | `ir` passes: VDD 2.42%, VSS 2.14% | `ir` passes: VDD 2.59%, VSS 2.27% | `ir` passes: VDD 2.42%, VSS 2.14% |
-| DRC, LVS | no error | `drc` (171 of 851 windows) and `lvs` pass | `drc` and `lvs` pass; `frozen` passes (clock tree, logic, outline, pins but `icpl_`) | `drc` (171 of 851 windows) and `lvs` pass | `drc` (171 of 851 windows) and `lvs` pass; `frozen` passes (ports, clock tree with the 21 new sinks, outline, pins) |
-| ECO size | at most 4% of instances added or moved | | 9 added, 1 moved of 101,173 (0.01%), `runs/eco.rst` | not applied | at most 1%: 278 added, 139 removed, none moved of 97,611 placed cells (0.285%, `goals`) |
-| ECO clock tree | frozen | | clock comparison passes (1,785 cells, 23,941 register leaves); fails on a copy with one buffer moved | | clock comparison with the late ECO passes, the 21 new registers on existing leaves within 2.6 ps of each leaf's mean; fails on a copy with one buffer moved |
-| hit throughput | one translation a cycle | `hit_throughput_pct` 100 | same RTL | 100, bench at 800 ps | 100 (patched bench) |
-| hit latency | at most 11 cycles | `hit_latency_max_cycles` 9 | same RTL | 9 | 9 |
-| delayed rate | E/D | 100% of E/D at D = 96, 144, 192 and 384 | same RTL | same | 100% of E/D |
-| request queue | 64 requests absorbed | 64 queued under a stall, then drained (`+test=backpressure`) | same RTL | same | same |
-| size | about 85,000 instances; E from 16 to 96 | E = 96: 70,795 synthesized cells, 101,173 routed instances | 101,182 | 71,835 synthesized cells, 97,160 routed instances | 70,967 synthesized cells, 101,321 routed instances |
-| hold buffers | (found in 1.0) | 16,078, 1,272.9 um2, 2.0 mW at TT | unchanged but 9 | 10,112, 780.5 um2, 1.2 mW at TT (`make hold-report`) | the late ECO's and 3 more |
-| power | (no bound) | 243.0 mW on the workload at TT (estimate) | | 260.5 mW (estimate) | 243.0 mW (estimate) |
-| coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | same RTL | 100% and 99.3% | 100% of lines, 99.3% of branches of the patched RTL |
-| mutants | 85% overall, 70% in control | `mutants` passes; 18 of 20 in control (release 1.0 run) | same RTL | `mutants` passes; 30 of 30 overall, 18 of 20 in control | `mutants` passes: 30 of 30, 18 of 20 in control (none in the new logic in the default draw) |
-| equivalence | routed netlist equal to the RTL | `equiv` 6 of 6, `rtl` 7 of 7 (10 of 77,378 points on random runs); own check proves it | `equiv` 6 of 6, `rtl` 7 of 7; own check proves the ECO netlist equal to the RTL | `equiv` 6 of 6, `rtl` 7 of 7; own checks prove the synthesized and layout netlists equal to the RTL | `equiv` 6 of 6 and `rtl` 7 of 7 against the patched RTL; own checks prove the layout netlist equal to the patched RTL and its synthesis |
+| target | specification | base (340 ps budgets, `icpl_` west) | ECO (425 ps budgets, `icpl_` south) | 1.25 GHz grade (base interface) | injection count (ECO with INJECT_COUNT) | low power (base with memory clock gates) |
+|---|---|---|---|---|---|---|
+| core clock `clk` | 851 ps (grade 800 ps); setup at SS, hold at SS and FF; 25 ps and 8 ps uncertainty, 5% OCV (10% on the memories) | `slack` 36 of 36: setup +9.1 ps (func, SS), hold +5.7 ps (func, FF) | `slack` 36 of 36: setup +13.7 ps (func, SS), hold +5.7 ps (func, FF) | `slack` 36 of 36: setup +40.4 ps (func, SS), hold +3.2 ps (FF, both modes) | `slack` 36 of 36: setup +13.7 ps (func, SS), hold +5.7 ps (func, FF); +117.5 ps and +14.8 ps at the 38 new and reconnected registers (flow report) | `slack` 36 of 36: setup +37.6 ps (func, SS), hold +2.9 ps (FF, both modes) |
+| `cfg_clk` | 1,702 ps (grade 1,600 ps), divided by two outside the block, related | timed with `clk`; `slack` and `crossings` pass | same | same | same | same |
+| port budgets | 340 ps (`treq_`, `tcpl_`, `ireq_`, `icpl_`), 425 ps (`fill_`), 850 ps (`axi_`), 2.0 ns in shift; ECO: `tcpl_` and `icpl_` 425 ps; grade: 320, 400 and 800 ps | `slack`, `sdc`, `constrained` pass | `tcpl_` and `icpl_` held to 425 ps ahead of the locked entries; `slack`, `sdc`, `constrained` pass | `slack`, `sdc`, `constrained` pass | the late ECO's; `slack`, `sdc`, `constrained` pass | the base's; `slack`, `sdc`, `constrained` pass |
+| port register skew | 5% of the period from the mean (42.55 ps; grade 40 ps) | `clocks` passes: 37.4 ps worst | `clocks` passes: 37.4 ps worst | `clocks` passes: 24.1 ps worst | `clocks` passes: 37.3 ps worst | `clocks` passes: 35.3 ps worst |
+| outline | about 1.6:1 at 66% | 362.016 x 226.800 um die (82,105 um2, 1.596:1); 66.9% of the placeable area (floorplan check) | unchanged (`frozen` outline) | the base's outline, pins, keep-outs and macro orientation (floorplan check) | unchanged (`frozen` outline) | the base's outline, pins, keep-outs and macro places (floorplan check) |
+| pins | transaction layer west, fill and AXI4-Lite north; ECO: `icpl_` south | floorplan check passes (west 456, north 376, east 66) | `icpl_` on M5 at the south edge from 2.412 um, 0.48 um pitch; `frozen` pins pass | as the base | as the late ECO (`frozen` pins and pin order) | as the base |
+| Vt | SLVT at most 25% of cells | 4.7% (SLVT check) | unchanged but 9 buffers | 6.0% (SLVT check) | not measured apart (8 Vt swaps of new cells) | 3.6% (SLVT check) |
+| IR drop | 3% per rail, memories at 2.0 and 1.0 mW (grade 2.13 and 1.07 mW; estimates) | `ir` passes: VDD 2.42%, VSS 2.14% | `ir` passes: VDD 2.42%, VSS 2.14% | `ir` passes: VDD 2.59%, VSS 2.27% | `ir` passes: VDD 2.42%, VSS 2.14% | `ir` passes: VDD 1.18%, VSS 1.04% |
+| DRC, LVS | no error | `drc` (171 of 851 windows) and `lvs` pass | `drc` and `lvs` pass; `frozen` passes (clock tree, logic, outline, pins but `icpl_`) | `drc` (171 of 851 windows) and `lvs` pass | `drc` (171 of 851 windows) and `lvs` pass; `frozen` passes (ports, clock tree with the 21 new sinks, outline, pins) | `drc` (171 of 851 windows) and `lvs` pass |
+| ECO size | at most 4% of instances added or moved | | 9 added, 1 moved of 101,173 (0.01%), `runs/eco.rst` | not applied | at most 1%: 278 added, 139 removed, none moved of 97,611 placed cells (0.285%, `goals`) | not applied |
+| ECO clock tree | frozen | | clock comparison passes (1,785 cells, 23,941 register leaves); fails on a copy with one buffer moved | | clock comparison with the late ECO passes, the 21 new registers on existing leaves within 2.6 ps of each leaf's mean; fails on a copy with one buffer moved |  |
+| hit throughput | one translation a cycle | `hit_throughput_pct` 100 | same RTL | 100, bench at 800 ps | 100 (patched bench) | 100 |
+| hit latency | at most 11 cycles | `hit_latency_max_cycles` 9 | same RTL | 9 | 9 | 9 |
+| delayed rate | E/D | 100% of E/D at D = 96, 144, 192 and 384 | same RTL | same | 100% of E/D | 100% of E/D |
+| request queue | 64 requests absorbed | 64 queued under a stall, then drained (`+test=backpressure`) | same RTL | same | same | same |
+| size | about 85,000 instances; E from 16 to 96 | E = 96: 70,795 synthesized cells, 101,173 routed instances | 101,182 | 71,835 synthesized cells, 97,160 routed instances | 70,967 synthesized cells, 101,321 routed instances | 72,500 synthesized cells, 100,508 routed instances |
+| hold buffers | (found in 1.0) | 16,078, 1,272.9 um2, 2.0 mW at TT | unchanged but 9 | 10,112, 780.5 um2, 1.2 mW at TT (`make hold-report`) | the late ECO's and 3 more | 14,227, 1,105.4 um2 (`make hold-report`) |
+| power | (no bound; low power: at most 225 mW) | 243.0 mW on the workload at TT (estimate) | | 260.5 mW (estimate) | 243.0 mW (estimate) | at most 225 mW (`goals`): 127.2 mW on the workload at TT (estimate) |
+| coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | same RTL | 100% and 99.3% | 100% of lines, 99.3% of branches of the patched RTL | 100% of lines, 99.3% of branches |
+| mutants | 85% overall, 70% in control | `mutants` passes; 18 of 20 in control (release 1.0 run) | same RTL | `mutants` passes; 30 of 30 overall, 18 of 20 in control | `mutants` passes: 30 of 30, 18 of 20 in control (none in the new logic in the default draw) | `mutants` passes: 29 of 30 overall, 18 of 20 in control |
+| equivalence | routed netlist equal to the RTL | `equiv` 6 of 6, `rtl` 7 of 7 (10 of 77,378 points on random runs); own check proves it | `equiv` 6 of 6, `rtl` 7 of 7; own check proves the ECO netlist equal to the RTL | `equiv` 6 of 6, `rtl` 7 of 7; own checks prove the synthesized and layout netlists equal to the RTL | `equiv` 6 of 6 and `rtl` 7 of 7 against the patched RTL; own checks prove the layout netlist equal to the patched RTL and its synthesis | `equiv` 6 of 6, `rtl` 7 of 7; own checks prove the synthesized and layout netlists equal to its RTL |
 
 ## What is closed and what is open
 
 Closed:
 
 - Specification (`doc/interface.rst`), plan with floorplan, clocking, power and sizing (`doc/plan.rst`), the review
-  table with 57 faults and their fixes (`doc/design_review.rst`), and the integration notes (`doc/integration.rst`).
+  table with 58 faults and their fixes (`doc/design_review.rst`), and the integration notes (`doc/integration.rst`).
 - Two Murphi models of the invalidation protocol pass (`make model`), and each of 24 broken copies fails.
 - RTL at E = 96 with all 39 macros behind wrappers. The request queue now absorbs 64 requests under a stalled
   completion port and drains before new requests are taken. The self-checking testbench passes all 12 runs, with
@@ -93,6 +100,13 @@ Closed:
   that RTL (`make eco2-faults`; `runs/eco2.rst`, review rows). Since release 1.2 it also checks reads beside
   configuration writes, a core reset at every edge around a read's take edge, writes to every read-only register
   and that a read takes no issue slot.
+- The low-power revision (`make lp`): the base's power broken down by kind and unit (`scripts/power_breakdown.py`,
+  `runs/lp.rst`) showed 135.9 of its 243.0 mW in the 43 memory clock pins, toggling on every edge while the lookup
+  banks act on 10% of the workload's cycles. Each memory clock pin is now behind a clock gate opened by the
+  memory's own enable or `test_mode` (define `ATS_MEMORY_CLOCK_GATES`, review row 58, an assertion in each
+  wrapper), placed where the base put the memory's clock buffer. The grade's entry search and hold repair of
+  missed ends with 12 ps on the fill and AXI4-Lite inputs came with it. It gave SIGNOFF PASS in run `signoff-lp`
+  (28 checks) at 127.2 mW, 47.7% under the base, and every own check passes on it.
 - Hand-off views of every configuration in both modes: the SDC and the Liberty views at SS, TT and FF of `func` and
   of `shift`.
 
@@ -113,6 +127,14 @@ Open:
   a write is bounded only by its data handshake, the same-edge order of a read and a write is open, no command
   write meets a count read, the reset sweep runs on an idle bus, and unaligned addresses other than 0x035 to 0x037
   are not tested. Other mutant draws (seed 12) fail the bar on survivors in the base logic.
+- The low-power revision: release 1.3 (a clean-checkout `make signoff SIGNOFF_ARGS=--release` of all five
+  configurations) has not been run, so it is signed off by its own whole run only. Mutant 11 of its draw survives
+  (`wen_in` stuck at 1 at a queue register file: with the write clock gated by the same enable it changes nothing
+  unless `test_mode` is high, which the bench never sets). Its hold at FF is +2.9 ps at sign-off. The clock tree's
+  insertion delay grew by 29 ps at SS and was not worked on, nor sizing or threshold-voltage recovery, and a scan
+  order that follows the clock leaves was not tried (14,227 hold buffers against the base's 16,078). The wrappers'
+  assertion catches an edge passed without the enable; a dropped enabled edge is caught only by the bench's data
+  checks.
 - The grade: the late ECO is not applied to it. 7,651 of its hold buffers sit on scan connections where hold truly
   misses the 6 ps margin at FF; a chain order that follows the clock arrival could remove more of them, and was not
   tried. The `+test=...` bench runs take their period from the design description, so the grade's bench runs at
@@ -129,16 +151,18 @@ configuration. `build/` may be a link to a cache folder, and make creates it oth
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: lock, design, bench, mutants and coverage through `signoff`, the flow at full size to the final layout, the flow check (router violations and slack against `signoff/pending`), `signoff run --early` on the placed layout, the floorplan and SLVT checks, the scan shift and capture and four-state reset simulations and equivalence; for the grade, lock, design and bench at 800 ps, its flow beside the base's, and its flow check, early sign-off, floorplan and SLVT checks and layout equivalence; for the injection-count revision, lock, design and bench on the patched copies, and the late ECO and the revision routed in the background after the base (with their clock comparisons, instance counts and pin checks) and scan shift through the revision's chains. CI routes all four configurations; it ends with a count of passed and failed checks |
+| `make test` | what CI runs: lock, design, bench, mutants and coverage through `signoff`, the flow at full size to the final layout, the flow check (router violations and slack against `signoff/pending`), `signoff run --early` on the placed layout, the floorplan and SLVT checks, the scan shift and capture and four-state reset simulations and equivalence; for the grade, lock, design and bench at 800 ps, its flow beside the base's, and its flow check, early sign-off, floorplan and SLVT checks and layout equivalence; for the injection-count revision, lock, design and bench on the patched copies, and the late ECO and the revision routed in the background after the base (with their clock comparisons, instance counts and pin checks) and scan shift through the revision's chains; for the low-power revision, lock, design and bench, its placement beside the base's flow, and `signoff run --early` and the floorplan check on that placement. CI routes the base, the late ECO, the grade and the injection-count revision; it places the low-power revision and does not route it. It ends with a count of passed and failed checks |
 | `make synth`, `make place`, `make route`, `make finish` | the base flow up to each stage, restarting from the first stage whose inputs' content changed |
 | `make eco` | the late ECO on the routed base, under `build/ats_eco`, with its clock comparison, instance count and pin check |
 | `make eco2` | the injection-count revision on the late ECO's routed layout, under `build/ats_eco2`: patched copies and their synthesis, the patch, its stages, the clock comparison, instance count, pin check and picture |
 | `make eco2-faults` | 13 faults written into copies of the revision's RTL, each through the revision's bench; the table goes to `build/ats_eco2/faults/faults.txt`, and a fault that the bench misses ends it with status 1 |
 | `make fast` | the 1.25 GHz grade from RTL to GDS, under `build/ats_fast` (the same as `make finish DESIGN=ats_fast`) |
-| `make handoff`, `make eco-handoff`, `make fast-handoff`, `make eco2-handoff` | GDS, LEF, netlist, SPEF at SS, TT and FF, and the SDC and Liberty at SS, TT and FF of both modes (`func` and `shift`), under each configuration's `handoff` folder |
-| `make checks`, `make fast-checks` | scan shift and capture, four-state reset and equivalence checks; for the grade also the flow, floorplan and SLVT checks |
-| `make clock-report`, `make hold-report` | the clock trees (insertion delay, levels, skew) and the hold buffers (count, area, chains, power) of a final layout; `DESIGN=ats_fast` for the grade |
-| `make signoff` | the four configurations and their views (the late ECO with the injection-count revision beside the grade), a whole `signoff run` of `signoff/ats.toml`, `signoff/ats_eco.toml`, `signoff/ats_fast.toml` and `signoff/ats_eco2.toml` one at a time, the own checks, both ECOs' equivalence, scan shift and clock-comparison fault copies; `SIGNOFF_ARGS` may add `--record` or `--release` |
+| `make lp` | the low-power revision from RTL to GDS, under `build/ats_lp` (the same as `make finish DESIGN=ats_lp`) |
+| `make handoff`, `make eco-handoff`, `make fast-handoff`, `make eco2-handoff`, `make lp-handoff` | GDS, LEF, netlist, SPEF at SS, TT and FF, and the SDC and Liberty at SS, TT and FF of both modes (`func` and `shift`), under each configuration's `handoff` folder |
+| `make checks`, `make fast-checks`, `make lp-checks` | scan shift and capture, four-state reset and equivalence checks; for the grade and the low-power revision also the flow, floorplan and SLVT checks |
+| `make clock-report`, `make hold-report` | the clock trees (insertion delay, levels, skew) and the hold buffers (count, area, chains, power) of a final layout; `DESIGN=ats_fast` for the grade, `DESIGN=ats_lp` for the low-power revision |
+| `make signoff` | the five configurations and their views (the late ECO with the injection-count revision beside the grade and the low-power revision), a whole `signoff run` of `signoff/ats.toml`, `signoff/ats_eco.toml`, `signoff/ats_fast.toml`, `signoff/ats_eco2.toml` and `signoff/ats_lp.toml` one at a time, the own checks, both ECOs' equivalence, scan shift and clock-comparison fault copies; `SIGNOFF_ARGS` may add `--record` or `--release` |
+| `scripts/power_breakdown.py RUN NETLIST` | a sign-off run's power by kind of cell, by unit and leakage by threshold voltage (the tables of `runs/lp.rst`) |
 | `make model` | the two Murphi models of the invalidation protocol (outside CI; Debian package `rumur`) |
 
 `THREADS` (4 by default, the count at which every recorded run was made) sets every tool's threads. Runs repeat
@@ -155,6 +179,9 @@ exactly at a fixed thread count.
   decided something.
 
 ## Release
+
+Release 1.3, which adds the low-power revision, is not yet marked: its clean-checkout release run of all five
+configurations has not been run.
 
 Release 1.2 is commit d61cab8 (record `runs/release.rst`). It adds the injection-count revision. `make signoff
 SIGNOFF_ARGS=--release` from a clean checkout of it rebuilt the base, the ECO and the grade byte for byte as in
