@@ -22,8 +22,8 @@ injection-count revision (`ats-eco2`, the late ECO with INJECT_COUNT at 0x034) g
 `signoff/ats_eco2.toml` in run `signoff-eco2` (commit 03f3bf3 records it); all four pass with the release bars in the
 clean-checkout run of release 1.2 under Release below. After the release its bench gained checks, and the whole
 sign-off run `signoff-eco2-b` on the same layout passes with them (30 checks, figures within 2% of the record).
-The low-power revision (`ats-lp`) gave SIGNOFF PASS for `signoff/ats_lp.toml` in run `signoff-lp` (the commit
-that adds `runs/lp.rst`'s lp-3 section records it) at 127.2 mW on the workload, against the goal of at most 225 mW and the base's 243.0 mW. Release 1.3,
+The low-power revision (`ats-lp`) gave SIGNOFF PASS for `signoff/ats_lp.toml` in run `signoff-lp` (commit 610d552
+records it) at 127.2 mW on the workload, against the goal of at most 225 mW and the base's 243.0 mW. Release 1.3,
 a clean-checkout release run of all five configurations, has not been run yet, so `ats-lp` is signed off by its
 whole run but not released.
 
