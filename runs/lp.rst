@@ -604,6 +604,16 @@ every chain in three settings of ``test_mode`` and reset, four-state reset, the 
 against synthesis, RTL against the layout, synthesis against the layout register by register; the memories
 as boxes at their pins), floorplan and SLVT checks: all pass.
 
+The released configurations and CI
+-----------------------------------
+
+``.ci/run`` on a clean checkout of commit 9302ae2 (the revision's RTL, flow and CI; later commits change
+documents and records only), with an empty home folder: 24 checks passed, 0 failed, in 2,007 s (33 min). Its
+clean builds of the base, the late ECO, the grade and the injection-count revision, made with this commit's
+``flow/cts.tcl`` and RTL, equal the released layouts byte for byte (``1_synth.v`` of the base and the grade,
+``6_final.def`` and ``6_final.v`` of all four, by SHA-256). The release run of all five configurations
+(release 1.3) has not been run.
+
 Before and after
 ----------------
 

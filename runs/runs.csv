@@ -42,3 +42,4 @@ signoff-lp-r2,bc94c9c (layout of lp-2; THREADS=4),96,sign-off slack electrical p
 lp-3,366ac7d (and 12 ps hold margin on fill and AXI4-Lite inputs; THREADS=4),96,final layout,+36.4,0,+4.5,,0,15904,100508,lp.rst
 signoff-lp,366ac7d (layout of lp-3; THREADS=4),96,whole sign-off --record (ats-lp; 127.2 mW),+37.6,0,+2.9,,0,15797,100508,lp.rst
 lp-checks,366ac7d (layout of lp-3; THREADS=4),96,own checks: flow scan shift and capture reset equivalence floorplan SLVT: all pass,,,,,,,,lp.rst
+ci-lp,9302ae2 (clean checkout; empty HOME; THREADS=4),96,.ci/run: 24 passed 0 failed in 2007 s; base ECO grade and injection-count layouts equal to the released ones by SHA-256,,,,,,,,lp.rst

@@ -181,7 +181,8 @@ exactly at a fixed thread count.
 ## Release
 
 Release 1.3, which adds the low-power revision, is not yet marked: its clean-checkout release run of all five
-configurations has not been run.
+configurations has not been run. CI's clean builds at commit 9302ae2, with the revision's RTL and flow, equal the
+four released layouts byte for byte (`runs/lp.rst`).
 
 Release 1.2 is commit d61cab8 (record `runs/release.rst`). It adds the injection-count revision. `make signoff
 SIGNOFF_ARGS=--release` from a clean checkout of it rebuilt the base, the ECO and the grade byte for byte as in
