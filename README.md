@@ -12,7 +12,7 @@ power on the workload.
 
 ![routed layout](runs/ats_layout.png)
 
-**Status: all four configurations pass their whole sign-off runs.** The base (340 ps budgets, `icpl_` on the west
+**Status: all five configurations pass their whole sign-off runs; four are released (1.2), the low-power revision is not yet.** The base (340 ps budgets, `icpl_` on the west
 edge) passed every check of `signoff/ats.toml` in run `signoff-base`, and the ECO (425 ps budgets, `icpl_` on the
 south edge) gave SIGNOFF PASS for `signoff/ats_eco.toml` in run `signoff-eco`; both also pass with the release bars
 of release 1.0. The 1.25 GHz grade (800 ps, the base's interface) gave SIGNOFF PASS for `signoff/ats_fast.toml` in
