@@ -700,6 +700,12 @@ Weaknesses found:
   write clock gated by the same enable the memory sees an edge only when ``wen_in`` is high, so in the functional
   mode the mutant changes nothing; with ``test_mode`` high the gate is open and the mutant writes on every edge,
   which the bench, run with ``test_mode`` low, does not reach. The bar passes (29 of 30); the survivor is listed.
+  A probe looked for a better test: the locked bench under a two-line wrapper that forces ``test_mode`` high (the
+  simulator, RTL with both of the revision's defines, not committed). The revision without any mutant already
+  fails it: the ``backpressure`` run with 2 model and 10 bench errors, the ``workload`` run with 50 and 6. The
+  first errors are the reset checks, since ``test_mode`` takes the resets past their synchronizers, and later
+  ones are lost and reordered completions, as expected with every clock gate held open. Test mode is no
+  functional mode, so a functional bench there cannot be the better test, and the mutant stays a survivor.
 - The wrappers' assertion checks only that the gate passes no edge without the enable; a dropped enabled edge is
   caught by the bench's checks of the data, not by an assertion of its own.
 - The workload's memory activity decides the figure: a workload that kept every bank enabled would give back
