@@ -611,8 +611,9 @@ The released configurations and CI
 documents and records only), with an empty home folder: 24 checks passed, 0 failed, in 2,007 s (33 min). Its
 clean builds of the base, the late ECO, the grade and the injection-count revision, made with this commit's
 ``flow/cts.tcl`` and RTL, equal the released layouts byte for byte (``1_synth.v`` of the base and the grade,
-``6_final.def`` and ``6_final.v`` of all four, by SHA-256). The release run of all five configurations
-(release 1.3) has not been run.
+``6_final.def`` and ``6_final.v`` of all four, by SHA-256). Release 1.3 (commit 5d6c641), the release run of all
+five configurations, gave SIGNOFF PASS with the release bars for the revision and rebuilt its layout byte for byte
+(``runs/release.rst``).
 
 Before and after
 ----------------

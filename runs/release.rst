@@ -1,3 +1,42 @@
+Release 1.3
+===========
+
+Release 1.3 is commit 5d6c641. It adds the low-power revision ``ats-lp``. From a clean checkout of that commit,
+with an empty build folder, ``make signoff SIGNOFF_ARGS=--release`` (THREADS=4) routed the base, then built the
+late ECO with the injection-count revision on top of it beside the 1.25 GHz grade, the low-power revision and the
+base's views, ran the sign-off command with the release bars on all five configurations one at a time, and then
+the own checks. It ran from 23:34 to 05:07 the next morning (UTC) and ended with exit status 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS ats: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ats-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ats-fast: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ats-eco2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ats-lp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   sign-off exit status: base 0, ECO 0, 1.25 GHz grade 0, injection count 0, low power 0
+
+The checkout stood in a folder with no locked copies beside it, so this run's ``lock`` check had nothing to
+compare and was not applicable (in release 1.2 it passed, which is why each count is one lower). The command
+refuses ``--only`` with the release bars; ``signoff run CONFIG --only lock`` without them, on a checkout of the
+same commit beside the locked copies, passed for all five configurations (run ``lock13`` in ``runs/runs.csv``). The next release
+run should start from a checkout beside the locked copies.
+
+Every ``record`` check passed, so each configuration's figures lie within 2% of ``runs/signoff.csv``. Clean builds
+made beside this run on the same machine, at 4 threads, give the comparison of layouts by SHA-256: the base, the
+late ECO, the grade and the injection-count revision equal a clean build of commit d61cab8 (release 1.2) byte for
+byte (``1_synth.v`` of the base, the grade and the revision, ``6_final.def`` and ``6_final.v`` of all four), and
+the low-power revision's ``1_synth.v``, ``6_final.def`` and ``6_final.v`` equal a clean build of commit 366ac7d,
+the layout of run ``signoff-lp`` (no flow input, RTL or constraint changed between the two commits).
+
+The hand-off pin checks of all five passed ahead of the sign-off runs. The own checks that follow passed on every
+configuration: scan shift and capture, four-state reset, equivalence of the synthesized and layout netlists (for the
+injection-count revision, against the patched RTL), floorplan and SLVT on the base, the grade and the low-power
+revision, the flow checks of the grade and the low-power revision, and both ECOs' equivalence, scan shift, instance
+counts and clock comparisons, whose copies with one clock buffer moved each gave their one expected difference. The
+low-power revision's figures at the release: 127.18 mW on the workload at TT, setup +37.6 ps at SS, hold +2.9 ps at
+FF.
+
 Release 1.2
 ===========
 

@@ -43,3 +43,11 @@ lp-3,366ac7d (and 12 ps hold margin on fill and AXI4-Lite inputs; THREADS=4),96,
 signoff-lp,366ac7d (layout of lp-3; THREADS=4),96,whole sign-off --record (ats-lp; 127.2 mW),+37.6,0,+2.9,,0,15797,100508,lp.rst
 lp-checks,366ac7d (layout of lp-3; THREADS=4),96,own checks: flow scan shift and capture reset equivalence floorplan SLVT: all pass,,,,,,,,lp.rst
 ci-lp,9302ae2 (clean checkout; empty HOME; THREADS=4),96,.ci/run: 24 passed 0 failed in 2007 s; base ECO grade and injection-count layouts equal to the released ones by SHA-256,,,,,,,,lp.rst
+refbuild-12,d61cab8 (clean build beside release 1.3; THREADS=4),96,base ECO grade and injection-count layouts: 1_synth.v 6_final.def 6_final.v equal to release 1.3's by SHA-256,,,,,,,,release.rst
+refbuild-lp,366ac7d (clean build beside release 1.3; THREADS=4),96,low-power layout: 1_synth.v 6_final.def 6_final.v equal to release 1.3's by SHA-256,,,,,,,,release.rst
+lock13,5d6c641 (checkout beside the locked copies),96,signoff --only lock on all five configurations: pass,,,,,,,,release.rst
+release13-base,5d6c641 (THREADS=4),96,whole sign-off --release,+9.1,0,+5.7,,0,16029,101173,release.rst
+release13-eco,5d6c641 (THREADS=4),96,whole sign-off --release (ECO),+13.7,0,+5.7,,0,16030,101182,release.rst
+release13-fast,5d6c641 (THREADS=4),96,whole sign-off --release (grade),+40.4,0,+3.2,,0,15695,97160,release.rst
+release13-eco2,5d6c641 (THREADS=4),96,whole sign-off --release (ats-eco2),+13.7,0,+5.7,,0,15942,101321,release.rst
+release13-lp,5d6c641 (THREADS=4),96,whole sign-off --release (ats-lp),+37.6,0,+2.9,,0,15797,100508,release.rst

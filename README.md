@@ -12,7 +12,7 @@ power on the workload.
 
 ![routed layout](runs/ats_layout.png)
 
-**Status: all five configurations pass their whole sign-off runs; four are released (1.2), the low-power revision is not yet.** The base (340 ps budgets, `icpl_` on the west
+**Status: all five configurations pass their whole sign-off runs and are released (1.3).** The base (340 ps budgets, `icpl_` on the west
 edge) passed every check of `signoff/ats.toml` in run `signoff-base`, and the ECO (425 ps budgets, `icpl_` on the
 south edge) gave SIGNOFF PASS for `signoff/ats_eco.toml` in run `signoff-eco`; both also pass with the release bars
 of release 1.0. The 1.25 GHz grade (800 ps, the base's interface) gave SIGNOFF PASS for `signoff/ats_fast.toml` in
@@ -23,9 +23,8 @@ injection-count revision (`ats-eco2`, the late ECO with INJECT_COUNT at 0x034) g
 clean-checkout run of release 1.2 under Release below. After the release its bench gained checks, and the whole
 sign-off run `signoff-eco2-b` on the same layout passes with them (30 checks, figures within 2% of the record).
 The low-power revision (`ats-lp`) gave SIGNOFF PASS for `signoff/ats_lp.toml` in run `signoff-lp` (commit 610d552
-records it) at 127.2 mW on the workload, against the goal of at most 225 mW and the base's 243.0 mW. Release 1.3,
-a clean-checkout release run of all five configurations, has not been run yet, so `ats-lp` is signed off by its
-whole run but not released.
+records it) at 127.2 mW on the workload, against the goal of at most 225 mW and the base's 243.0 mW. All five
+pass with the release bars in the clean-checkout run of release 1.3 under Release below.
 
 ## Targets and results
 
@@ -127,10 +126,10 @@ Open:
   a write is bounded only by its data handshake, the same-edge order of a read and a write is open, no command
   write meets a count read, the reset sweep runs on an idle bus, and unaligned addresses other than 0x035 to 0x037
   are not tested. Other mutant draws (seed 12) fail the bar on survivors in the base logic.
-- The low-power revision: release 1.3 (a clean-checkout `make signoff SIGNOFF_ARGS=--release` of all five
-  configurations) has not been run, so it is signed off by its own whole run only. Mutant 11 of its draw survives
-  (`wen_in` stuck at 1 at a queue register file: with the write clock gated by the same enable it changes nothing
-  unless `test_mode` is high, which the bench never sets). Its hold at FF is +2.9 ps at sign-off. The clock tree's
+- The low-power revision: mutant 11 of its draw survives (`wen_in` stuck at 1 at a queue register file: with the
+  write clock gated by the same enable it changes nothing unless `test_mode` is high, which the bench never sets;
+  with `test_mode` forced high the revision fails the bench even without a mutant, so test mode gives no better
+  test, `runs/lp.rst`). Its hold at FF is +2.9 ps at sign-off. The clock tree's
   insertion delay grew by 29 ps at SS and was not worked on, nor sizing or threshold-voltage recovery, and a scan
   order that follows the clock leaves was not tried (14,227 hold buffers against the base's 16,078). The wrappers'
   assertion catches an edge passed without the enable; a dropped enabled edge is caught only by the bench's data
@@ -180,9 +179,14 @@ exactly at a fixed thread count.
 
 ## Release
 
-Release 1.3, which adds the low-power revision, is not yet marked: its clean-checkout release run of all five
-configurations has not been run. CI's clean builds at commit 9302ae2, with the revision's RTL and flow, equal the
-four released layouts byte for byte (`runs/lp.rst`).
+Release 1.3 is commit 5d6c641 (record `runs/release.rst`). It adds the low-power revision. `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of it gave SIGNOFF PASS with the release bars for `ats` (28 checks),
+`ats-eco` (29), `ats-fast` (28), `ats-eco2` (29) and `ats-lp` (28), each within 2% of `runs/signoff.csv`; the own
+checks passed on all five, and `make signoff` ended with exit status 0. The checkout had no locked copies beside
+it, so the sign-off command's `lock` check was not applicable in that run (hence one check fewer than in release
+1.2); the same commit's `lock` check, run on its own beside the locked copies, passed for all five. Clean builds of
+release 1.2 (commit d61cab8) and of the low-power revision's signed-off layout (commit 366ac7d) made beside the run
+equal its layouts byte for byte. All five configurations are signed off.
 
 Release 1.2 is commit d61cab8 (record `runs/release.rst`). It adds the injection-count revision. `make signoff
 SIGNOFF_ARGS=--release` from a clean checkout of it rebuilt the base, the ECO and the grade byte for byte as in
