@@ -30,6 +30,18 @@ RTL_DEFINES = ATS_MEMORY_CLOCK_GATES ATS_ALLOC_TREE
 FLOW_SETTINGS = flow/lp.tcl
 FLOORPLAN_REVISION = base
 endif
+# THE COMPACT REVISION
+# DESIGN=ats_compact builds the low-power revision's RTL (both defines) at the base's constraints on an outline of
+# its own, with spare cells, in build/ats_compact; its flow settings (floorplan figures, spare cells, placement
+# density and the low-power revision's clock and hold settings) come after flow/config.tcl's.
+ifeq ($(DESIGN),ats_compact)
+DESIGN_JSON = design_compact.json
+RTL_DEFINES = ATS_MEMORY_CLOCK_GATES ATS_ALLOC_TREE
+FLOW_SETTINGS = flow/compact.tcl
+FLOORPLAN_REVISION = compact
+SCAN_CHAIN_REPORT = $(BUILD_DIR)/reports/4_1_scan_chains.rpt
+ROUTE_FIX = 1
+endif
 # THE INJECTION-COUNT REVISION
 # DESIGN=ats_eco2 synthesizes the patched copies of the RTL (eco/eco2.mk) in build/ats_eco2, with the base's
 # synthesis settings, as the reference of the functional ECO and the source of its new logic.
@@ -115,12 +127,12 @@ $(BUILD_DIR)/3_1_global_place.odb: $(STAMPS)/3_1_global_place.sum
 	$(call layout,flow/global_place.tcl,3_1_global_place)
 
 $(eval $(call content_sum,3_2_scan_stitch,$(BUILD_DIR)/3_1_global_place.odb $(SETUP) $(CONSTRAINTS) \
-    flow/scan_stitch.tcl,$(BUILD_DIR)/3_1_global_place.odb,$(LAYOUT_ENV)))
+    flow/scan_stitch.tcl flow/spare_cells.tcl,$(BUILD_DIR)/3_1_global_place.odb,$(LAYOUT_ENV)))
 $(BUILD_DIR)/3_2_scan_stitch.odb: $(STAMPS)/3_2_scan_stitch.sum
 	$(call layout,flow/scan_stitch.tcl,3_2_scan_stitch)
 
 $(eval $(call content_sum,3_3_resize,$(BUILD_DIR)/3_2_scan_stitch.odb $(SETUP) $(CONSTRAINTS) \
-    flow/resize.tcl,$(BUILD_DIR)/3_2_scan_stitch.odb,$(LAYOUT_ENV)))
+    flow/resize.tcl flow/port_buffer_places.tcl,$(BUILD_DIR)/3_2_scan_stitch.odb,$(LAYOUT_ENV)))
 $(BUILD_DIR)/3_3_resize.odb: $(STAMPS)/3_3_resize.sum
 	$(call layout,flow/resize.tcl,3_3_resize)
 
@@ -147,7 +159,8 @@ $(BUILD_DIR)/3_place.png: $(STAMPS)/3_place_image.sum
 # CLOCK TREE
 # 4_1 builds the trees and hangs the memories on them; 4_2 reads the constraints on the tree and repairs
 # setup and hold in both modes at both corners.
-$(eval $(call content_sum,4_1_cts,$(BUILD_DIR)/3_place.odb $(SETUP) $(MODES) flow/test_controls.tcl flow/cts.tcl,$(BUILD_DIR)/3_place.odb,$(LAYOUT_ENV),ROUTING))
+$(eval $(call content_sum,4_1_cts,$(BUILD_DIR)/3_place.odb $(SETUP) $(MODES) flow/test_controls.tcl flow/cts.tcl \
+    flow/scan_leaf_order.tcl flow/scan_check.tcl,$(BUILD_DIR)/3_place.odb,$(LAYOUT_ENV),ROUTING))
 $(BUILD_DIR)/4_1_cts.odb: $(STAMPS)/4_1_cts.sum
 	$(call layout,flow/cts.tcl,4_1_cts)
 
@@ -171,7 +184,18 @@ $(eval $(call content_sum,5_2_route,$(BUILD_DIR)/5_1_global_route.odb $(SETUP) $
 $(BUILD_DIR)/5_2_route.odb: $(STAMPS)/5_2_route.sum
 	$(call layout,flow/route.tcl,5_2_route)
 
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_2_route.odb
+# A revision that sets ROUTE_FIX takes the violations that detailed routing left out by a fix stage on the
+# routed database (flow/route_fix.tcl).
+ifeq ($(ROUTE_FIX),1)
+$(eval $(call content_sum,5_3_route_fix,$(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/reports/5_2_route.drc.rpt $(SETUP) \
+    $(MODES) flow/timing.tcl flow/test_controls.tcl flow/route_fix.tcl,$(BUILD_DIR)/5_2_route.odb,$(LAYOUT_ENV),HAND-OFF))
+$(BUILD_DIR)/5_3_route_fix.odb: $(STAMPS)/5_3_route_fix.sum
+	$(call layout,flow/route_fix.tcl,5_3_route_fix)
+ROUTE_LAST = $(BUILD_DIR)/5_3_route_fix.odb
+else
+ROUTE_LAST = $(BUILD_DIR)/5_2_route.odb
+endif
+$(BUILD_DIR)/5_route.odb: $(ROUTE_LAST)
 	cp $(<:.odb=.def) $(@:.odb=.def)
 	cp $< $@
 
@@ -298,7 +322,7 @@ model-broken:
 FLOORPLAN_REVISION ?= base
 floorplan-check: $(BUILD_DIR)/3_place.def
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py $< \
-	  --settings flow/config.tcl --revision $(FLOORPLAN_REVISION)
+	  --settings flow/config.tcl $(addprefix --settings ,$(FLOW_SETTINGS)) --revision $(FLOORPLAN_REVISION)
 
 vt-check: $(BUILD_DIR)/6_final.def
 	$(PYTHON) scripts/check_vt.py $<
@@ -330,6 +354,41 @@ lp-handoff:
 	$(MAKE) DESIGN=ats_lp handoff THREADS=$(THREADS)
 lp-checks:
 	$(MAKE) DESIGN=ats_lp flow-check checks floorplan-check vt-check THREADS=$(THREADS)
+
+# THE COMPACT REVISION'S TARGETS
+# The compact revision in its own make, under build/ats_compact.
+COMPACT_DIR = build/ats_compact
+.PHONY: compact compact-handoff compact-checks compact-spares
+compact:
+	$(MAKE) DESIGN=ats_compact finish THREADS=$(THREADS)
+compact-handoff:
+	$(MAKE) DESIGN=ats_compact handoff THREADS=$(THREADS)
+compact-checks:
+	$(MAKE) DESIGN=ats_compact flow-check checks floorplan-check vt-check THREADS=$(THREADS)
+# The floorplan check is seen to fail on the placement with one group of spare cells removed, on that item alone.
+COMPACT_FAULT = $(COMPACT_DIR)/fault/3_place_without_spare_g050.def
+.PHONY: compact-spare-fault
+compact-spare-fault:
+	@test -s $(COMPACT_DIR)/3_place.def || { echo "no placement of the compact revision: make DESIGN=ats_compact place"; exit 1; }
+	@mkdir -p $(dir $(COMPACT_FAULT))
+	$(PYTHON) scripts/drop_spare_group.py $(COMPACT_DIR)/3_place.def $(COMPACT_FAULT) --group spare_g050_
+	@QT_QPA_PLATFORM=offscreen $(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py $(COMPACT_FAULT) \
+	  --settings flow/config.tcl --settings flow/compact.tcl --revision compact > $(COMPACT_FAULT:.def=.log) 2>&1; \
+	  status=$$?; grep -E '^(FAIL|check_floorplan)' $(COMPACT_FAULT:.def=.log); \
+	  test $$status = 1 && test "$$(grep -c '^FAIL' $(COMPACT_FAULT:.def=.log))" = 1 && grep -q '^FAIL spares: ' $(COMPACT_FAULT:.def=.log) \
+	  && echo "compact-spare-fault: the check fails on the spare cells alone, as it must"
+
+# The committed table of the spare cells, written from the routed layout
+compact-spares: $(COMPACT_DIR)/6_final.def
+	$(PYTHON) scripts/spare_table.py $< --settings flow/compact.tcl --out doc/spare_cells.csv
+
+# The routed layout's picture for the records, 900 pixels across: runs/<design>_layout.png
+.PHONY: picture
+picture: $(BUILD_DIR)/6_final.def
+	@echo "$(OPENROAD) flow/image.tcl > $(BUILD_DIR)/logs/picture.log"
+	@IMAGE_DEF=$< IMAGE_FILE=runs/$(DESIGN)_layout.png IMAGE_WIDTH=900 $(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -threads $(THREADS) -no_splash -exit -log $(BUILD_DIR)/logs/picture.log flow/image.tcl > /dev/null \
+	  || { tail -20 $(BUILD_DIR)/logs/picture.log; exit 1; }
 
 # The five configurations are built and judged, one sign-off run at a time; SIGNOFF_ARGS may add --record or
 # --release. Once the base is routed, the late ECO with the injection-count revision on top of it, the grade and

@@ -255,6 +255,13 @@ puts "trunk nets on $clock_ndr_name: $trunks"
 # still move it within the skew limit.
 rebalance_clock_tree $cts_max_skew
 
+# SCAN ORDER
+# A revision that sets scan_leaf_order stitches each chain again in the order of the clock leaves, now that
+# they exist (flow/scan_leaf_order.tcl).
+if {[info exists scan_leaf_order] && $scan_leaf_order} {
+  source flow/scan_leaf_order.tcl
+}
+
 # LEGALIZATION
 detailed_placement
 check_placement -verbose

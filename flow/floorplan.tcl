@@ -22,6 +22,16 @@ set aspect_ratio 1.6
 set core_margin 2.16    ;# core to die, room for the pins
 set x_step 0.432        ;# sites (0.054), M3 (0.036) and M5 (0.048) tracks meet
 set y_step 2.16         ;# rows (0.27) and M4 tracks (0.048) meet
+set channel_min 4.0     ;# um between the banks of a facing pair (KEEP-OUTS)
+
+# A revision with an outline of its own (the compact revision) gives these
+# figures as floorplan_<name> in its flow settings; the margin may then differ
+# between the west and east edges (x) and the north and south edges (y).
+foreach name {cell_area utilization aspect_ratio core_margin channel_min} {
+  if {[info exists ::floorplan_$name]} { set $name [set ::floorplan_$name] }
+}
+set core_margin_x [expr {[info exists ::floorplan_core_margin_x] ? $::floorplan_core_margin_x : $core_margin}]
+set core_margin_y [expr {[info exists ::floorplan_core_margin_y] ? $::floorplan_core_margin_y : $core_margin}]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -86,7 +96,6 @@ foreach inst $regfiles {
 # stand a channel's width from the tables' pins, backs to them. A soft
 # blockage covers each channel and its open end, so that global placement
 # leaves the fan-out free, while repair and hold buffers may still go there.
-set channel_min 4.0
 set pin_halo 2.16
 set edge_halo 0.54
 set mouth_depth 4.32
@@ -124,13 +133,13 @@ if {$band_height < 14.0 || $strip_width < $regfile_width + $channel + $pin_halo 
 puts [format "floorplan: core %.3f x %.3f um, band %.2f um, west strip %.3f um, channel %.3f um" \
   $core_width $core_height $band_height $strip_width $channel]
 
-set core_lx $core_margin
-set core_ly $core_margin
+set core_lx $core_margin_x
+set core_ly $core_margin_y
 set core_ux [expr {$core_lx + $core_width}]
 set core_uy [expr {$core_ly + $core_height}]
 set site_name [[[$db findMaster TAPCELL_ASAP7_75t_R] getSite] getName]
 initialize_floorplan -site $site_name \
-  -die_area [list 0 0 [expr {$core_ux + $core_margin}] [expr {$core_uy + $core_margin}]] \
+  -die_area [list 0 0 [expr {$core_ux + $core_margin_x}] [expr {$core_uy + $core_margin_y}]] \
   -core_area [list $core_lx $core_ly $core_ux $core_uy]
 
 # TRACKS

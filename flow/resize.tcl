@@ -5,6 +5,9 @@ source flow/setup.tcl
 keep_port_buffers
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+if {[info exists north_port_buffers_in_band] && $north_port_buffers_in_band} {
+  source flow/port_buffer_places.tcl
+}
 
 # DESIGN RULES
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct

@@ -32,13 +32,16 @@ proc next_link {net} {
 }
 
 set block [ord::get_db_block]
-set file [open $build/3_2_scan_chains.txt]
+# The stitch's list and the report default to the placement's; a stage that stitches again names its own.
+if {![info exists scan_chain_list]} { set scan_chain_list $build/3_2_scan_chains.txt }
+if {![info exists scan_chain_report]} { set scan_chain_report $build/reports/3_4_scan_chains.rpt }
+set file [open $scan_chain_list]
 foreach line [split [string trim [read $file]] \n] {
   regexp {^(\d+) (.*)$} $line -> chain name
   dict lappend stitched $chain $name
 }
 close $file
-set report [open $build/reports/3_4_scan_chains.rpt w]
+set report [open $scan_chain_report w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set flops {}

@@ -292,5 +292,10 @@ foreach port {scan_en test_mode} {
 }
 close $report
 
+# A revision with spare cells adds them here, once the chains are stitched without them.
+if {[info exists spare_prefix]} {
+  source flow/spare_cells.tcl
+}
+
 global_connect
 save_stage 3_2_scan_stitch

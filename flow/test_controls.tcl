@@ -33,8 +33,10 @@ proc check_control {port cells pin} {
       }
     }
   }
+  # Spare cells (a revision's spare_prefix) have every input tied and are on no control.
   set total 0
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[info exists ::spare_prefix] && [string match ${::spare_prefix}* [$inst getName]]} continue
     if {[string match $cells [[$inst getMaster] getName]]} { incr total }
   }
   if {$reached != $total} {

@@ -24,6 +24,12 @@ PIN_EDGES = {
         (r"^(fill_|axi_)|^(clk|cfg_clk|rst_n|cfg_rst_n)$", "north"),
         (r"^scan_|^test_mode$", "east"),
     ],
+    # The compact revision keeps the base's pin edges and order on its own outline.
+    "compact": [
+        (r"^(treq|tcpl|ireq|icpl)_", "west"),
+        (r"^(fill_|axi_)|^(clk|cfg_clk|rst_n|cfg_rst_n)$", "north"),
+        (r"^scan_|^test_mode$", "east"),
+    ],
     "eco": [
         (r"^(treq|tcpl|ireq)_", "west"),
         (r"^icpl_", "south"),
@@ -102,6 +108,17 @@ def read_settings(paths):
         raise Missing("no signal layer setting (MAX_ROUTING_LAYER, set_routing_layers -signal, "
                       "set ..signal_layers) in " + ", ".join(paths))
     return found
+
+
+def read_values(paths):
+    # Plain Tcl settings: set NAME VALUE or set NAME {LIST}, the later file's value winning.
+    values = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
+            values[match.group(1)] = match.group(2).strip("{}").split()
+    return values
 
 
 def read_layout(args):
@@ -195,7 +212,12 @@ def bank_rows(banks, core):
     return north, south
 
 
-def check_pairs(banks, tables, regfiles, core):
+def check_pairs(banks, tables, regfiles, core, track):
+    # A macro is flush with a core edge when it stands less than one M4 track from it: its pins go on the
+    # tracks, so with an edge off the track grid the macro moves inward by up to one pitch.
+    def flush(a, b):
+        return abs(a - b) < track
+
     north, south = bank_rows(banks, core)
     bad = []
     channels = []
@@ -214,9 +236,9 @@ def check_pairs(banks, tables, regfiles, core):
                 bad.append(f"{label} pair {k // 2} has no channel")
             if k + 2 < 16 and row[k + 2].getBBox().xMin() != east.getBBox().xMax():
                 bad.append(f"{label} pairs {k // 2} and {k // 2 + 1} do not abut")
-        if label == "north" and any(b.getBBox().yMax() != core[3] for b in row):
+        if label == "north" and any(not flush(b.getBBox().yMax(), core[3]) for b in row):
             bad.append("north row not flush with the core's top")
-        if label == "south" and any(b.getBBox().yMin() != core[1] for b in row):
+        if label == "south" and any(not flush(b.getBBox().yMin(), core[1]) for b in row):
             bad.append("south row not flush with the core's bottom")
         if row[-1].getBBox().xMax() != core[2]:
             bad.append(f"{label} row not flush with the core's east edge")
@@ -247,9 +269,9 @@ def check_pairs(banks, tables, regfiles, core):
         # Stacked macros stand a small gap apart (at most 1.08 um), so that their common edge keeps M4 spacing.
         gap_max = 1.08 * schedule[0].getBlock().getDbUnitsPerMicron()
         gap = schedule[0].getBBox().yMin() - schedule[1].getBBox().yMax()
-        if schedule[0].getBBox().yMax() != core[3] or not 0 <= gap <= gap_max:
+        if not flush(schedule[0].getBBox().yMax(), core[3]) or not 0 <= gap <= gap_max:
             bad.append("schedule halves are not stacked from the core's top")
-        if context[0].getBBox().yMin() != core[1]:
+        if not flush(context[0].getBBox().yMin(), core[1]):
             bad.append("context table not flush with the core's bottom")
         for label, row, group in (("north", north, schedule), ("south", south, context)):
             if row and any(t.getBBox().xMax() > row[0].getBBox().xMin() or t.getBBox().yMin() < row[0].getBBox().yMin() - gap_max
@@ -404,7 +426,7 @@ def check_pins(tech, block, die, top_layer, revision, strip_edge):
 
     # icpl_ from the south-west corner outwards: north along the west edge in
     # the base, east along the south edge after the ECO.
-    edge = "west" if revision == "base" else "south"
+    edge = "south" if revision == "eco" else "west"
     axis = 1 if edge == "west" else 0
     icpl = sorted(((box[axis] + box[axis + 2]) / 2, name, layer) for name, box, layer in sides[edge]
                   if name.startswith("icpl_"))
@@ -417,7 +439,7 @@ def check_pins(tech, block, die, top_layer, revision, strip_edge):
     others = [box for name, box, _ in sides[edge] if not name.startswith("icpl_")]
     if icpl and others and icpl[-1][0] > min((box[axis] + box[axis + 2]) / 2 for box in others):
         bad.append(f"icpl_ pins are not at the {'south' if edge == 'west' else 'west'} end of the {edge} edge")
-    if revision == "base":
+    if revision != "eco":
         if sides["south"]:
             bad.append(f"{len(sides['south'])} pins on the south edge, which is empty in the base")
         where = "icpl_ at the south end of the west edge"
@@ -598,7 +620,8 @@ def check_scan(block, expected, max_length):
         lengths.append(len(chain))
         if len(chain) > max_length:
             bad.append(f"chain from {name} holds {len(chain)} flops")
-    flops = [i for i in block.getInsts() if i.findITerm("CLK") is not None and i.findITerm("SI") is not None]
+    flops = [i for i in block.getInsts() if i.findITerm("CLK") is not None and i.findITerm("SI") is not None
+             and not i.getName().startswith("spare_")]
     off = len(flops) - len(on_chain)
     text = (f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops (at most {max_length}), "
             f"one clock each ({', '.join(sorted(map(str, domains)))})" if lengths else "no chain traced")
@@ -609,20 +632,138 @@ def check_scan(block, expected, max_length):
         note("scan", f"{off} scan flops on no chain")
 
 
+# SPARE CELLS
+
+def check_spares(block, values, soft, strip_edge, bank_edge, band):
+    prefix = values.get("spare_prefix", [None])[0]
+    if prefix is None:
+        spares = [i.getName() for i in block.getInsts() if i.getName().startswith("spare_")]
+        report(not spares, "spares", f"{len(spares)} cells named spare_ in a revision without spare cells"
+               if spares else "none in this revision's settings, none in the layout")
+        return
+    for key in ("spare_groups", "spare_group_cells", "spare_tie_cell"):
+        if key not in values:
+            raise Missing(f"the settings name spare_prefix but not {key}")
+    expected = int(values["spare_groups"][0])
+    masters = sorted(values["spare_group_cells"] + values["spare_tie_cell"])
+    dbu = block.getDbUnitsPerMicron()
+    groups = {}
+    bad = []
+    for inst in block.getInsts():
+        name = inst.getName()
+        if not name.startswith(prefix):
+            continue
+        match = re.match(re.escape(prefix) + r"g(\d+)_", name)
+        if not match:
+            bad.append(f"{name} has the prefix but no group")
+            continue
+        groups.setdefault(int(match.group(1)), []).append(inst)
+    centres = []
+    for number, insts in sorted(groups.items()):
+        found = sorted(i.getMaster().getName() for i in insts)
+        if found != masters:
+            bad.append(f"group {number} holds {len(found)} cells, not the {len(masters)} of the settings")
+            continue
+        ties = [i for i in insts if i.getMaster().getName() in values["spare_tie_cell"]]
+        tie_nets = [t.getNet() for t in ties[0].getITerms() if t.isOutputSignal() and t.getNet() is not None]
+        if len(tie_nets) != 1:
+            bad.append(f"group {number}: its tie cell drives no net")
+            continue
+        tie_net = tie_nets[0]
+        for inst in insts:
+            if inst in ties:
+                continue
+            if inst.getPlacementStatus() in ("NONE", "UNPLACED"):
+                bad.append(f"{inst.getName()} is not placed")
+            for iterm in inst.getITerms():
+                if iterm.getSigType() not in ("SIGNAL", "CLOCK"):
+                    continue
+                net = iterm.getNet()
+                if iterm.isInputSignal() and (net is None or net.getName() != tie_net.getName()):
+                    bad.append(f"{inst.getName()}/{iterm.getMTerm().getName()} is not on the group's tie cell")
+                if iterm.isOutputSignal() and net is not None and (len(net.getITerms()) > 1 or net.getBTerms()):
+                    bad.append(f"{inst.getName()}/{iterm.getMTerm().getName()} drives a load")
+        others = [i for i in tie_net.getITerms() if not i.getInst().getName().startswith(f"{prefix}g{number:03d}_")]
+        if others:
+            bad.append(f"group {number}'s tie net reaches {others[0].getInst().getName()}")
+        boxes = [i.getBBox() for i in insts]
+        centres.append(((min(b.xMin() for b in boxes) + max(b.xMax() for b in boxes)) / 2,
+                        (min(b.yMin() for b in boxes) + max(b.yMax() for b in boxes)) / 2))
+    if len(groups) != expected:
+        bad.append(f"{len(groups)} groups, {expected} expected")
+
+    # Spread: every placeable site of the band and the west strip lies within 1.5 grid pitches of a
+    # group's centre (the farthest point of a full square grid lies 0.71 pitches from the nearest grid
+    # point, but grid points that fall in a halo or a channel are dropped, so rows beside a macro lie
+    # further), and each region holds groups in proportion to its rows, within 30%. The pitch is the
+    # square root of the sampled rows' area over the groups expected.
+    halos = []
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            box, halo = box_of(inst.getBBox()), inst.getHalo()
+            grow = (halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()) if halo is not None else (0, 0, 0, 0)
+            halos.append((box[0] - grow[0], box[1] - grow[1], box[2] + grow[2], box[3] + grow[3]))
+    step = 2 * dbu
+    samples = {"band": [], "west strip": []}
+    row_height = None
+    for row in block.getRows():
+        box = box_of(row.getBBox())
+        row_height = box[3] - box[1]
+        y = (box[1] + box[3]) // 2
+        for x in range(box[0] + step // 2, box[2], step):
+            point = (x, y)
+            if any(inside(point, zone) for zone in soft + halos):
+                continue
+            if x < strip_edge:
+                samples["west strip"].append(point)
+            elif band[1] <= y < band[3] or x < bank_edge:
+                samples["band"].append(point)
+    total = sum(len(v) for v in samples.values())
+    if not centres or not total:
+        bad.append("no group or no placeable rows to judge the spread")
+    else:
+        pitch = ((total * step * row_height) / expected) ** 0.5
+        worst, where = 0.0, None
+        held_by = {}
+        for region, points in samples.items():
+            for point in points:
+                near = min((point[0] - c[0]) ** 2 + (point[1] - c[1]) ** 2 for c in centres) ** 0.5
+                if near > worst:
+                    worst, where = near, (region, point)
+            held = sum(1 for c in centres if (c[0] < strip_edge) == (region == "west strip"))
+            held_by[region] = held
+            share = held / len(centres)
+            area_share = len(points) / total
+            if abs(share - area_share) > 0.3 * area_share:
+                bad.append(f"{region} holds {held} groups ({100 * share:.0f}%) for {100 * area_share:.0f}% "
+                           "of the placeable rows")
+        if worst > 1.5 * pitch:
+            bad.append(f"a site of the {where[0]} at ({where[1][0] / dbu:.1f}, {where[1][1] / dbu:.1f}) um lies "
+                       f"{worst / dbu:.1f} um from the nearest group, over 1.5 of the {pitch / dbu:.1f} um pitch")
+    area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for g in groups.values() for i in g)
+    report(not bad, "spares", "; ".join(bad[:8]) if bad else
+           f"{len(groups)} groups of {len(masters)} cells ({area / dbu / dbu:.1f} um2), inputs on their tie cell, "
+           f"outputs open; every placeable site within {worst / dbu:.1f} um of a group "
+           f"(at most {1.5 * pitch / dbu:.1f}, 1.5 of the {pitch / dbu:.1f} um pitch); band {held_by['band']}, "
+           f"west strip {held_by['west strip']} groups")
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Hold a placed layout of ats to its floorplan and scan targets.")
     parser.add_argument("layout", help="placed layout, DEF (or an .odb that OpenROAD can read)")
     parser.add_argument("--platform", help="ASAP7 platform folder, default $FLOW_HOME/platforms/asap7")
     parser.add_argument("--lef", action="append", help="LEF files in place of the kit's (repeat)")
-    parser.add_argument("--revision", choices=("base", "eco"), default="base",
-                        help="base layout, or the ECO with icpl_ on the south edge")
+    parser.add_argument("--revision", choices=("base", "eco", "compact"), default="base",
+                        help="base layout, the ECO with icpl_ on the south edge, or the compact revision")
     parser.add_argument("--limits", default="signoff/ats.limits.toml", help="limits with [routing] top_layer")
     parser.add_argument("--settings", action="append", default=[],
                         help="flow settings file whose top signal layer is held to the limit (repeat)")
-    parser.add_argument("--target", type=float, default=0.66, help="utilization over the placeable area")
+    parser.add_argument("--target", type=float, help="utilization over the placeable area, default the "
+                        "settings' floorplan_utilization or 0.66")
     parser.add_argument("--tolerance", type=float, default=0.02, help="allowed rise over the target")
-    parser.add_argument("--region-max", type=float, default=0.72, help="highest utilization of a region")
+    parser.add_argument("--region-max", type=float, help="highest utilization of a region, default six points "
+                        "over the target")
     parser.add_argument("--chains", type=int, default=32, help="scan chains, one from each scan_in port")
     parser.add_argument("--chain-max", type=int, default=1000, help="most flops in a scan chain")
     args = parser.parse_args(sys.argv[1:])
@@ -632,6 +773,11 @@ def main():
             raise Missing(f"layout {args.layout} not found")
         top_layer, top_supply = read_limits(args.limits)
         settings = read_settings(args.settings) if args.settings else []
+        values = read_values(args.settings)
+        if args.target is None:
+            args.target = float(values.get("floorplan_utilization", [0.66])[0])
+        if args.region_max is None:
+            args.region_max = round(args.target + 0.06, 4)
         tech, block = read_layout(args)
     except Missing as problem:
         print(f"FAIL input: {problem}")
@@ -645,13 +791,15 @@ def main():
     check_macros(tech, block, banks, tables, regfiles, core)
     strip_edge = None
     if len(banks) == 32 and len(tables) == 3:
-        channels, strip_edge, north, south = check_pairs(banks, tables, regfiles, core)
+        m4 = block.findTrackGrid(tech.getDB().getTech().findLayer("M4"))
+        channels, strip_edge, north, south = check_pairs(banks, tables, regfiles, core, m4.getGridPatternY(0)[2])
         band = (strip_edge, max(b.getBBox().yMax() for b in south), core[2],
                 min(b.getBBox().yMin() for b in north))
         soft = check_keepouts(block, banks + tables + regfiles, channels, std_cells)
         bank_edge = min(b.getBBox().xMin() for b in banks)
         check_utilization(block, std_cells, soft, strip_edge, bank_edge, band,
                           (args.target, args.tolerance, args.region_max))
+        check_spares(block, values, soft, strip_edge, bank_edge, band)
     else:
         report(False, "regions", "the bank rows are incomplete, so regions cannot be drawn")
     check_pins(tech, block, die, top_layer, args.revision, strip_edge)
