@@ -73,6 +73,31 @@ lp_early_done() {
   [ "$(cat build/ci-lp-early.status 2>/dev/null)" = 0 ]
 }
 
+# The compact revision is placed, not routed, and judged by an early sign-off on its placement (lock, constraints,
+# taps), in the background in the same way.
+rm -f build/ci-compact-early.status
+compact_jobs() {
+  make DESIGN=ats_compact place THREADS="$THREADS" > build/ci-compact-flow.log 2>&1 || return 1
+  signoff run signoff/ats_compact.toml --early build/ats_compact/3_place.def -j "$THREADS" \
+    --out build/signoff-early-compact > build/ci-compact-early.log 2>&1
+  echo $? > build/ci-compact-early.status
+}
+compact_jobs &
+compact_flow=$!
+
+compact_flow_done() {
+  if wait "$compact_flow"; then
+    return 0
+  fi
+  tail -20 build/ci-compact-flow.log
+  return 1
+}
+
+compact_early_done() {
+  tail -3 build/ci-compact-early.log
+  [ "$(cat build/ci-compact-early.status 2>/dev/null)" = 0 ]
+}
+
 # The late ECO and the injection-count revision start from the base's layout, so they run in the background once
 # the base's flow has ended, beside the own checks.
 rm -f build/ci-eco.status
@@ -125,6 +150,12 @@ check equivalence-fast make DESIGN=ats_fast equiv_layout
 check place-lp lp_flow_done
 check early-lp lp_early_done
 check floorplan-lp make DESIGN=ats_lp floorplan-check
+
+# THE COMPACT REVISION (placed only)
+check place-compact compact_flow_done
+check early-compact compact_early_done
+check floorplan-compact make DESIGN=ats_compact floorplan-check
+check spare-fault-compact make compact-spare-fault
 
 # THE LATE ECO AND THE INJECTION-COUNT REVISION
 check flow-eco eco_flow_done
