@@ -3,7 +3,8 @@
 # spare_prefix. Groups of spare cells are spread on a square grid over the placeable rows of the band and
 # the west strip, outside the macros' halos and the channels' soft blockages. Each group is the cells of
 # spare_group_cells side by side in one row, named <prefix>g<NNN>_<k>_<cell>, with every input on the
-# group's tie cell and every output open. All but the flop are dont_touch, so that repair, resizing and
+# group's tie cell (<prefix>g<NNN>_tie, driving net <prefix>g<NNN>_tie_low: a net may not share an instance's
+# name in a Verilog module) and every output open. All but the flop are dont_touch, so that repair, resizing and
 # buffer removal leave them; the flop stays free, since a dont_touch flop stops the tree builder, and is on
 # no chain, since the chains are stitched before it exists. Detailed placement then legalizes them with the
 # rest. The pitch is searched so that the grid gives spare_groups groups, or the nearest count it can.
@@ -134,7 +135,7 @@ foreach point $points {
   set group [format "%sg%03d" $spare_prefix $index]
   set tie_master [lindex $group_masters end]
   set tie [odb::dbInst_create $block $tie_master ${group}_tie]
-  set tie_net [odb::dbNet_create $block ${group}_tie]
+  set tie_net [odb::dbNet_create $block ${group}_tie_low]
   foreach mterm [$tie_master getMTerms] {
     if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
       [$tie findITerm [$mterm getName]] connect $tie_net
