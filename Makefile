@@ -390,11 +390,13 @@ picture: $(BUILD_DIR)/6_final.def
 	  $(OPENROAD) -threads $(THREADS) -no_splash -exit -log $(BUILD_DIR)/logs/picture.log flow/image.tcl > /dev/null \
 	  || { tail -20 $(BUILD_DIR)/logs/picture.log; exit 1; }
 
-# The five configurations are built and judged, one sign-off run at a time; SIGNOFF_ARGS may add --record or
-# --release. Once the base is routed, the late ECO with the injection-count revision on top of it, the grade and
-# the low-power revision build side by side, each on THREADS threads.
+# The six configurations are built and judged, one sign-off run at a time, each on SIGNOFF_JOBS cores (one run
+# holds about 36 GB, so two never run side by side); SIGNOFF_ARGS may add --record or --release. Once the base is
+# routed, the late ECO with the injection-count revision on top of it, the grade, the low-power and the compact
+# revisions build side by side, each on THREADS threads.
 SIGNOFF_ARGS ?=
-.PHONY: signoff-eco-revisions signoff-grade signoff-lp
+SIGNOFF_JOBS ?= 11
+.PHONY: signoff-eco-revisions signoff-grade signoff-lp signoff-compact signoff-builds
 signoff-eco-revisions:
 	$(MAKE) -j1 eco eco-handoff THREADS=$(THREADS)
 	$(MAKE) -j1 eco2 eco2-handoff THREADS=$(THREADS)
@@ -402,22 +404,64 @@ signoff-grade:
 	$(MAKE) -j1 fast fast-handoff THREADS=$(THREADS)
 signoff-lp:
 	$(MAKE) -j1 lp lp-handoff THREADS=$(THREADS)
-
-signoff:
+signoff-compact:
+	$(MAKE) -j1 compact compact-handoff THREADS=$(THREADS)
+signoff-builds:
 	$(MAKE) finish THREADS=$(THREADS)
-	$(MAKE) -j 4 handoff signoff-eco-revisions signoff-grade signoff-lp THREADS=$(THREADS)
-	signoff run signoff/ats.toml -j 4 $(SIGNOFF_ARGS); echo $$? > $(BUILD_DIR)/signoff.status
-	signoff run signoff/ats_eco.toml -j 4 $(SIGNOFF_ARGS); echo $$? > $(ECO_DIR)/signoff.status
-	signoff run signoff/ats_fast.toml -j 4 $(SIGNOFF_ARGS); echo $$? > $(FAST_DIR)/signoff.status
-	signoff run signoff/ats_eco2.toml -j 4 $(SIGNOFF_ARGS); echo $$? > $(ECO2_DIR)/signoff.status
-	signoff run signoff/ats_lp.toml -j 4 $(SIGNOFF_ARGS); echo $$? > $(LP_DIR)/signoff.status
+	$(MAKE) -j 5 handoff signoff-eco-revisions signoff-grade signoff-lp signoff-compact THREADS=$(THREADS)
+
+# Own checks of the six configurations
+.PHONY: own-checks
+own-checks:
 	$(MAKE) checks floorplan-check vt-check THREADS=$(THREADS)
 	$(MAKE) eco-equiv eco-clock-fault eco-scan THREADS=$(THREADS)
 	$(MAKE) fast-checks THREADS=$(THREADS)
 	$(MAKE) eco2-equiv eco2-clock-fault eco2-scan THREADS=$(THREADS)
 	$(MAKE) lp-checks THREADS=$(THREADS)
+	$(MAKE) compact-checks compact-spare-fault THREADS=$(THREADS)
+
+signoff: signoff-builds
+	signoff run signoff/ats.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD_DIR)/signoff.status
+	signoff run signoff/ats_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(ECO_DIR)/signoff.status
+	signoff run signoff/ats_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(FAST_DIR)/signoff.status
+	signoff run signoff/ats_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(ECO2_DIR)/signoff.status
+	signoff run signoff/ats_lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(LP_DIR)/signoff.status
+	signoff run signoff/ats_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(COMPACT_DIR)/signoff.status
+	$(MAKE) own-checks THREADS=$(THREADS)
 	@echo "sign-off exit status: base $$(cat $(BUILD_DIR)/signoff.status), ECO $$(cat $(ECO_DIR)/signoff.status)," \
 	  "1.25 GHz grade $$(cat $(FAST_DIR)/signoff.status), injection count $$(cat $(ECO2_DIR)/signoff.status)," \
-	  "low power $$(cat $(LP_DIR)/signoff.status)"
+	  "low power $$(cat $(LP_DIR)/signoff.status), compact $$(cat $(COMPACT_DIR)/signoff.status)"
 	@test "$$(cat $(BUILD_DIR)/signoff.status)$$(cat $(ECO_DIR)/signoff.status)$$(cat $(FAST_DIR)/signoff.status)$$(cat \
-	  $(ECO2_DIR)/signoff.status)$$(cat $(LP_DIR)/signoff.status)" = 00000
+	  $(ECO2_DIR)/signoff.status)$$(cat $(LP_DIR)/signoff.status)$$(cat $(COMPACT_DIR)/signoff.status)" = 000000
+
+# RELEASE 1.4, NARROW
+# Six whole sign-off runs do not fit in one working session, so the release run may judge the base, the late ECO
+# and the compact revision with the release bars, and rebuild the other three byte for byte against release 1.3:
+# runs/release_1_3.sha256 holds the SHA-256 of their netlists and layouts from a clean build of release 1.3, and
+# release 1.3's verdicts stand for layouts equal to its own. The own checks run on all six.
+RELEASE_1_3_SUMS = runs/release_1_3.sha256
+RELEASE_1_3_FILES = build/ats/1_synth.v build/ats/6_final.def build/ats/6_final.v \
+                    build/ats_eco/6_final.def build/ats_eco/6_final.v \
+                    build/ats_fast/1_synth.v build/ats_fast/6_final.def build/ats_fast/6_final.v \
+                    build/ats_eco2/1_synth.v build/ats_eco2/6_final.def build/ats_eco2/6_final.v \
+                    build/ats_lp/1_synth.v build/ats_lp/6_final.def build/ats_lp/6_final.v
+.PHONY: release-sums release-compare release-narrow
+# Run in a clean build of release 1.3's commit, made with that commit's own make (make -f <this Makefile>
+# release-sums RELEASE_1_3_SUMS=<file> there)
+release-sums:
+	@{ echo "# Generated by make release-sums in a clean build of commit $$(git rev-parse --short HEAD); do not edit."; \
+	   sha256sum $(RELEASE_1_3_FILES); } > $(RELEASE_1_3_SUMS).new
+	@mv $(RELEASE_1_3_SUMS).new $(RELEASE_1_3_SUMS)
+	@cat $(RELEASE_1_3_SUMS)
+release-compare:
+	@grep -v '^#' $(RELEASE_1_3_SUMS) | sha256sum --check --strict -
+release-narrow: signoff-builds
+	$(MAKE) release-compare; echo $$? > build/release-compare.status
+	signoff run signoff/ats.toml -j $(SIGNOFF_JOBS) --release; echo $$? > $(BUILD_DIR)/signoff.status
+	signoff run signoff/ats_eco.toml -j $(SIGNOFF_JOBS) --release; echo $$? > $(ECO_DIR)/signoff.status
+	signoff run signoff/ats_compact.toml -j $(SIGNOFF_JOBS) --release; echo $$? > $(COMPACT_DIR)/signoff.status
+	$(MAKE) own-checks THREADS=$(THREADS)
+	@echo "byte for byte against release 1.3: $$(cat build/release-compare.status); sign-off exit status: base" \
+	  "$$(cat $(BUILD_DIR)/signoff.status), ECO $$(cat $(ECO_DIR)/signoff.status), compact $$(cat $(COMPACT_DIR)/signoff.status)"
+	@test "$$(cat build/release-compare.status)$$(cat $(BUILD_DIR)/signoff.status)$$(cat $(ECO_DIR)/signoff.status)$$(cat \
+	  $(COMPACT_DIR)/signoff.status)" = 0000
