@@ -41,6 +41,7 @@ FLOW_SETTINGS = flow/compact.tcl
 FLOORPLAN_REVISION = compact
 SCAN_CHAIN_REPORT = $(BUILD_DIR)/reports/4_1_scan_chains.rpt
 ROUTE_FIX = 1
+SPARE_PREFIX = spare_
 endif
 # THE INJECTION-COUNT REVISION
 # DESIGN=ats_eco2 synthesizes the patched copies of the RTL (eco/eco2.mk) in build/ats_eco2, with the base's

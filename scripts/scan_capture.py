@@ -121,8 +121,13 @@ def prepare(args):
 
     # FLOP MAP
     # Scan swap keeps instance names, so a chained flop is the synthesized flop of the same name.
+    # Spare scan flops (named by the spare prefix) have every input tied and stand on no chain.
     chained = [name for chain in chains for name in chain["flops"]]
-    scan_flops = {name for name, (master, _) in layout.items() if SCAN_FLOP.match(master)}
+    spares = {name for name, (master, _) in layout.items()
+              if SCAN_FLOP.match(master) and plain(name).startswith(args.spare_prefix)}
+    if spares & set(chained):
+        fail(f"spare flops on a chain: {sorted(spares & set(chained))[:5]}")
+    scan_flops = {name for name, (master, _) in layout.items() if SCAN_FLOP.match(master)} - spares
     if len(set(chained)) != len(chained) or set(chained) != scan_flops:
         fail(f"the chains hold {len(set(chained))} flops of {len(scan_flops)} scan flops in {args.layout}")
     synth_flops = {name for name, (master, _) in synth.items() if PLAIN_FLOP.match(master)}
@@ -268,6 +273,7 @@ def main():
     first.add_argument("--sync", required=True, help="synchronizer flops, the only flops off the chains")
     first.add_argument("--top", default="ats_agent")
     first.add_argument("--seed", type=int, default=1)
+    first.add_argument("--spare-prefix", default="spare_", help="name prefix of spare cells, which are on no chain")
     first.add_argument("--out", required=True)
     second = commands.add_parser("expect", help="expected shift-out from the reference's captured state")
     second.add_argument("--prepared", required=True, help="folder written by prepare")

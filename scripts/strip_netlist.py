@@ -20,6 +20,9 @@ def main():
     parser.add_argument("copy")
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-port", action="append", default=[], dest="ports", help="output of the top")
+    parser.add_argument("--remove-spares", metavar="PREFIX",
+                        help="also remove the cells named PREFIX*, which must drive no net that anything else reads, "
+                             "and the nets that only they use")
     args = parser.parse_args()
 
     try:
@@ -51,9 +54,31 @@ def main():
     # Taps, fill and decaps have no signal pins and no logic.
     text, physical = PHYSICAL.subn("", text)
 
+    # SPARE CELLS
+    # Spare cells have their inputs on their own tie cells and their outputs open: no logic reads them, so a
+    # copy for equivalence leaves them out. Each net that a spare cell uses must be used by spare cells alone.
+    spares = 0
+    if args.remove_spares:
+        instance = re.compile(r"^\s*[A-Za-z_][\w$]*\s+\\?" + re.escape(args.remove_spares) + r"\S*\s*\((.*?)\);\s*$\n?",
+                              re.M | re.S)
+        found = list(instance.finditer(text))
+        nets = set()
+        for match in found:
+            nets |= set(re.findall(r"\.\w+\(\s*(\\?[^\s()]+)\s*\)", match.group(1)))
+        text = instance.sub("", text)
+        spares = len(found)
+        if not spares:
+            fail(f"no cell named {args.remove_spares}* in the netlist")
+        for net in sorted(nets):
+            declaration = re.compile(rf"^\s*wire\s+{re.escape(net)}\s*;\s*$\n?", re.M)
+            text, removed = declaration.subn("", text)
+            if re.search(rf"(?<![\w$\\]){re.escape(net)}(?![\w$])", text):
+                fail(f"net {net} of a spare cell is used by other cells or ports")
+
     with open(args.copy, "w") as copy:
         copy.write(text)
-    print(f"strip_netlist: {len(args.ports)} ports and {physical} cells without connections removed")
+    print(f"strip_netlist: {len(args.ports)} ports and {physical} cells without connections removed"
+          + (f", {spares} spare cells removed" if args.remove_spares else ""))
 
 
 if __name__ == "__main__":
