@@ -54,6 +54,8 @@ puts $file [format "%-8s %-6s %9s %9s %9s %9s %7s %7s %7s" clock scene registers
 puts $file [format "%-8s %-6s %9s %9s %9s %9s %7s %7s %7s" "" "" "" "" "" "" min mean max]
 set registers {}
 foreach inst [$block getInsts] {
+  # Spare flops (a revision's spare_prefix) have their clock pin tied and are on no tree.
+  if {[info exists spare_prefix] && [string match ${spare_prefix}* [$inst getName]]} continue
   if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
     lappend registers $inst
   }
