@@ -167,10 +167,11 @@ endef
 $(eval $(call reference,reference_scan,))
 $(eval $(call reference,reference,scan_out))
 
-# $(1) job, $(2) job template, $(3) golden in in/, $(4) candidate netlist, $(5) its ports to remove
+# $(1) job, $(2) job template, $(3) golden in in/, $(4) candidate netlist, $(5) its ports to remove, $(6) further
+# options of the copy (a layout's spare cells, which drive nothing, are left out of it)
 define equiv_run
 @echo "equivalence $(1): $(3) against $(4)"
-@$(PYTHON) scripts/strip_netlist.py $(4) $(EQUIV_DIR)/in/$(1).v --top $(TOP) $(addprefix --remove-port ,$(5))
+@$(PYTHON) scripts/strip_netlist.py $(4) $(EQUIV_DIR)/in/$(1).v --top $(TOP) $(addprefix --remove-port ,$(5)) $(6)
 @sed -e "s|@GOLDEN@|$(3)|g" -e "s|@CANDIDATE@|$(1).v|g" -e "s|@TOP@|$(TOP)|g" -e "s|@LIBERTY@|$(liberty_list)|" \
   -e "s|@THREADS@|$(CHECK_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" -e "s|@JOB@|$(1)|g" $(2) > $(EQUIV_DIR)/$(1).yaml
 @rm -f $(EQUIV_DIR)/$(1).json $(EQUIV_DIR)/$(1).status
@@ -187,13 +188,13 @@ equiv_synth: $(EQUIV_DIR)/in/reference_scan.v equiv_stages
 	$(call equiv_run,synth,tools/eqcheck_rtl.yaml,reference_scan.v,$(SYNTH_NETLIST),)
 
 equiv_layout: $(EQUIV_DIR)/in/reference.v equiv_stages layout_netlist
-	$(call equiv_run,layout,tools/eqcheck_rtl.yaml,reference.v,$(LAYOUT_NETLIST),scan_out)
+	$(call equiv_run,layout,tools/eqcheck_rtl.yaml,reference.v,$(LAYOUT_NETLIST),scan_out,$(addprefix --remove-spares ,$(SPARE_PREFIX)))
 
 # The layout against synthesis, register by register, which is stricter than against the RTL.
 equiv_layout_synth: layout_netlist
 	$(call inputs,$(SYNTH_NETLIST))
 	@mkdir -p $(EQUIV_DIR)/in
 	@$(PYTHON) scripts/strip_netlist.py $(SYNTH_NETLIST) $(EQUIV_DIR)/in/synth_golden.v --top $(TOP) --remove-port scan_out
-	$(call equiv_run,layout_synth,tools/eqcheck_netlist.yaml,synth_golden.v,$(LAYOUT_NETLIST),scan_out)
+	$(call equiv_run,layout_synth,tools/eqcheck_netlist.yaml,synth_golden.v,$(LAYOUT_NETLIST),scan_out,$(addprefix --remove-spares ,$(SPARE_PREFIX)))
 
 .DEFAULT_GOAL := $(checks_default_goal)
