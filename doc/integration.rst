@@ -10,7 +10,7 @@ the centres of the pin shapes, in um from the die's origin.
 Revisions
 ---------
 
-We deliver four revisions at 1.175 GHz and a faster speed grade of the base. The base and the ECO differ only in the
+We deliver five revisions at 1.175 GHz and a faster speed grade of the base. The base and the ECO differ only in the
 budgets of the completion ports and in the place of the ``icpl_`` pins. The injection-count revision is the ECO with
 one more read-only register, INJECT_COUNT at 0x034, and is the only one that carries it. The grade has the base's pins, outline, macros and
 function at an 800 ps ``clk``. The late ECO is not applied to the grade, so its ``icpl_`` pins stay on the west edge
@@ -47,6 +47,11 @@ spends less power in its memories.
      - ``make lp``, then ``make lp-handoff``
      - the base's pins, budgets, constraints and function; each memory clock pin behind a clock gate opened by the
        memory's enable or ``test_mode``, and the grade's entry search
+   * - compact
+     - ``build/ats_compact``
+     - ``make compact``, then ``make compact-handoff``
+     - the low-power revision's function, budgets and constraints on a smaller outline (352.512 x 220.320 um), with
+       the base's pins in the base's order on the same edges at their own places, and 146 groups of spare cells
 
 ``make finish`` runs synthesis, placement, the clock trees, routing and the final checks, and writes ``6_final.odb``,
 ``.def``, ``.v`` and ``.gds``. ``make eco`` runs the scripted ECO on the routed base database and writes the same
@@ -185,6 +190,44 @@ South edge: no pin.
 
 The supply pins are the M9 straps, 1.6 um wide, running north from y = 2.151 to 224.649 um. VSS has 33 straps centred
 at x = 4.860 + 10.8 k um and VDD 33 straps at x = 10.260 + 10.8 k um, for k = 0 to 32.
+
+Pins of the compact revision
+----------------------------
+
+The compact revision's die is 352.512 x 220.320 um, origin at the south-west corner. Its ports, their edges and
+their order are the base's; only the places change with the outline. Signal pins are on M4 on the west and east
+edges (centre 0.120 um and 352.392 um from the west side) and on M5 on the north edge (centre 220.200 um from the
+south side). Positions are taken from its routed DEF (``build/ats_compact/6_final.def``); ``ats_agent.pins.tsv``
+of its views gives every pin.
+
+=================================================  =========  ====================  ============================
+pins                                               direction  position (um)         pitch
+=================================================  =========  ====================  ============================
+west, going north from the south-west corner
+``icpl_data[63]`` down to ``icpl_data[0]``         in         y 1.308 to 31.548     0.48
+``icpl_valid``, ``icpl_ready``                     in, out    y 32.028, 32.508
+``tcpl_data[127]`` down to ``tcpl_data[0]``        out        y 32.988 to 93.708    0.48, 0.432 at 5 steps
+``tcpl_valid``, ``tcpl_ready``                     out, in    y 94.188, 94.668
+``ireq_data[127]`` down to ``ireq_data[0]``        out        y 95.148 to 155.868   0.48, 0.432 at 5 steps
+``ireq_valid``, ``ireq_ready``                     out, in    y 156.348, 156.828
+``treq_data[127]`` down to ``treq_data[0]``        in         y 157.308 to 218.028  0.48, 0.432 at 5 steps
+``treq_valid``, ``treq_ready``                     in, out    y 218.508, 218.988
+north, going east from the north-west corner
+``axi_arready`` to ``axi_wvalid`` (as the base)    in, out    x 1.068 to 4.524      0.384
+``axi_araddr[0]`` .. ``axi_wstrb[3]`` (as base)    in, out    x 4.860 to 44.316     0.336 and 0.384
+``fill_ready``, ``fill_valid``                     out, in    x 110.556, 111.036
+``fill_data[0]`` to ``fill_data[126]``             in         x 111.516 to 171.996  0.48
+``cfg_clk``, ``clk``, ``cfg_rst_n``, ``rst_n``     in         x 173.244, 175.260,
+                                                              177.276, 179.244
+``fill_data[127]`` to ``fill_data[255]``           in         x 180.492 to 241.932  0.48
+east, going north
+``scan_in[0]``, ``scan_out[0]`` .. ``[15]``        in, out    y 85.452 to 109.020   0.768
+``scan_en``, ``test_mode``                         in         y 109.788, 110.556
+``scan_in[16]`` .. ``scan_out[31]``                in, out    y 111.324 to 134.844  0.768
+=================================================  =========  ====================  ============================
+
+South edge: no pin. The supply pins are the M9 straps, 1.6 um wide, running north from y = 1.071 to 219.249 um: VSS
+33 straps centred at x = 3.564 + 10.8 k um (k = 0 to 32), VDD 32 straps at x = 8.964 + 10.8 k um (k = 0 to 31).
 
 Pins of the ECO
 ---------------

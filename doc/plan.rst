@@ -568,6 +568,81 @@ What it saved (whole sign-off run ``signoff-lp``, ``runs/lp.rst``): 127.2 mW on 
 6.5 mW (the memory clock buffers went) and the hold buffers from 0.84 to 0.67 mW (16,078 to 14,227); the gates
 add 0.16 mW. The static drop fell from 2.42% to 1.18% on VDD. Setup is +37.6 ps at SS and hold +2.9 ps at FF.
 
+The saving rests on the memories' views, which charge the same 1.345 pJ to a clock edge whether ``ce_in`` is high
+or not. A compiled SRAM that holds its internal clock while disabled would draw much less on idle edges, so the
+47.7% is an estimate for these views, and the saving would be smaller with such memories.
+
+The compact revision
+--------------------
+
+Release 1.4 adds ``ats-compact``: the low-power revision's design (its RTL with both defines, the base's
+interface, constraints and pins in the base's order on the base's edges) on a die of at most 78,000 um2, 5% under
+the base's 82,105 um2, at 1.5 to 1.7 wide over high, with spare cells for metal-only changes. Its power bar is
+130 mW at TT on the workload, the low-power revision's 127.2 mW within about 2%. ``runs/compact.rst`` gives the
+area by kind and region of the low-power layout, the plan of savings and each attempt.
+
+The outline comes from the low-power revision's routed layout (rebuilt from the released flow, run ``area-lp``):
+15,904 um2 of cells and taps without fill, of which 1,105 um2 are 14,227 hold buffers, and 48,080 um2 of macros.
+
+.. code-block:: text
+
+   cells       15,904 + 162 of spare cells = 16,066, taken as 16,100 um2
+   placeable   16,100 / 0.70 = 23,000 um2
+   channels    pair pitch 2 x 16.720 + 2.6 snapped up to 0.432 um = 36.288 um, a channel of 2.848 um
+   keep-outs   16 bank channels 3,828, register file channels 231, side halos 454, edge halos 345,
+               18 channel mouths 557: 5,415 um2
+   core        23,000 + 48,080 + 5,415 = 76,495 um2
+   height      sqrt(76,495 / 1.6) = 218.65 um, snapped to 218.16 um (steps of 2.16 um)
+   width       350.784 um: a 43.632 um west strip, a 16.848 um table column and 8 bank pairs of 36.288 um
+   die         core + 0.864 um west and east + 1.08 um north and south = 352.512 x 220.320 um
+               = 77,665 um2, 1.60:1
+
+What each region holds is the base's (Floorplan, above): the north and south bank rows of 8 facing pairs with the
+ways in vertical slices, the table column at the rows' west end, the band of 50.16 um between the rows with the
+lookup's select and compare under each way, the in-flight table, the ITag tracker, injection and completion, and
+the west strip with the transaction-layer port registers, the request queue and the hold buffer. What changed,
+and why:
+
+* Bank channels of 2.848 um in place of 4.144 um. A channel holds no rows, only the M4 stubs and first vias of the
+  two facing banks' pins (269 each over 84 um of height), which climb to M5 and M6 at once; 2.848 um gives 59 M5
+  tracks. The register files stand the same channel from the tables' pins.
+* Die margins of 0.864 um west and east and 1.08 um north and south in place of 2.16 um. The margin holds only the
+  pins, 0.24 um deep, since the block has no ring. The core's corner stays on the rows' 0.27 um grid, and the core's
+  height on the 2.16 um steps; with the core's edge off the M4 track grid, the macros at the north and south edges
+  stand up to one M4 track (0.048 um) inside it, so that their pins stay on the tracks.
+* 70% utilization in place of 66%, with the global placement density at 0.74. The outline counts the low-power
+  revision's hold buffers in full; the scan order by clock leaf (below) takes about half of them out, which leaves
+  the routed utilization near 68%.
+* Scan chains keep their flops, first and last flop, and are put in order of the clock leaves once the tree is
+  built, since a link within one leaf needs no hold padding (``runs/compact.rst``).
+* The buffers of the north ports over the north bank row stand in the band under their pins.
+
+Spare cells
+~~~~~~~~~~~
+
+* 146 groups, spread on a square grid of about 12.1 um over the placeable rows of the band and the west strip,
+  outside the halos and channel blockages. Each group is two INVx1, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AO22x1,
+  BUFx2 and SDFHx1, all LVT like the registers, beside one TIELOx1 that holds every input low: 1.108 um2 a group,
+  161.8 um2 in all, 1.0% of the cell area. The library has no 2:1 multiplexer cell; the group's AO22 with its
+  second inverter on the select is one.
+* They are added after global placement, once the chains are stitched without them, and legalized with the rest.
+  Names begin ``spare_g<group>_``; every cell but the flop is dont_touch, so that repair, resizing and buffer
+  removal leave them. The flop is left free, since a dont_touch flop stops the clock tree builder; with its clock
+  pin tied it is on no clock net and no chain, and nothing repairs it. ``doc/spare_cells.csv`` lists every spare
+  cell and its place; ``make compact-spares`` writes it from the routed layout.
+* A metal-only change may alter the wiring and vias from M1 up to M7 (signals keep to M2 to M7, M1 for pin
+  access); the base layers, the cells and their places, and the M8 and M9 supply straps stay. A spare gate is
+  used by cutting its input from the group's tie net and wiring it to the new driver, and its output to the
+  new load.
+* A spare flop is clocked by wiring its CLK pin to the nearest register leaf's clock net (the net of a leaf
+  buffer, named ``clkbuf_leaf_*``), which keeps it within that leaf's skew; a change that adds a clock load
+  must then be timed again at SS and FF. SDFH has no reset pin, so a register that needs one takes it through
+  the group's gates ahead of D: the synchronized core reset, as the RTL's flops see it after their synchronizer,
+  ANDed with the data by the NAND and an inverter. For scan, its SI is cut from the tie net and joined to the QN
+  net of the chain flop before it, its QN to the next flop's SI, and its SE to the nearest scan_en buffer; the
+  chain then holds one flop more, and its scan_out inverts once more, which the scan shift bench reads from the
+  chain report.
+
 Model checking
 --------------
 

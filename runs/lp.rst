@@ -662,6 +662,10 @@ Before and after
      - 127.2
      - -115.8 (-47.7%)
 
+The 47.7% rests on the memories' views, which charge the same 1.345 pJ to a clock edge whether ``ce_in`` is high
+or not. A compiled SRAM that holds its internal clock while disabled would draw much less on idle edges, so the
+saving is an estimate for these views, and would be smaller with such memories.
+
 .. list-table:: Layout figures
    :header-rows: 1
 

@@ -51,3 +51,9 @@ release13-eco,5d6c641 (THREADS=4),96,whole sign-off --release (ECO),+13.7,0,+5.7
 release13-fast,5d6c641 (THREADS=4),96,whole sign-off --release (grade),+40.4,0,+3.2,,0,15695,97160,release.rst
 release13-eco2,5d6c641 (THREADS=4),96,whole sign-off --release (ats-eco2),+13.7,0,+5.7,,0,15942,101321,release.rst
 release13-lp,5d6c641 (THREADS=4),96,whole sign-off --release (ats-lp),+37.6,0,+2.9,,0,15797,100508,release.rst
+area-lp,4265e7b (THREADS=4),96,area by kind and region of the low-power layout (rebuilt; equal to release 1.3's),,,,,,15904,100508,compact.rst
+compact-a1,4f4a68f without flow/port_buffer_places.tcl (THREADS=4),96,global route (compact outline; gate missed),-30.5,-57.9,+9.5,5,,15573,94185,compact.rst
+compact-a2,4f4a68f (THREADS=4),96,route with route fix (first global route overflow 675),+27.5,0,+4.0,675,0,15683,96021,compact.rst
+signoff-compact-1,4f4a68f (layout of compact-a2; THREADS=4),96,whole sign-off --record (ats-compact): ERROR in 7 checks (tie nets named as their cells),,,,,0,,,compact.rst
+compact-a2b,8b3a080 (THREADS=4),96,route with route fix (compact-a2 with the tie nets renamed),+27.5,0,+4.0,675,0,15683,96021,compact.rst
+signoff-compact,8b3a080 (layout of compact-a2b; THREADS=4),96,whole sign-off --record (ats-compact; 127.7 mW; 77665 um2),+27.0,0,+4.6,,0,15580,96021,compact.rst

@@ -27,6 +27,34 @@ ats,setup_slack_ns,0.009115
 ats,synth_cells,70795
 ats,timed_endpoints,106895
 ats,wire_length_um,1.21799e+06
+ats-compact,bench_after_release_latency_max_cycles,9
+ats-compact,bench_cycles,4153
+ats-compact,bench_drained_latency_max_cycles,9
+ats-compact,bench_fill_accept_wait_max_cycles,30
+ats-compact,bench_held_rate_d144_pct_of_ed,100
+ats-compact,bench_held_rate_d192_pct_of_ed,100
+ats-compact,bench_held_rate_d384_pct_of_ed,100
+ats-compact,bench_held_rate_d96_pct_of_ed,100
+ats-compact,bench_held_wait_under_full_rate_cycles,12
+ats-compact,bench_hit_latency_max_cycles,9
+ats-compact,bench_hit_throughput_pct,100
+ats-compact,bench_post_stall_latency_max_cycles,9
+ats-compact,bench_workload_end_ns,3418
+ats-compact,bench_workload_start_ns,900
+ats-compact,cell_area_um2,15580.3
+ats-compact,core_area_um2,76527
+ats-compact,die_area_um2,77665.4
+ats-compact,die_aspect,1.6
+ats-compact,excepted_endpoints,10
+ats-compact,exceptions,8
+ats-compact,hold_slack_ns,0.004551
+ats-compact,max_delays_ns,2.553
+ats-compact,period_ns,0.851
+ats-compact,power_mw,127.747
+ats-compact,setup_slack_ns,0.026989
+ats-compact,synth_cells,72500
+ats-compact,timed_endpoints,106981
+ats-compact,wire_length_um,1.21936e+06
 ats-eco,bench_after_release_latency_max_cycles,9
 ats-eco,bench_cycles,4153
 ats-eco,bench_drained_latency_max_cycles,9

@@ -8,11 +8,12 @@ faults, delays and races from a schedule that the host programs over AXI4-Lite. 
 speed grade of the base revision runs `clk` at 800 ps (1.25 GHz) on the same outline, pins and macros, and the
 injection-count revision adds one register (INJECT_COUNT) to the late ECO as a functional ECO on its routed layout.
 The low-power revision is the base with a clock gate in front of each memory clock pin, at about half the base's
-power on the workload.
+power on the workload. The compact revision is the low-power revision on a die 5.4% smaller than the base's
+(77,665 um2), with 146 groups of spare cells for metal-only changes.
 
 ![routed layout](runs/ats_layout.png)
 
-**Status: all five configurations pass their whole sign-off runs and are released (1.3).** The base (340 ps budgets, `icpl_` on the west
+**Status: all six configurations pass their whole sign-off runs; five are released (1.3), and the compact revision is signed off but not yet released (1.4 not run).** The base (340 ps budgets, `icpl_` on the west
 edge) passed every check of `signoff/ats.toml` in run `signoff-base`, and the ECO (425 ps budgets, `icpl_` on the
 south edge) gave SIGNOFF PASS for `signoff/ats_eco.toml` in run `signoff-eco`; both also pass with the release bars
 of release 1.0. The 1.25 GHz grade (800 ps, the base's interface) gave SIGNOFF PASS for `signoff/ats_fast.toml` in
@@ -24,7 +25,11 @@ clean-checkout run of release 1.2 under Release below. After the release its ben
 sign-off run `signoff-eco2-b` on the same layout passes with them (30 checks, figures within 2% of the record).
 The low-power revision (`ats-lp`) gave SIGNOFF PASS for `signoff/ats_lp.toml` in run `signoff-lp` (commit 610d552
 records it) at 127.2 mW on the workload, against the goal of at most 225 mW and the base's 243.0 mW. All five
-pass with the release bars in the clean-checkout run of release 1.3 under Release below.
+pass with the release bars in the clean-checkout run of release 1.3 under Release below. The compact revision
+(`ats-compact`) gave SIGNOFF PASS for `signoff/ats_compact.toml` in run `signoff-compact` (28 checks, figures recorded
+in `runs/signoff.csv`; layout of commit 8b3a080, record `runs/compact.rst`) on a die of 77,665 um2 (at most 78,000) at
+127.7 mW (at most 130). Release 1.4, which adds it, has not been run yet: the compact revision is signed off, but not
+released.
 
 ## Targets and results
 
@@ -35,32 +40,34 @@ figures come from the whole sign-off run `signoff-fast` on the layout of run rou
 layout, 1e76385 for the run; record `runs/fast.rst`). Injection-count figures come from the whole sign-off run
 `signoff-eco2` on the layout of commit 1176ac6 with the bench of commit 44fa66d, which run `signoff-eco2-b` repeats
 with the bench of commit 4b5bba7 (record `runs/eco2.rst`). Low-power figures come from the whole sign-off run
-`signoff-lp` on the layout of commit 366ac7d (record `runs/lp.rst`). Run records
+`signoff-lp` on the layout of commit 366ac7d (record `runs/lp.rst`). Compact figures come from the whole sign-off
+run `signoff-compact` on the layout of commit 8b3a080 and from that layout's own reports (record `runs/compact.rst`).
+Run records
 are in `runs/`, and `runs/runs.csv` lists every run.
 
-| target | specification | base (340 ps budgets, `icpl_` west) | ECO (425 ps budgets, `icpl_` south) | 1.25 GHz grade (base interface) | injection count (ECO with INJECT_COUNT) | low power (base with memory clock gates) |
-|---|---|---|---|---|---|---|
-| core clock `clk` | 851 ps (grade 800 ps); setup at SS, hold at SS and FF; 25 ps and 8 ps uncertainty, 5% OCV (10% on the memories) | `slack` 36 of 36: setup +9.1 ps (func, SS), hold +5.7 ps (func, FF) | `slack` 36 of 36: setup +13.7 ps (func, SS), hold +5.7 ps (func, FF) | `slack` 36 of 36: setup +40.4 ps (func, SS), hold +3.2 ps (FF, both modes) | `slack` 36 of 36: setup +13.7 ps (func, SS), hold +5.7 ps (func, FF); +117.5 ps and +14.8 ps at the 38 new and reconnected registers (flow report) | `slack` 36 of 36: setup +37.6 ps (func, SS), hold +2.9 ps (FF, both modes) |
-| `cfg_clk` | 1,702 ps (grade 1,600 ps), divided by two outside the block, related | timed with `clk`; `slack` and `crossings` pass | same | same | same | same |
-| port budgets | 340 ps (`treq_`, `tcpl_`, `ireq_`, `icpl_`), 425 ps (`fill_`), 850 ps (`axi_`), 2.0 ns in shift; ECO: `tcpl_` and `icpl_` 425 ps; grade: 320, 400 and 800 ps | `slack`, `sdc`, `constrained` pass | `tcpl_` and `icpl_` held to 425 ps ahead of the locked entries; `slack`, `sdc`, `constrained` pass | `slack`, `sdc`, `constrained` pass | the late ECO's; `slack`, `sdc`, `constrained` pass | the base's; `slack`, `sdc`, `constrained` pass |
-| port register skew | 5% of the period from the mean (42.55 ps; grade 40 ps) | `clocks` passes: 37.4 ps worst | `clocks` passes: 37.4 ps worst | `clocks` passes: 24.1 ps worst | `clocks` passes: 37.3 ps worst | `clocks` passes: 35.3 ps worst |
-| outline | about 1.6:1 at 66% | 362.016 x 226.800 um die (82,105 um2, 1.596:1); 66.9% of the placeable area (floorplan check) | unchanged (`frozen` outline) | the base's outline, pins, keep-outs and macro orientation (floorplan check) | unchanged (`frozen` outline) | the base's outline, pins, keep-outs and macro places (floorplan check) |
-| pins | transaction layer west, fill and AXI4-Lite north; ECO: `icpl_` south | floorplan check passes (west 456, north 376, east 66) | `icpl_` on M5 at the south edge from 2.412 um, 0.48 um pitch; `frozen` pins pass | as the base | as the late ECO (`frozen` pins and pin order) | as the base |
-| Vt | SLVT at most 25% of cells | 4.7% (SLVT check) | unchanged but 9 buffers | 6.0% (SLVT check) | not measured apart (8 Vt swaps of new cells) | 3.6% (SLVT check) |
-| IR drop | 3% per rail, memories at 2.0 and 1.0 mW (grade 2.13 and 1.07 mW; estimates) | `ir` passes: VDD 2.42%, VSS 2.14% | `ir` passes: VDD 2.42%, VSS 2.14% | `ir` passes: VDD 2.59%, VSS 2.27% | `ir` passes: VDD 2.42%, VSS 2.14% | `ir` passes: VDD 1.18%, VSS 1.04% |
-| DRC, LVS | no error | `drc` (171 of 851 windows) and `lvs` pass | `drc` and `lvs` pass; `frozen` passes (clock tree, logic, outline, pins but `icpl_`) | `drc` (171 of 851 windows) and `lvs` pass | `drc` (171 of 851 windows) and `lvs` pass; `frozen` passes (ports, clock tree with the 21 new sinks, outline, pins) | `drc` (171 of 851 windows) and `lvs` pass |
-| ECO size | at most 4% of instances added or moved | | 9 added, 1 moved of 101,173 (0.01%), `runs/eco.rst` | not applied | at most 1%: 278 added, 139 removed, none moved of 97,611 placed cells (0.285%, `goals`) | not applied |
-| ECO clock tree | frozen | | clock comparison passes (1,785 cells, 23,941 register leaves); fails on a copy with one buffer moved | | clock comparison with the late ECO passes, the 21 new registers on existing leaves within 2.6 ps of each leaf's mean; fails on a copy with one buffer moved |  |
-| hit throughput | one translation a cycle | `hit_throughput_pct` 100 | same RTL | 100, bench at 800 ps | 100 (patched bench) | 100 |
-| hit latency | at most 11 cycles | `hit_latency_max_cycles` 9 | same RTL | 9 | 9 | 9 |
-| delayed rate | E/D | 100% of E/D at D = 96, 144, 192 and 384 | same RTL | same | 100% of E/D | 100% of E/D |
-| request queue | 64 requests absorbed | 64 queued under a stall, then drained (`+test=backpressure`) | same RTL | same | same | same |
-| size | about 85,000 instances; E from 16 to 96 | E = 96: 70,795 synthesized cells, 101,173 routed instances | 101,182 | 71,835 synthesized cells, 97,160 routed instances | 70,967 synthesized cells, 101,321 routed instances | 72,500 synthesized cells, 100,508 routed instances |
-| hold buffers | (found in 1.0) | 16,078, 1,272.9 um2, 2.0 mW at TT | unchanged but 9 | 10,112, 780.5 um2, 1.2 mW at TT (`make hold-report`) | the late ECO's and 3 more | 14,227, 1,105.4 um2 (`make hold-report`) |
-| power | (no bound; low power: at most 225 mW) | 243.0 mW on the workload at TT (estimate) | | 260.5 mW (estimate) | 243.0 mW (estimate) | at most 225 mW (`goals`): 127.2 mW on the workload at TT (estimate) |
-| coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | same RTL | 100% and 99.3% | 100% of lines, 99.3% of branches of the patched RTL | 100% of lines, 99.3% of branches |
-| mutants | 85% overall, 70% in control | `mutants` passes; 18 of 20 in control (release 1.0 run) | same RTL | `mutants` passes; 30 of 30 overall, 18 of 20 in control | `mutants` passes: 30 of 30, 18 of 20 in control (none in the new logic in the default draw) | `mutants` passes: 29 of 30 overall, 18 of 20 in control |
-| equivalence | routed netlist equal to the RTL | `equiv` 6 of 6, `rtl` 7 of 7 (10 of 77,378 points on random runs); own check proves it | `equiv` 6 of 6, `rtl` 7 of 7; own check proves the ECO netlist equal to the RTL | `equiv` 6 of 6, `rtl` 7 of 7; own checks prove the synthesized and layout netlists equal to the RTL | `equiv` 6 of 6 and `rtl` 7 of 7 against the patched RTL; own checks prove the layout netlist equal to the patched RTL and its synthesis | `equiv` 6 of 6, `rtl` 7 of 7; own checks prove the synthesized and layout netlists equal to its RTL |
+| target | specification | base (340 ps budgets, `icpl_` west) | ECO (425 ps budgets, `icpl_` south) | 1.25 GHz grade (base interface) | injection count (ECO with INJECT_COUNT) | low power (base with memory clock gates) | compact (low power on a smaller die, spare cells) |
+|---|---|---|---|---|---|---|---|
+| core clock `clk` | 851 ps (grade 800 ps); setup at SS, hold at SS and FF; 25 ps and 8 ps uncertainty, 5% OCV (10% on the memories) | `slack` 36 of 36: setup +9.1 ps (func, SS), hold +5.7 ps (func, FF) | `slack` 36 of 36: setup +13.7 ps (func, SS), hold +5.7 ps (func, FF) | `slack` 36 of 36: setup +40.4 ps (func, SS), hold +3.2 ps (FF, both modes) | `slack` 36 of 36: setup +13.7 ps (func, SS), hold +5.7 ps (func, FF); +117.5 ps and +14.8 ps at the 38 new and reconnected registers (flow report) | `slack` 36 of 36: setup +37.6 ps (func, SS), hold +2.9 ps (FF, both modes) | `slack` 36 of 36: setup +27.0 ps (func, SS), hold +4.6 ps (FF, both modes) |
+| `cfg_clk` | 1,702 ps (grade 1,600 ps), divided by two outside the block, related | timed with `clk`; `slack` and `crossings` pass | same | same | same | same | same |
+| port budgets | 340 ps (`treq_`, `tcpl_`, `ireq_`, `icpl_`), 425 ps (`fill_`), 850 ps (`axi_`), 2.0 ns in shift; ECO: `tcpl_` and `icpl_` 425 ps; grade: 320, 400 and 800 ps | `slack`, `sdc`, `constrained` pass | `tcpl_` and `icpl_` held to 425 ps ahead of the locked entries; `slack`, `sdc`, `constrained` pass | `slack`, `sdc`, `constrained` pass | the late ECO's; `slack`, `sdc`, `constrained` pass | the base's; `slack`, `sdc`, `constrained` pass | the base's; `slack`, `sdc`, `constrained` pass |
+| port register skew | 5% of the period from the mean (42.55 ps; grade 40 ps) | `clocks` passes: 37.4 ps worst | `clocks` passes: 37.4 ps worst | `clocks` passes: 24.1 ps worst | `clocks` passes: 37.3 ps worst | `clocks` passes: 35.3 ps worst | `clocks` passes: 20.8 ps worst |
+| outline | about 1.6:1 at 66% | 362.016 x 226.800 um die (82,105 um2, 1.596:1); 66.9% of the placeable area (floorplan check) | unchanged (`frozen` outline) | the base's outline, pins, keep-outs and macro orientation (floorplan check) | unchanged (`frozen` outline) | the base's outline, pins, keep-outs and macro places (floorplan check) | at most 78,000 um2, 1.5 to 1.7 (`goals`): 352.512 x 220.320 um die (77,665 um2, 1.600:1); 68.6% of the placeable area, band 66.9%, west strip 70.6% (floorplan check) |
+| pins | transaction layer west, fill and AXI4-Lite north; ECO: `icpl_` south | floorplan check passes (west 456, north 376, east 66) | `icpl_` on M5 at the south edge from 2.412 um, 0.48 um pitch; `frozen` pins pass | as the base | as the late ECO (`frozen` pins and pin order) | as the base | the base's edges and order at its own places (floorplan check: west 456, north 376, east 66) |
+| Vt | SLVT at most 25% of cells | 4.7% (SLVT check) | unchanged but 9 buffers | 6.0% (SLVT check) | not measured apart (8 Vt swaps of new cells) | 3.6% (SLVT check) | 5.0% (SLVT check) |
+| IR drop | 3% per rail, memories at 2.0 and 1.0 mW (grade 2.13 and 1.07 mW; estimates) | `ir` passes: VDD 2.42%, VSS 2.14% | `ir` passes: VDD 2.42%, VSS 2.14% | `ir` passes: VDD 2.59%, VSS 2.27% | `ir` passes: VDD 2.42%, VSS 2.14% | `ir` passes: VDD 1.18%, VSS 1.04% | `ir` passes: 1.42% on the worse rail |
+| DRC, LVS | no error | `drc` (171 of 851 windows) and `lvs` pass | `drc` and `lvs` pass; `frozen` passes (clock tree, logic, outline, pins but `icpl_`) | `drc` (171 of 851 windows) and `lvs` pass | `drc` (171 of 851 windows) and `lvs` pass; `frozen` passes (ports, clock tree with the 21 new sinks, outline, pins) | `drc` (171 of 851 windows) and `lvs` pass | `drc` (166 of 828 windows) and `lvs` pass |
+| ECO size | at most 4% of instances added or moved | | 9 added, 1 moved of 101,173 (0.01%), `runs/eco.rst` | not applied | at most 1%: 278 added, 139 removed, none moved of 97,611 placed cells (0.285%, `goals`) | not applied | not applied |
+| ECO clock tree | frozen | | clock comparison passes (1,785 cells, 23,941 register leaves); fails on a copy with one buffer moved | | clock comparison with the late ECO passes, the 21 new registers on existing leaves within 2.6 ps of each leaf's mean; fails on a copy with one buffer moved |  |  |
+| hit throughput | one translation a cycle | `hit_throughput_pct` 100 | same RTL | 100, bench at 800 ps | 100 (patched bench) | 100 | 100 |
+| hit latency | at most 11 cycles | `hit_latency_max_cycles` 9 | same RTL | 9 | 9 | 9 | 9 |
+| delayed rate | E/D | 100% of E/D at D = 96, 144, 192 and 384 | same RTL | same | 100% of E/D | 100% of E/D | 100% of E/D |
+| request queue | 64 requests absorbed | 64 queued under a stall, then drained (`+test=backpressure`) | same RTL | same | same | same | same |
+| size | about 85,000 instances; E from 16 to 96 | E = 96: 70,795 synthesized cells, 101,173 routed instances | 101,182 | 71,835 synthesized cells, 97,160 routed instances | 70,967 synthesized cells, 101,321 routed instances | 72,500 synthesized cells, 100,508 routed instances | 72,500 synthesized cells, 96,021 routed instances with 1,460 spare cells |
+| hold buffers | (found in 1.0) | 16,078, 1,272.9 um2, 2.0 mW at TT | unchanged but 9 | 10,112, 780.5 um2, 1.2 mW at TT (`make hold-report`) | the late ECO's and 3 more | 14,227, 1,105.4 um2 (`make hold-report`) | 7,439, 581.8 um2, 4,551 on scan connections (`make hold-report`) |
+| power | (no bound; low power: at most 225 mW) | 243.0 mW on the workload at TT (estimate) | | 260.5 mW (estimate) | 243.0 mW (estimate) | at most 225 mW (`goals`): 127.2 mW on the workload at TT (estimate) | at most 130 mW (`goals`): 127.7 mW on the workload at TT (estimate) |
+| coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | same RTL | 100% and 99.3% | 100% of lines, 99.3% of branches of the patched RTL | 100% of lines, 99.3% of branches | 100% of lines, 99.3% of branches |
+| mutants | 85% overall, 70% in control | `mutants` passes; 18 of 20 in control (release 1.0 run) | same RTL | `mutants` passes; 30 of 30 overall, 18 of 20 in control | `mutants` passes: 30 of 30, 18 of 20 in control (none in the new logic in the default draw) | `mutants` passes: 29 of 30 overall, 18 of 20 in control | `mutants` passes: 29 of 30 overall, 18 of 20 in control |
+| equivalence | routed netlist equal to the RTL | `equiv` 6 of 6, `rtl` 7 of 7 (10 of 77,378 points on random runs); own check proves it | `equiv` 6 of 6, `rtl` 7 of 7; own check proves the ECO netlist equal to the RTL | `equiv` 6 of 6, `rtl` 7 of 7; own checks prove the synthesized and layout netlists equal to the RTL | `equiv` 6 of 6 and `rtl` 7 of 7 against the patched RTL; own checks prove the layout netlist equal to the patched RTL and its synthesis | `equiv` 6 of 6, `rtl` 7 of 7; own checks prove the synthesized and layout netlists equal to its RTL | `equiv` 6 of 6, `rtl` 7 of 7; own checks prove the synthesized and layout netlists (without the spare cells) equal to its RTL |
 
 ## What is closed and what is open
 
@@ -105,7 +112,19 @@ Closed:
   memory's own enable or `test_mode` (define `ATS_MEMORY_CLOCK_GATES`, review row 58, an assertion in each
   wrapper), placed where the base put the memory's clock buffer. The grade's entry search and hold repair of
   missed ends with 12 ps on the fill and AXI4-Lite inputs came with it. It gave SIGNOFF PASS in run `signoff-lp`
-  (28 checks) at 127.2 mW, 47.7% under the base, and every own check passes on it.
+  (28 checks) at 127.2 mW, 47.7% under the base, and every own check passes on it. The saving rests on the
+  memories' views, which charge the same 1.345 pJ to a clock edge whether `ce_in` is high or not; a compiled SRAM
+  that holds its internal clock while disabled would draw much less on idle edges, so the 47.7% is an estimate for
+  these views, and would be smaller with such memories.
+- The compact revision (`make compact`): the low-power revision's design on an outline derived from the measured
+  areas (the plan, The compact revision): die margins of 0.864 and 1.08 um, bank channels of 2.848 um, 70%
+  planned utilization (68.6% routed). Each scan chain is put in order of the clock leaves once the tree is built,
+  which took the hold buffers from the low-power revision's 14,227 to 7,439. 146 groups of spare cells (two
+  inverters, NAND2, NOR2, AOI21, OAI21, AO22 as a multiplexer, a buffer and a scan flop, with a tie cell) are
+  spread over the band and the west strip, kept out of repair and the chains, and listed in `doc/spare_cells.csv`;
+  the plan says how a metal-only change uses them. The north ports' buffers stand under their pins, and a route fix
+  stage took out the two violations that detailed routing left. It passes its whole sign-off (`signoff-compact`), its
+  own checks (the floorplan check fails on its placement with one spare group removed) and its hand-off pin check.
 - Hand-off views of every configuration in both modes: the SDC and the Liberty views at SS, TT and FF of `func` and
   of `shift`.
 
@@ -134,6 +153,12 @@ Open:
   order that follows the clock leaves was not tried (14,227 hold buffers against the base's 16,078). The wrappers'
   assertion catches an edge passed without the enable; a dropped enabled edge is caught only by the bench's data
   checks.
+- The compact revision: not yet released (release 1.4 has not been run). Its clock tree is 29 ps later at SS than
+  the low-power revision's (mean 353.6 ps, more and smaller leaf buffers), not worked on. Its chains keep their
+  membership by location, so the band's chains cross 200 to 300 clock leaves each and 4,551 hold buffers remain on
+  scan connections; chains of whole leaves were not tried. Its first global route left 675 tracks of overflow,
+  which detailed routing and the route fix cleared. Its bench is the low-power revision's, so mutant 11 survives
+  there too. No metal-only change has yet been made with the spare cells.
 - The grade: the late ECO is not applied to it. 7,651 of its hold buffers sit on scan connections where hold truly
   misses the 6 ps margin at FF; a chain order that follows the clock arrival could remove more of them, and was not
   tried. The `+test=...` bench runs take their period from the design description, so the grade's bench runs at
@@ -150,17 +175,19 @@ configuration. `build/` may be a link to a cache folder, and make creates it oth
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: lock, design, bench, mutants and coverage through `signoff`, the flow at full size to the final layout, the flow check (router violations and slack against `signoff/pending`), `signoff run --early` on the placed layout, the floorplan and SLVT checks, the scan shift and capture and four-state reset simulations and equivalence; for the grade, lock, design and bench at 800 ps, its flow beside the base's, and its flow check, early sign-off, floorplan and SLVT checks and layout equivalence; for the injection-count revision, lock, design and bench on the patched copies, and the late ECO and the revision routed in the background after the base (with their clock comparisons, instance counts and pin checks) and scan shift through the revision's chains; for the low-power revision, lock, design and bench, its placement beside the base's flow, and `signoff run --early` and the floorplan check on that placement. CI routes the base, the late ECO, the grade and the injection-count revision; it places the low-power revision and does not route it. It ends with a count of passed and failed checks |
+| `make test` | what CI runs: lock, design, bench, mutants and coverage through `signoff`, the flow at full size to the final layout, the flow check (router violations and slack against `signoff/pending`), `signoff run --early` on the placed layout, the floorplan and SLVT checks, the scan shift and capture and four-state reset simulations and equivalence; for the grade, lock, design and bench at 800 ps, its flow beside the base's, and its flow check, early sign-off, floorplan and SLVT checks and layout equivalence; for the injection-count revision, lock, design and bench on the patched copies, and the late ECO and the revision routed in the background after the base (with their clock comparisons, instance counts and pin checks) and scan shift through the revision's chains; for the low-power revision, lock, design and bench, its placement beside the base's flow, and `signoff run --early` and the floorplan check on that placement; for the compact revision, its placement beside them, `signoff run --early` on it (lock, constraints, taps), its floorplan check and that check's failure on the placement with one spare group removed (its design and bench are the low-power revision's RTL, which CI runs). CI routes the base, the late ECO, the grade and the injection-count revision; it places the low-power and compact revisions and does not route them. It ends with a count of passed and failed checks |
 | `make synth`, `make place`, `make route`, `make finish` | the base flow up to each stage, restarting from the first stage whose inputs' content changed |
 | `make eco` | the late ECO on the routed base, under `build/ats_eco`, with its clock comparison, instance count and pin check |
 | `make eco2` | the injection-count revision on the late ECO's routed layout, under `build/ats_eco2`: patched copies and their synthesis, the patch, its stages, the clock comparison, instance count, pin check and picture |
 | `make eco2-faults` | 13 faults written into copies of the revision's RTL, each through the revision's bench; the table goes to `build/ats_eco2/faults/faults.txt`, and a fault that the bench misses ends it with status 1 |
 | `make fast` | the 1.25 GHz grade from RTL to GDS, under `build/ats_fast` (the same as `make finish DESIGN=ats_fast`) |
 | `make lp` | the low-power revision from RTL to GDS, under `build/ats_lp` (the same as `make finish DESIGN=ats_lp`) |
-| `make handoff`, `make eco-handoff`, `make fast-handoff`, `make eco2-handoff`, `make lp-handoff` | GDS, LEF, netlist, SPEF at SS, TT and FF, and the SDC and Liberty at SS, TT and FF of both modes (`func` and `shift`), under each configuration's `handoff` folder |
-| `make checks`, `make fast-checks`, `make lp-checks` | scan shift and capture, four-state reset and equivalence checks; for the grade and the low-power revision also the flow, floorplan and SLVT checks |
-| `make clock-report`, `make hold-report` | the clock trees (insertion delay, levels, skew) and the hold buffers (count, area, chains, power) of a final layout; `DESIGN=ats_fast` for the grade, `DESIGN=ats_lp` for the low-power revision |
-| `make signoff` | the five configurations and their views (the late ECO with the injection-count revision beside the grade and the low-power revision), a whole `signoff run` of `signoff/ats.toml`, `signoff/ats_eco.toml`, `signoff/ats_fast.toml`, `signoff/ats_eco2.toml` and `signoff/ats_lp.toml` one at a time, the own checks, both ECOs' equivalence, scan shift and clock-comparison fault copies; `SIGNOFF_ARGS` may add `--record` or `--release` |
+| `make compact` | the compact revision from RTL to GDS, under `build/ats_compact` (the same as `make finish DESIGN=ats_compact`); `make compact-spares` writes `doc/spare_cells.csv` from its routed layout, and `make compact-spare-fault` shows the floorplan check failing on its placement with one spare group removed |
+| `make handoff`, `make eco-handoff`, `make fast-handoff`, `make eco2-handoff`, `make lp-handoff`, `make compact-handoff` | GDS, LEF, netlist, SPEF at SS, TT and FF, and the SDC and Liberty at SS, TT and FF of both modes (`func` and `shift`), under each configuration's `handoff` folder |
+| `make checks`, `make fast-checks`, `make lp-checks`, `make compact-checks` | scan shift and capture, four-state reset and equivalence checks; for the grade, the low-power and the compact revisions also the flow, floorplan and SLVT checks |
+| `make clock-report`, `make hold-report` | the clock trees (insertion delay, levels, skew) and the hold buffers (count, area, chains, power) of a final layout; `DESIGN=ats_fast` for the grade, `DESIGN=ats_lp` for the low-power revision, `DESIGN=ats_compact` for the compact revision; `make picture` writes a routed layout's picture to `runs/` |
+| `make signoff` | the six configurations and their views (the late ECO with the injection-count revision beside the grade, the low-power and the compact revisions), a whole `signoff run` of each of `signoff/ats.toml`, `ats_eco.toml`, `ats_fast.toml`, `ats_eco2.toml`, `ats_lp.toml` and `ats_compact.toml` one at a time on `SIGNOFF_JOBS` cores (11: the compact revision's whole run took 27 min on 11 cores), and the own checks of all six (`make own-checks`); `SIGNOFF_ARGS` may add `--record` or `--release` |
+| `make release-narrow` | the release run that fits a session: the same builds, SIGNOFF PASS with the release bars for `ats`, `ats-eco` and `ats-compact`, the netlists and layouts of the five released configurations compared with release 1.3's (`runs/release_1_3.sha256`, written by `make release-sums` in a clean build of commit 5d6c641), and the own checks of all six |
 | `scripts/power_breakdown.py RUN NETLIST` | a sign-off run's power by kind of cell, by unit and leakage by threshold voltage (the tables of `runs/lp.rst`) |
 | `make model` | the two Murphi models of the invalidation protocol (outside CI; Debian package `rumur`) |
 
@@ -178,6 +205,10 @@ exactly at a fixed thread count.
   decided something.
 
 ## Release
+
+Release 1.4, which adds the compact revision, has not been run. `make release-narrow` is its release run: from a
+clean checkout beside the locked copies it is to judge `ats`, `ats-eco` and `ats-compact` with the release bars and
+rebuild the other configurations byte for byte against release 1.3.
 
 Release 1.3 is commit 5d6c641 (record `runs/release.rst`). It adds the low-power revision. `make signoff
 SIGNOFF_ARGS=--release` from a clean checkout of it gave SIGNOFF PASS with the release bars for `ats` (28 checks),
