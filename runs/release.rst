@@ -1,3 +1,45 @@
+Release 1.4
+===========
+
+Release 1.4 is commit ad720b9. It adds the compact revision ``ats-compact``. Six whole sign-off runs do not fit in
+one working session (release 1.3's five took 5 h 33 min at ``-j 4``; the compact revision's whole run ``signoff-compact`` took
+27 min on 11 cores beside other jobs), so its release run is ``make release-narrow``: the base, the late ECO and the
+compact revision judged with the release bars, and the other configurations rebuilt byte for byte against release
+1.3, whose verdicts then stand for them. Its steps were run one by one, from the make targets that
+``make release-narrow`` chains, in a clean checkout of commit ad720b9 at ``/work/rel14``, beside the locked
+copies, with an empty build folder (THREADS=4):
+
+- ``make signoff-builds`` (08:29 to 08:56 UTC, 1,615 s, exit status 0) built all six configurations and their
+  hand-off views; the hand-off pin checks of all six passed.
+- ``make release-compare``: the 14 netlists and layouts listed in ``runs/release_1_3.sha256`` (``1_synth.v``,
+  ``6_final.def`` and ``6_final.v`` of the base, the late ECO, the grade, the injection-count revision and the
+  low-power revision, written by ``make release-sums`` in a clean build of release 1.3, commit 5d6c641) all equal.
+  The compact revision's ``1_synth.v``, ``6_final.def`` and ``6_final.v`` equal those of run ``signoff-compact``.
+- ``make own-checks`` (776 s, exit status 0), beside the sign-off runs to fit the session: scan shift and capture,
+  four-state reset, equivalence, floorplan and SLVT on the base; the late ECO's equivalence, clock comparison and
+  scan shift; the grade's checks; the injection-count revision's equivalence, clock comparison and scan shift; the
+  low-power revision's checks; the compact revision's checks and the floorplan check's failure on its placement
+  with one spare group removed. The two ``compare_clocks: FAIL (1 differences)`` lines are the clock comparisons'
+  fault copies, which must fail.
+- ``signoff run signoff/ats.toml -j 11 --release`` (1,496 s): SIGNOFF PASS ats: 29 passed (``lock`` and
+  ``record`` among them, the record within 2%); not applicable: frozen, antenna, rebuilt, levels, faults.
+- ``signoff run signoff/ats_eco.toml -j 11 --release``: the disk filled while it ran (the release's build folder,
+  the CI rehearsal's and older release builds on one file system), and drc, gatesim, power and ir stopped with
+  "No space left on device"; the compact revision's run, next in line, did not start. The older build folders
+  were removed and the two runs started again at 11:00 UTC on 14 cores, compact first.
+- ``signoff run signoff/ats_compact.toml -j 14 --release`` (1,409 s): SIGNOFF PASS ats-compact: 29 passed (``lock``
+  and ``record`` among them); not applicable: frozen, antenna, rebuilt, levels, faults.
+- ``signoff run signoff/ats_eco.toml -j 14 --release`` (1,404 s): SIGNOFF PASS ats-eco: 30 passed (``lock`` and
+  ``record`` among them); not applicable: antenna, rebuilt, levels, faults.
+
+So the base, the late ECO and the compact revision pass with the release bars from a clean checkout of ad720b9
+beside the locked copies, the five released configurations rebuilt byte for byte as release 1.3, and the own checks
+of all six passed. The grade, the injection-count revision and the low-power revision were not judged again in
+this run: their layouts equal release 1.3's, whose run gave them SIGNOFF PASS with the release bars. What differs
+from ``make release-narrow`` run as one target: its steps ran one by one, the own checks beside the sign-off runs,
+and the late ECO's and the compact revision's runs twice, after the disk filled. CI (``.ci/run`` on a clean
+checkout of ad720b9 with an empty home folder, beside the release builds): 28 checks passed, 0 failed, in 1,892 s.
+
 Release 1.3
 ===========
 

@@ -57,3 +57,6 @@ compact-a2,4f4a68f (THREADS=4),96,route with route fix (first global route overf
 signoff-compact-1,4f4a68f (layout of compact-a2; THREADS=4),96,whole sign-off --record (ats-compact): ERROR in 7 checks (tie nets named as their cells),,,,,0,,,compact.rst
 compact-a2b,8b3a080 (THREADS=4),96,route with route fix (compact-a2 with the tie nets renamed),+27.5,0,+4.0,675,0,15683,96021,compact.rst
 signoff-compact,8b3a080 (layout of compact-a2b; THREADS=4),96,whole sign-off --record (ats-compact; 127.7 mW; 77665 um2),+27.0,0,+4.6,,0,15580,96021,compact.rst
+release14-base,ad720b9 (THREADS=4),96,whole sign-off --release (base; release-narrow steps),+9.1,0,+5.7,,0,15922,101173,release.rst
+release14-compact,ad720b9 (THREADS=4),96,whole sign-off --release (ats-compact; release-narrow steps),+27.0,0,+4.6,,0,15580,96021,release.rst
+release14-eco,ad720b9 (THREADS=4),96,whole sign-off --release (ECO; release-narrow steps),+13.7,0,+5.7,,0,15923,101182,release.rst

@@ -13,7 +13,7 @@ power on the workload. The compact revision is the low-power revision on a die 5
 
 ![routed layout](runs/ats_layout.png)
 
-**Status: all six configurations pass their whole sign-off runs; five are released (1.3), and the compact revision is signed off but not yet released (1.4 not run).** The base (340 ps budgets, `icpl_` on the west
+**Status: all six configurations pass their whole sign-off runs and are released (1.4).** The base (340 ps budgets, `icpl_` on the west
 edge) passed every check of `signoff/ats.toml` in run `signoff-base`, and the ECO (425 ps budgets, `icpl_` on the
 south edge) gave SIGNOFF PASS for `signoff/ats_eco.toml` in run `signoff-eco`; both also pass with the release bars
 of release 1.0. The 1.25 GHz grade (800 ps, the base's interface) gave SIGNOFF PASS for `signoff/ats_fast.toml` in
@@ -28,8 +28,9 @@ records it) at 127.2 mW on the workload, against the goal of at most 225 mW and 
 pass with the release bars in the clean-checkout run of release 1.3 under Release below. The compact revision
 (`ats-compact`) gave SIGNOFF PASS for `signoff/ats_compact.toml` in run `signoff-compact` (28 checks, figures recorded
 in `runs/signoff.csv`; layout of commit 8b3a080, record `runs/compact.rst`) on a die of 77,665 um2 (at most 78,000) at
-127.7 mW (at most 130). Release 1.4, which adds it, has not been run yet: the compact revision is signed off, but not
-released.
+127.7 mW (at most 130). In the release run of release 1.4 (commit ad720b9, under Release below) the base, the late
+ECO and the compact revision gave SIGNOFF PASS with the release bars, and the other three rebuilt byte for byte as
+in release 1.3.
 
 ## Targets and results
 
@@ -153,7 +154,7 @@ Open:
   order that follows the clock leaves was not tried (14,227 hold buffers against the base's 16,078). The wrappers'
   assertion catches an edge passed without the enable; a dropped enabled edge is caught only by the bench's data
   checks.
-- The compact revision: not yet released (release 1.4 has not been run). Its clock tree is 29 ps later at SS than
+- The compact revision: its clock tree is 29 ps later at SS than
   the low-power revision's (mean 353.6 ps, more and smaller leaf buffers), not worked on. Its chains keep their
   membership by location, so the band's chains cross 200 to 300 clock leaves each and 4,551 hold buffers remain on
   scan connections; chains of whole leaves were not tried. Its first global route left 675 tracks of overflow,
@@ -206,9 +207,13 @@ exactly at a fixed thread count.
 
 ## Release
 
-Release 1.4, which adds the compact revision, has not been run. `make release-narrow` is its release run: from a
-clean checkout beside the locked copies it is to judge `ats`, `ats-eco` and `ats-compact` with the release bars and
-rebuild the other configurations byte for byte against release 1.3.
+Release 1.4 is commit ad720b9 (record `runs/release.rst`). It adds the compact revision. The steps of `make
+release-narrow`, run from a clean checkout of it beside the locked copies, gave SIGNOFF PASS with the release bars for
+`ats` (29 checks), `ats-compact` (29) and `ats-eco` (30), each with `lock` and `record` passing; the netlists and
+layouts of the five released configurations equal release 1.3's (`runs/release_1_3.sha256`), whose verdicts stand for
+the grade, the injection-count and the low-power revisions, which were not judged again; the own checks of all six
+passed. The late ECO's and the compact revision's runs were made twice, since the disk filled during the first. All
+six configurations are signed off.
 
 Release 1.3 is commit 5d6c641 (record `runs/release.rst`). It adds the low-power revision. `make signoff
 SIGNOFF_ARGS=--release` from a clean checkout of it gave SIGNOFF PASS with the release bars for `ats` (28 checks),
