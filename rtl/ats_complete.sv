@@ -284,7 +284,7 @@ module ats_complete #(
 
   // RELEASE CANDIDATE
   // The candidate is chosen one cycle ahead and read from the hold buffer: the head of the ordered queue first,
-  // else the lowest due entry. It is released when the build cycle leaves the output free.
+  // else a due entry in release order. It is released when the build cycle leaves the output free.
   logic                   cand_valid_q;
   logic                   cand_fifo_q;
   logic [E-1:0]           cand_onehot_q;
@@ -313,7 +313,129 @@ module ats_complete #(
 
   assign race_done_onehot = race_done_valid ? (E'(1) << race_done_index) : '0;
   assign due_ready        = parked_q & due_q & ~(race_wait_q & ~race_done_onehot);
-  assign due_pick         = due_ready & ~(release_delayed ? cand_onehot_q : '0);
+
+  // RELEASE ORDER
+  // Entries that become ready in the same cycle form a group, and groups are served in the order they formed,
+  // lowest entry first within a group. Only the head group and the one after it are kept as masks, so a group is
+  // matched by its number when it moves up to second place.
+  localparam int GROUP_WIDTH = INDEX_WIDTH + 1;         // more numbers than entries, so groups never alias
+
+  logic                   order_clk;
+  logic [E-1:0]           member_q;                    // ready and not yet released
+  logic [E-1:0]           head_q;                      // members of the oldest group
+  logic [E-1:0]           second_q;                    // members of the group after it
+  logic                   head_any_q;
+  logic                   head_one_q;
+  logic                   second_any_q;
+  logic [GROUP_WIDTH-1:0] head_group_q;
+  logic [GROUP_WIDTH-1:0] tail_group_q;                // number for the next group to form
+  logic [GROUP_WIDTH-1:0] group_q[E];
+
+  logic [E-1:0]           released;
+  logic [E-1:0]           joining;
+  logic                   any_joining;
+  logic                   head_keeps;
+  logic                   head_moves;
+  logic [E-1:0]           member_next;
+  logic [E-1:0]           third_members;
+  logic [E-1:0]           head_next;
+  logic [E-1:0]           second_next;
+  logic                   tail_is_head;
+  logic                   tail_is_second;
+  logic                   tail_is_third;
+
+  assign released    = release_delayed ? cand_onehot_q : '0;
+  assign joining     = due_ready & ~member_q;
+  assign any_joining = |joining;
+  assign head_keeps  = head_any_q & ~(release_delayed & head_one_q);
+  assign head_moves  = head_any_q & release_delayed & head_one_q;
+
+  always_comb begin
+    if (head_keeps) begin
+      due_pick = head_q & ~released;
+    end else if (second_any_q) begin
+      due_pick = second_q;
+    end else begin
+      due_pick = joining;
+    end
+  end
+
+  assign member_next    = (member_q | joining) & ~released;
+  assign tail_is_head   = tail_group_q == head_group_q;
+  assign tail_is_second = tail_group_q == head_group_q + GROUP_WIDTH'(1);
+  assign tail_is_third  = tail_group_q == head_group_q + GROUP_WIDTH'(2);
+
+  for (genvar e = 0; e < E; e++) begin : g_third
+    assign third_members[e] = member_q[e] & (group_q[e] == head_group_q + GROUP_WIDTH'(2));
+  end
+
+  always_comb begin
+    if (head_moves) begin
+      head_next   = second_q | (tail_is_second ? joining : '0);
+      second_next = third_members | (tail_is_third ? joining : '0);
+    end else begin
+      head_next   = (head_q & ~released) | (tail_is_head ? joining : '0);
+      second_next = second_q | (tail_is_second ? joining : '0);
+    end
+  end
+
+  // Head group size, as a tree
+  localparam int TREE = 2 ** $clog2(E);
+
+  logic head_next_any;
+  logic head_next_two;
+
+  always_comb begin
+    logic [TREE-1:0] any_level;
+    logic [TREE-1:0] two_level;
+    any_level = TREE'(head_next);
+    two_level = '0;
+    for (int width = TREE / 2; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        two_level[i] = two_level[2*i] | two_level[2*i+1] | (any_level[2*i] & any_level[2*i+1]);
+        any_level[i] = any_level[2*i] | any_level[2*i+1];
+      end
+    end
+    head_next_any = any_level[0];
+    head_next_two = two_level[0];
+  end
+
+  ats_icg u_icg_order (
+    .clk         (clk),
+    .enable      (rst | any_joining | release_delayed),
+    .test_enable (test_mode_i),
+    .gated_clk   (order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
+    if (rst) begin
+      member_q     <= '0;
+      head_q       <= '0;
+      second_q     <= '0;
+      head_any_q   <= 1'b0;
+      head_one_q   <= 1'b0;
+      second_any_q <= 1'b0;
+      head_group_q <= '0;
+      tail_group_q <= '0;
+    end else begin
+      member_q     <= member_next;
+      head_q       <= head_next;
+      second_q     <= second_next;
+      head_any_q   <= head_next_any;
+      head_one_q   <= head_next_any & ~head_next_two;
+      second_any_q <= |second_next;
+      head_group_q <= head_group_q + GROUP_WIDTH'(head_moves);
+      tail_group_q <= tail_group_q + GROUP_WIDTH'(any_joining);
+    end
+  end
+
+  for (genvar e = 0; e < E; e++) begin : g_group
+    always_ff @(posedge order_clk) begin
+      if (joining[e]) begin
+        group_q[e] <= tail_group_q;
+      end
+    end
+  end
 
   always_comb begin
     due_index = '0;
@@ -624,32 +746,52 @@ module ats_complete #(
   assign cpl_stall      = offered & ~tcpl_ready;
 
   // RELEASE SLOT
-  // A due delayed completion that has found no free output cycle for four cycles reserves an empty slot, which
-  // reaches the build stage seven cycles after its grant.
+  // A due delayed completion that has found no free output cycle for four cycles asks for an empty slot, which
+  // reaches the build stage seven cycles after its grant. Requests go on while more completions wait than slots
+  // were granted in the last eight cycles, so releases that fall due together each get a slot. A release into a
+  // granted slot does not restart the count, since the completions behind it have found no free cycle either.
   logic [2:0] starve_q;
-  logic [3:0] reserve_q;
+  logic [6:0] grant_history_q;
   logic       rel_req_q;
   logic       delayed_waiting;
+  logic [3:0] recent_grants;
+  logic [INDEX_WIDTH:0] waiting_count;
 
   assign delayed_waiting = |due_ready;
 
+  always_comb begin
+    recent_grants = 4'(rel_slot_gnt);
+    for (int i = 0; i < 7; i++) begin
+      recent_grants = recent_grants + 4'(grant_history_q[i]);
+    end
+  end
+
+  always_comb begin
+    logic [TREE-1:0][INDEX_WIDTH:0] count_level;
+    for (int i = 0; i < TREE; i++) begin
+      count_level[i] = (i < E) ? (INDEX_WIDTH + 1)'(member_q[i]) : '0;
+    end
+    for (int width = TREE / 2; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        count_level[i] = count_level[2*i] + count_level[2*i+1];
+      end
+    end
+    waiting_count = count_level[0];
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      starve_q  <= '0;
-      reserve_q <= '0;
-      rel_req_q <= 1'b0;
+      starve_q        <= '0;
+      grant_history_q <= '0;
+      rel_req_q       <= 1'b0;
     end else begin
-      if (release_delayed || !delayed_waiting) begin
+      if ((release_delayed && !grant_history_q[6]) || !delayed_waiting) begin
         starve_q <= '0;
       end else if (starve_q != 3'd7) begin
         starve_q <= starve_q + 3'd1;
       end
-      if (rel_slot_gnt) begin
-        reserve_q <= 4'd8;
-      end else if (reserve_q != '0) begin
-        reserve_q <= reserve_q - 4'd1;
-      end
-      rel_req_q <= ~rel_slot_gnt & (reserve_q == '0) & delayed_waiting & (starve_q >= 3'd4);
+      grant_history_q <= {grant_history_q[5:0], rel_slot_gnt};
+      rel_req_q       <= delayed_waiting & (starve_q >= 3'd4) & (waiting_count > (INDEX_WIDTH + 1)'(recent_grants));
     end
   end
 
@@ -664,5 +806,8 @@ module ats_complete #(
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(load && occupancy == 2'd2));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(park_ordered && fifo_count_q == (INDEX_WIDTH + 1)'(E)));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(valid7 && !(res_valid && act_valid)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (member_q & ~due_ready) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ((head_q | second_q) & ~member_q) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (|(due_ready & ~released)) |-> (|due_pick));
 
 endmodule
