@@ -354,9 +354,14 @@ A UR from the context (a function without a valid entry, a disabled function, or
 over every action.
 
 A held completion is released D cycles after its request was accepted. It leaves no earlier than its release time and
-no earlier than an undelayed completion would. While ``tcpl_ready`` is high it leaves at most 16 cycles after its
-release time, or after its build stage if that comes later, plus one cycle for each other completion that leaves in
-between. A request that waited in the request queue can reach its build stage after its release time. A held translation keeps its in-flight
+no earlier than an undelayed completion would. It is ready to leave from the latest of its release time, the third
+cycle after its build stage and, for a race, the second cycle after its invalidation's ``ireq`` transfer. Held
+completions leave in the order in which they became ready, and the order among those ready from the same cycle is
+free. While ``tcpl_ready`` is high a held completion leaves at most 16 cycles after its release time, or after its
+build stage if that comes later, plus two cycles for each other held completion that leaves in between and for each
+fill or configuration access that takes an issue slot in between, plus one cycle for each undelayed completion that
+was accepted before its release time and leaves in between. Undelayed completions accepted after its release time do
+not extend the bound. A request that waited in the request queue can reach its build stage after its release time. A held translation keeps its in-flight
 entry until its completion leaves. With E in-flight entries and every request held for D cycles (D of 16 or more), the
 rate is the lesser of E/D and one translation a cycle, within 5%.
 

@@ -178,9 +178,10 @@ table or the schedule, a fill that has waited 4 cycles, and a held completion th
   ``treq_ready`` is low in the cycle of the slot, and the request that would have issued in it waits one cycle: in
   the port register when the queue is empty, at the queue's head otherwise. Lowering ``treq_ready`` alone would make
   no empty slot while the queue holds requests.
-* One slot is granted a cycle, fills first, then configuration accesses, then releases. A fill asks for a slot at
-  most once in 5 cycles and a configuration access at most once for each AXI4-Lite command, so releases are never
-  shut out.
+* One slot is granted a cycle and never two cycles running: fills first, then releases, then schedule accesses,
+  then context accesses. A fill asks for a slot at most once in 5 cycles, and releases ask only for completions that
+  no free output cycle has served, one slot for each, so neither shuts out the others. A configuration access asks
+  at most once for each AXI4-Lite command.
 * A request that finds no free in-flight entry, or arrives while a completion is stalled by ``tcpl_ready``, waits in
   the queue. The queue takes up to 64 such requests for as long as the cause lasts, so a burst is absorbed while the
   in-flight table is full or the completion port is stalled. Once the cause is gone, ``treq_ready`` stays low until
@@ -190,11 +191,18 @@ table or the schedule, a fill that has waited 4 cycles, and a held completion th
   (128 slots, more than E) and leaves as soon as the output is free.
 
 A held completion uses free output cycles. The build stage leaves the output register free in every cycle in which it
-carries no completion or one that is parked, and each delayed translation frees one such cycle itself. The hold buffer
-is read one cycle ahead of a free cycle, oldest release time first. Only a release that has found no free cycle within
-2 cycles of its release time asks for a slot. The slot is granted for issue cycle r + 4 (r being the release time),
-and ``tcpl_valid`` rises 8 cycles after that. Grants already made to a fill and a configuration access can add two
-cycles, so the release is offered by cycle r + 14, within the 16 that the interface specification allows. With every
+carries no completion or one that is parked, and each delayed translation frees one such cycle itself. Held
+completions that become ready in the same cycle (due, parked and past their release time, or freed by their race's
+transfer) form a numbered group. The hold buffer is read one cycle ahead of a free cycle, the oldest group first and
+the lowest entry first within a group. The head group and the one after it are kept as entry masks, and a group is
+matched by its number only when it moves up to second place, so the choice stays a priority encoder behind flops.
+
+Only a release that has found no free cycle within 2 cycles of its release time asks for a slot. The slot is granted
+for issue cycle r + 4 (r being the release time), and ``tcpl_valid`` rises 8 cycles after that. Grants already made
+to a fill and a configuration access can add two cycles, so a lone release is offered by cycle r + 14, within the 16
+that the interface specification allows. Requests go on while more releases wait than slots were granted in the last
+8 cycles, and a release into a granted slot does not restart the count, so releases that fall due together get slots
+two cycles apart and each held completion ahead of another adds two cycles to its wait. With every
 request held for D cycles, no release needs a slot, an entry is reused one cycle after it is freed, and the rate stays
 at E/D (at most one a cycle). When every release took a slot, each delayed translation cost two issue cycles and the
 rate could not pass one every two cycles.
