@@ -10,6 +10,7 @@ package ats_ref_pkg;
   localparam int LATENCY_BOUND = 11;
   localparam int RELEASE_SLACK = 16;   // held completion, cycles after release
   localparam int ITAG_MARGIN = 16;     // free and allocation lag, which the interface leaves open
+  localparam int QUEUE_DRAIN = 130;    // a full request queue issues, with a slot at most every other cycle
 
   // COMPLETION STATUS AND ACTIONS
   localparam logic [2:0] ST_SC = 3'b000;
@@ -215,6 +216,7 @@ package ats_ref_pkg;
     bit           done;
     bit           lost;
     bit           quiet_pre;
+    bit           queue_empty;  // no cause of waiting for long enough that the request queue had drained
     bit           maybe_held;
     bit           surely_undelayed;
     int           max_delay;
@@ -381,10 +383,17 @@ package ats_ref_pkg;
     bit            ireq_pending;
     longint        last_tcpl_low;
     longint        last_ireq_low;
-    longint        cum_xfer[4096];
+    longint        last_wait_cause;  // latest stall or nearly full in-flight table
     longint        xfer_cycle[4096];   // cycle of each completion transfer, by count
     longint        n_xfer;
     longint        now;
+
+    // departures, fills and configuration commands, for the release bound
+    longint        dep_cycle[16384];
+    bit            dep_held[16384];    // held in some outcome, or not matched
+    longint        dep_accept[16384];
+    longint        fill_log[$];
+    longint        cfg_log[$];         // CONTROL and INV_COMMAND handshakes
 
     // quiet tracking
     event_t        events[$];
@@ -422,6 +431,7 @@ package ats_ref_pkg;
       now = 0;
       last_tcpl_low = EARLY;
       last_ireq_low = EARLY;
+      last_wait_cause = EARLY;
       fills_quiet = 0;
       lat_checked = 0;
       exact_checked = 0;
@@ -490,6 +500,7 @@ package ats_ref_pkg;
       if (!pt.exists(key))
         pt[key] = new(0, 0, '0);
       pt[key].write(t, t + FILL_WINDOW, 1, d[127:0]);
+      fill_log.push_back(t);
       if (!fills_quiet)
         add_event(t, t + FILL_WINDOW + 1, -1, 0);
     endfunction
@@ -513,6 +524,7 @@ package ats_ref_pkg;
 
     function void control_write(longint lo, logic [31:0] v);
       ctrl.write(lo, NEVER, 1, {96'd0, v});
+      cfg_log.push_back(lo);
     endfunction
 
     function void control_done(longint hi);
@@ -535,6 +547,7 @@ package ats_ref_pkg;
       inv_c x;
       x = new(next_inv_id++);
       x.t_cmd = t;
+      cfg_log.push_back(t);
       x.pasid = control[19:0];
       x.pv = control[20];
       x.order = control[29:24];
@@ -869,6 +882,7 @@ package ats_ref_pkg;
         tcpl_offer(t, tcpl_data);
       if (tcpl_ready !== 1'b1) begin
         last_tcpl_low = t;
+        last_wait_cause = t;
         if (outstanding.size()) begin
           add_event(t, t, -1, 1);
           backlog++;
@@ -876,12 +890,14 @@ package ats_ref_pkg;
       end
       if (tcpl_valid === 1'b1 && tcpl_ready === 1'b1) begin
         xfer_cycle[n_xfer % 4096] = t;
+        dep_cycle[n_xfer % 16384] = t;
+        dep_held[n_xfer % 16384] = 1;
+        dep_accept[n_xfer % 16384] = EARLY;
         n_xfer++;
         tcpl_complete(t, tcpl_data);
         tcpl_pending = 0;
       end else
         tcpl_pending = (tcpl_valid === 1'b1);
-      cum_xfer[t % 4096] = n_xfer;
 
       took = (treq_valid === 1'b1 && treq_ready === 1'b1);
       if (took)
@@ -890,6 +906,7 @@ package ats_ref_pkg;
       // The queue gains at most one request a cycle for each possible stall, and
       // loses one in every cycle that brings no request while nothing can stall.
       if (outstanding.size() >= inflight_entries - 4) begin
+        last_wait_cause = t;
         add_event(t, t, -1, 1);
         backlog++;
       end
@@ -925,6 +942,10 @@ package ats_ref_pkg;
         if (invs[k].t_xfer == NEVER || invs[k].t_xfer + 4 >= oldest)
           ikeep.push_back(invs[k]);
       invs = ikeep;
+      while (fill_log.size() && fill_log[0] < oldest - 64)
+        void'(fill_log.pop_front());
+      while (cfg_log.size() && cfg_log[0] < oldest - 64)
+        void'(cfg_log.pop_front());
     endfunction
 
     // ACCEPTANCE
@@ -945,6 +966,7 @@ package ats_ref_pkg;
       last_of_tag[tag] = x;
       outstanding.push_back(x);
       x.quiet_pre = (backlog == 0) && !event_open(t);
+      x.queue_empty = (t - last_wait_cause > QUEUE_DRAIN);
       // held releases take issue slots around their release
       predict(x, t, t, outs, unknown);
       foreach (outs[k]) begin
@@ -1064,6 +1086,59 @@ package ats_ref_pkg;
       timing(x, hit, t);
     endfunction
 
+    // Held completions, fills and configuration accesses that take the output or an issue slot in between count two
+    // cycles each, undelayed completions accepted before the release one. An undelayed completion accepted later
+    // does not extend the bound.
+    function void release_check(txn_c x, int d, longint rel, longint t);
+      longint from;
+      longint build;
+      longint allowed;
+      int held;
+      int undelayed;
+      int fills;
+      int accesses;
+      from = rel;
+      // A race completion also follows its own invalidation, which can wait on ireq behind another one.
+      if (x.race_inv >= 0) begin
+        inv_c r;
+        r = find_inv(x.race_inv);
+        if (r != null && r.t_xfer != NEVER && r.t_xfer > from)
+          from = r.t_xfer;
+      end
+      // The build stage is seven cycles after the issue. A request that found the queue empty issues in the cycle
+      // after its acceptance or, held back by a slot, in the next one. Otherwise the model knows only a latest issue.
+      build = x.queue_empty ? x.a + 9 : entry_bound(x) + 7;
+      if (build > from)
+        from = build;
+      held = 0;
+      undelayed = 0;
+      for (longint n = n_xfer - 2; n >= 0 && n > n_xfer - 16384 && dep_cycle[n % 16384] > from; n--)
+        if (dep_held[n % 16384])
+          held++;
+        else if (dep_accept[n % 16384] < rel)
+          undelayed++;
+      // The model does not see when a fill or an access takes its slot. A fill is written within FILL_WINDOW
+      // cycles of its transfer, so every fill transferred from FILL_WINDOW cycles before the start counts, and
+      // so does every table access still open at the start and every other command from 8 cycles before it.
+      fills = 0;
+      foreach (fill_log[k])
+        if (fill_log[k] >= from - FILL_WINDOW && fill_log[k] < t)
+          fills++;
+      accesses = 0;
+      foreach (events[k])
+        if (events[k].owner == -2 && events[k].s < t && events[k].e >= from)
+          accesses++;
+      foreach (cfg_log[k])
+        if (cfg_log[k] >= from - 8 && cfg_log[k] < t)
+          accesses++;
+      allowed = from + RELEASE_SLACK + 2 * (held + fills + accesses) + undelayed;
+      if (t > allowed)
+        fail($sformatf("held tag %0h (D=%0d) left %0d cycles after its release (%0d after %s), bound %0d: %0d held, %0d fills, %0d accesses and %0d earlier undelayed between",
+                       x.req[15:0], d, t - rel, t - from,
+                       from == rel ? "the release" : (from == build ? "its latest build stage" : "its race transfer"),
+                       allowed - from, held, fills, accesses, undelayed));
+    endfunction
+
     function string field_diff(logic [127:0] got, logic [127:0] exp);
       string s;
       s = "";
@@ -1102,6 +1177,8 @@ package ats_ref_pkg;
           held_all = 0;
       end
       x.surely_undelayed = held_none;
+      dep_held[(n_xfer - 1) % 16384] = !held_none;
+      dep_accept[(n_xfer - 1) % 16384] = x.a;
       if (held_none) begin
         // undelayed completions leave in request order
         foreach (outstanding[k])
@@ -1153,24 +1230,8 @@ package ats_ref_pkg;
         if (is_hit && t < x.a + HIT_LATENCY)
           fail($sformatf("held tag %0h left %0d cycles after acceptance, before an undelayed hit could", x.req[15:0],
                          t - x.a));
-        if (last_tcpl_low < rel && t - rel < 4096) begin
-          longint from;
-          longint others;
-          // A race completion also follows its own invalidation, which can wait on ireq behind another one, so its
-          // bound runs from the later of its release and that transfer.
-          from = rel;
-          if (x.race_inv >= 0) begin
-            inv_c r;
-            r = find_inv(x.race_inv);
-            if (r != null && r.t_xfer != NEVER && r.t_xfer > from)
-              from = r.t_xfer;
-          end
-          others = cum_xfer[(t - 1) % 4096] - cum_xfer[from % 4096];
-          if (t > from + RELEASE_SLACK + others)
-            fail($sformatf("held tag %0h (D=%0d) left %0d cycles after its release (%0d after %s) with %0d others between (bound %0d + others)",
-                           x.req[15:0], d, t - rel, t - from, from == rel ? "the release" : "its race transfer", others,
-                           RELEASE_SLACK));
-        end
+        if (last_tcpl_low < rel && t - rel < 16384)
+          release_check(x, d, rel, t);
       end
       if (x.maybe_held)
         foreach (events[k])

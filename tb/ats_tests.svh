@@ -396,7 +396,134 @@
           bench_fail($sformatf("400 hits, those of function %0h held for %0d cycles, took %0d cycles to accept", F_A,
                                HIT_LATENCY, w1 - w0 + 1));
       end
+      releases_together();
+      releases_under_stalls();
       set_inject(0);
+    endtask
+
+    // Latest build stage of a held translation, as the model bounds it.
+    function longint build_bound(txn_c x);
+      return x.queue_empty ? x.a + 9 : model.entry_bound(x) + 7;
+    endfunction
+
+    // Three holds of 30 on consecutive sequence numbers among back-to-back hits from an idle block: their releases
+    // fall due together, and each must leave within the release bound of the specification.
+    task releases_together();
+      int base;
+      longint t0;
+      txn_c held[3];
+      core_reset(2, 0);
+      wait_cycles(4);
+      contexts();
+      set_inject(1);
+      sch_all('0);
+      for (int k = 0; k < 3; k++)
+        sch_program(50 + k, make_sched(1, ACT_HOLD, 0, 30, 0, 0, 0, 0, 0, 0));
+      wait_idle();
+      base = model.next_txn_id;
+      t0 = cycle + 2;
+      stream(200, t0);
+      wait_idle();
+      for (int k = 0; k < 3; k++)
+        held[k] = model.by_id[base + 50 + k];
+      model.checks++;
+      if (held[0].seq != 50 || held[1].a != held[0].a + 1 || held[2].a != held[0].a + 2)
+        bench_fail($sformatf("holds together: sequence %0d first, accepted in cycles %0d, %0d and %0d", held[0].seq,
+                             held[0].a, held[1].a, held[2].a));
+      for (int k = 0; k < 3; k++) begin
+        longint rel;
+        longint from;
+        int load;
+        rel = held[k].a + 30;
+        from = rel;
+        if (build_bound(held[k]) > from)
+          from = build_bound(held[k]);
+        load = 0;
+        for (int i = 0; i < 200; i++) begin
+          txn_c y;
+          y = model.by_id[base + i];
+          if (y == held[k] || y.c <= from || y.c >= held[k].c)
+            continue;
+          if (i >= 50 && i <= 52)
+            load += 2;
+          else if (y.a < rel)
+            load++;
+        end
+        $display("FIGURE held_together_%0d_wait_cycles %0d", k, held[k].c - rel);
+        model.checks++;
+        if (held[k].c > from + RELEASE_SLACK + load)
+          bench_fail($sformatf("holds together: sequence %0d released at %0d left at %0d, bound %0d after %0d",
+                               held[k].seq, rel, held[k].c, RELEASE_SLACK + load, from));
+      end
+    endtask
+
+    // A third of the requests held for 0 to 39 cycles among hits one a cycle, with tcpl_ready low in cycles 0 to 99
+    // of every 300. No held completion may be left behind while the hits flow.
+    task releases_under_stalls();
+      int n;
+      int base;
+      int high;
+      int bound;
+      int worst;
+      int worst_seq;
+      int behind;
+      int late;
+      longint t0;
+      longint t_end;
+      n = 6000;
+      sch_all('0);
+      for (int i = 2; i < 256; i += 3)
+        sch_program(i, make_sched(1, ACT_HOLD, 0, i % 40, 0, 0, 0, 0, 0, 0));
+      wait_idle();
+      base = model.next_txn_id;
+      t0 = cycle + 8;
+      stream(n, t0);
+      for (int k = 0; treq_q.size(); k++)
+        tcpl_stall(t0 + 300 * k, t0 + 300 * k + 99);
+      wait_idle(40000);
+
+      // Bound after the release or the build stage. Ahead of a held completion are at most E - 1 others, each
+      // taking an issue slot of two cycles, and the undelayed ones that left the request queue and the in-flight
+      // entries before it, 64 + E. These need that many cycles with tcpl_ready high, so the stall in progress and
+      // one more for every 200 such cycles are added.
+      high = RELEASE_SLACK + 2 * (inflight_entries - 1) + 64 + inflight_entries;
+      bound = 100 + high + 100 * ((high + 199) / 200);
+      t_end = model.by_id[base + n - 1].a;
+      worst = -1;
+      worst_seq = -1;
+      behind = 0;
+      late = 0;
+      for (int i = 0; i < n; i++) begin
+        txn_c x;
+        longint rel;
+        longint from;
+        x = model.by_id[base + i];
+        if (x.seq % 3 != 2)
+          continue;
+        rel = x.a + x.seq % 40;
+        from = rel;
+        if (build_bound(x) > from)
+          from = build_bound(x);
+        if (x.c - rel > worst) begin
+          worst = x.c - rel;
+          worst_seq = x.seq;
+        end
+        model.checks++;
+        if (x.c > from + bound)
+          late++;
+        if (x.c > from + bound)
+          bench_fail($sformatf("holds under stalls: sequence %0d (D=%0d) released at %0d left at %0d, bound %0d after %0d",
+                               x.seq, x.seq % 40, rel, x.c, bound, from));
+        if (from + bound < t_end && x.c > t_end)
+          behind++;
+      end
+      $display("FIGURE held_wait_under_stalls_max_cycles %0d", worst);
+      $display("holds under stalls: worst wait %0d cycles (sequence %0d), bound %0d, %0d late, %0d left behind, last request accepted at %0d",
+               worst, worst_seq, bound, late, behind, t_end);
+      model.checks++;
+      if (behind)
+        bench_fail($sformatf("holds under stalls: %0d held completions still waiting when the last request was accepted",
+                             behind));
     endtask
 
     // INJECTION
