@@ -10,33 +10,31 @@ PDN_TCL ?= flow/pdn.tcl
 PYTHON ?= python3
 
 # THE 1.25 GHz GRADE
-# DESIGN=ats_fast builds the base revision at an 800 ps clk in build/ats_fast: its own functional constraints,
-# the log-depth entry search in the RTL (a define, which the 1.0 netlist does not see), and flow settings that
-# come after flow/config.tcl's. The targets below run it from the base's make.
+# DESIGN=ats_fast builds the base revision at an 800 ps clk in build/ats_fast: its own functional constraints and
+# flow settings that come after flow/config.tcl's. The targets below run it from the base's make.
 ifeq ($(DESIGN),ats_fast)
 SDC_FILE = constraints/ats_fast_func.sdc
 DESIGN_JSON = design_fast.json
-RTL_DEFINES = ATS_ALLOC_TREE
 FLOW_SETTINGS = flow/fast.tcl
 FLOORPLAN_REVISION = base
 endif
 # THE LOW-POWER REVISION
 # DESIGN=ats_lp builds the base at the base's constraints in build/ats_lp: a clock gate in front of each
-# memory clock pin and the grade's log-depth entry search (defines, which the base's netlist does not see), and
-# flow settings that come after flow/config.tcl's.
+# memory clock pin (a define, which the base's netlist does not see), and flow settings that come after
+# flow/config.tcl's.
 ifeq ($(DESIGN),ats_lp)
 DESIGN_JSON = design_lp.json
-RTL_DEFINES = ATS_MEMORY_CLOCK_GATES ATS_ALLOC_TREE
+RTL_DEFINES = ATS_MEMORY_CLOCK_GATES
 FLOW_SETTINGS = flow/lp.tcl
 FLOORPLAN_REVISION = base
 endif
 # THE COMPACT REVISION
-# DESIGN=ats_compact builds the low-power revision's RTL (both defines) at the base's constraints on an outline of
+# DESIGN=ats_compact builds the low-power revision's RTL (its define) at the base's constraints on an outline of
 # its own, with spare cells, in build/ats_compact; its flow settings (floorplan figures, spare cells, placement
 # density and the low-power revision's clock and hold settings) come after flow/config.tcl's.
 ifeq ($(DESIGN),ats_compact)
 DESIGN_JSON = design_compact.json
-RTL_DEFINES = ATS_MEMORY_CLOCK_GATES ATS_ALLOC_TREE
+RTL_DEFINES = ATS_MEMORY_CLOCK_GATES
 FLOW_SETTINGS = flow/compact.tcl
 FLOORPLAN_REVISION = compact
 SCAN_CHAIN_REPORT = $(BUILD_DIR)/reports/4_1_scan_chains.rpt

@@ -4,6 +4,7 @@
     "rtl/ats_sync.sv",
     "rtl/ats_icg.sv",
     "rtl/ats_stage.sv",
+    "rtl/ats_lowest.sv",
     "rtl/ats_sram_256x128.sv",
     "rtl/ats_sram_256x64.sv",
     "rtl/ats_regfile_64x64.sv",

@@ -167,6 +167,13 @@ height of wire and setup (estimate).
 A lookup enables only the one bank per way that holds its set. The schedule match needs the effective PASID, so it is
 evaluated from cycle 2 and its action is known by cycle 7.
 
+The two searches over all 96 in-flight entries that close within one cycle are built in log depth: the lowest idle
+entry at issue (a prefix OR of the idle flags in seven steps, and its index by an OR tree), and the next held
+completion to read from the hold buffer (a tree of seven two-way steps). A ripple priority encoder over 96 flags is
+a chain of about 24 AO331 and OA331 gates, 735 ps of logic at SS. As such a chain the base's search of idle entries
+missed 851 ps by 46 ps at global route (run order-base-1), and the hold buffer's by 179 ps in the compact revision
+after the clock tree (run order-compact-1).
+
 Slots and rates
 ---------------
 
@@ -484,12 +491,6 @@ budget keeps its share of the period, and the memory power for the drop analysis
 
 What changed, and why:
 
-* The free-entry search. In the base, the worst path ran from ``u_intake.busy_q[92]`` to ``u_intake.busy_q[7]``
-  through the priority encoder over the 96 busy flags, a chain of about 24 AO331 and OA331 gates and 735 ps of logic
-  at SS. The grade takes the lowest idle entry from a prefix OR of the idle flags in seven steps and encodes its
-  index with an OR tree. It takes the same entry in the same cycle, so no cycle at the ports changes and no rule of
-  the specification moves. The define ``ATS_ALLOC_TREE`` selects it, and without the define the synthesized netlist
-  is that of 1.0, byte for byte.
 * Hold repair. In the base, the repair padded ends that met hold narrowly as well as those under its 10 ps margin,
   which had been set for the fill and AXI4-Lite input holds. The grade pads only the ends under a 6 ps margin, and
   keeps 12 ps on those inputs alone.
@@ -564,10 +565,6 @@ What changed:
   without its enable or the test enable (review row 58). The clock tree step puts each gate where the base puts
   the memory's clock buffer, beside the nearest register leaf, and feeds it as that buffer is fed.
 * Hold repair pads only the ends under the margin, as the 1.25 GHz grade's does.
-* The free-entry search is the grade's log-depth search (define ``ATS_ALLOC_TREE``, review row 36). With the
-  gates the clock tree came out differently, and the base's ripple search, whose 803 ps of data path met 851 ps
-  by 1.8 ps in the base's flow report, missed by 35.2 ps on a launch-to-capture skew 32 ps worse than the base's.
-
 * The fill and AXI4-Lite inputs take a 12 ps hold margin in the flow, as in the grade: with only the missed ends
   padded, sign-off read the fill inputs' hold at FF at +0.5 ps.
 

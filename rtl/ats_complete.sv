@@ -334,7 +334,6 @@ module ats_complete #(
   logic [E-1:0]           released;
   logic [E-1:0]           joining;
   logic                   any_joining;
-  logic                   head_keeps;
   logic                   head_moves;
   logic [E-1:0]           member_next;
   logic [E-1:0]           third_members;
@@ -347,18 +346,36 @@ module ats_complete #(
   assign released    = release_delayed ? cand_onehot_q : '0;
   assign joining     = due_ready & ~member_q;
   assign any_joining = |joining;
-  assign head_keeps  = head_any_q & ~(release_delayed & head_one_q);
   assign head_moves  = head_any_q & release_delayed & head_one_q;
 
-  always_comb begin
-    if (head_keeps) begin
-      due_pick = head_q & ~released;
-    end else if (second_any_q) begin
-      due_pick = second_q;
-    end else begin
-      due_pick = joining;
-    end
-  end
+  // The next candidate is found for both outcomes of this cycle's release, and the release selects one, so the
+  // output's late room signal reaches only the index multiplexer in front of the hold buffer's read address.
+  logic [E-1:0]           pick_stay;                   // the candidate stays
+  logic [E-1:0]           pick_moved;                  // the candidate leaves this cycle
+  logic                   stay_any;
+  logic                   moved_any;
+  logic [INDEX_WIDTH-1:0] stay_index;
+  logic [INDEX_WIDTH-1:0] moved_index;
+
+  assign pick_stay  = head_any_q ? head_q : joining;
+  assign pick_moved = ~head_one_q ? (head_q & ~cand_onehot_q) : (second_any_q ? second_q : joining);
+  assign due_pick   = release_delayed ? pick_moved : pick_stay;
+
+  ats_lowest #(
+    .WIDTH (E)
+  ) u_lowest_stay (
+    .bits  (pick_stay),
+    .any   (stay_any),
+    .index (stay_index)
+  );
+
+  ats_lowest #(
+    .WIDTH (E)
+  ) u_lowest_moved (
+    .bits  (pick_moved),
+    .any   (moved_any),
+    .index (moved_index)
+  );
 
   assign member_next    = (member_q | joining) & ~released;
   assign tail_is_head   = tail_group_q == head_group_q;
@@ -437,21 +454,14 @@ module ats_complete #(
     end
   end
 
-  always_comb begin
-    due_index = '0;
-    for (int e = E - 1; e >= 0; e--) begin
-      if (due_pick[e]) begin
-        due_index = INDEX_WIDTH'(e);
-      end
-    end
-  end
+  assign due_index = release_delayed ? moved_index : stay_index;
 
   assign fifo_head_next = (fifo_head_q == INDEX_WIDTH'(E - 1)) ? '0 : fifo_head_q + INDEX_WIDTH'(1);
   assign fifo_left      = fifo_count_q - (INDEX_WIDTH + 1)'(release_fifo);
 
   always_comb begin
     cand_fifo_next  = fifo_left != '0;
-    cand_valid_next = cand_fifo_next | (|due_pick);
+    cand_valid_next = cand_fifo_next | (release_delayed ? moved_any : stay_any);
     cand_index_next = due_index;
     if (cand_fifo_next) begin
       cand_index_next = release_fifo ? fifo_q[fifo_head_next] : fifo_q[fifo_head_q];
@@ -809,5 +819,6 @@ module ats_complete #(
   assert property (@(posedge clk) disable iff (rst !== 1'b0) (member_q & ~due_ready) == '0);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) ((head_q | second_q) & ~member_q) == '0);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) (|(due_ready & ~released)) |-> (|due_pick));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) release_delayed |-> (|(cand_onehot_q & head_q)));
 
 endmodule

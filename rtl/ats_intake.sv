@@ -162,13 +162,12 @@ module ats_intake #(
   end
 
   // ENTRY ALLOCATION
-  // Idle entries are taken first, by a priority encoder on the busy flops alone. A returned entry is taken in the
+  // Idle entries are taken first, the lowest first, from the busy flops alone. A returned entry is taken in the
   // cycle of its return only when no entry is idle, which keeps the hold rate at E/D without putting the completion
-  // builder's output select in front of the encoder.
+  // builder's output select in front of the search.
   logic [E-1:0]           busy_q;
   logic [E-1:0]           idle;
   logic                   any_idle;
-  logic [INDEX_WIDTH-1:0] idle_index;
   logic [INDEX_WIDTH-1:0] free_index;
   logic [E-1:0]           alloc_onehot;
   logic [INDEX_WIDTH-1:0] alloc_index;
@@ -180,15 +179,6 @@ module ats_intake #(
   assign any_available = any_idle | free_valid;
 
   always_comb begin
-    idle_index = '0;
-    for (int e = E - 1; e >= 0; e--) begin
-      if (idle[e]) begin
-        idle_index = INDEX_WIDTH'(e);
-      end
-    end
-  end
-
-  always_comb begin
     free_index = '0;
     for (int e = 0; e < E; e++) begin
       if (free_onehot[e]) begin
@@ -197,15 +187,9 @@ module ats_intake #(
     end
   end
 
-  // Lowest idle entry in log depth, for the 1.25 GHz grade (ATS_ALLOC_TREE defined): a prefix OR of the idle
-  // flags in log2(E) steps marks each entry with an idle entry below it, and the first idle entry is the idle
-  // one that is not so marked. Its index is an OR tree over the one-hot. The entry chosen is the same as the
-  // priority encoder's above, in every cycle.
-`ifdef ATS_ALLOC_TREE
-  localparam bit ALLOC_TREE = 1'b1;
-`else
-  localparam bit ALLOC_TREE = 1'b0;
-`endif
+  // Lowest idle entry in log depth: a prefix OR of the idle flags in log2(E) steps marks each entry with an idle
+  // entry below it, and the first idle entry is the idle one that is not so marked. Its index is an OR tree over
+  // the one-hot.
   logic [E-1:0]           idle_below;
   logic [E-1:0]           idle_first;
   logic [INDEX_WIDTH-1:0] idle_first_index;
@@ -229,8 +213,8 @@ module ats_intake #(
     end
   end
 
-  assign alloc_index  = any_idle ? (ALLOC_TREE ? idle_first_index : idle_index) : free_index;
-  assign alloc_onehot = any_idle ? (ALLOC_TREE ? idle_first : (E'(1) << idle_index)) : free_onehot;
+  assign alloc_index  = any_idle ? idle_first_index : free_index;
+  assign alloc_onehot = any_idle ? idle_first : free_onehot;
 
   // ISSUE SLOT STATE
   logic slot_q;
@@ -569,8 +553,8 @@ module ats_intake #(
   assert property (@(posedge clk) disable iff (rst !== 1'b0) queue_count_q <= 7'd64 && unissued <= 7'd64);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(cpl_xfer && cpl_stall));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(issue && (busy_q[alloc_index] && !free_onehot[alloc_index])));
-  // The log-depth search names the entry that the priority encoder names, in every cycle.
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                   !any_idle || (idle_first_index == idle_index && idle_first == (E'(1) << idle_index)));
+                   !any_idle || ((idle_first & idle) == idle_first && (idle & (idle_first - E'(1))) == '0
+                                 && idle_first == (E'(1) << idle_first_index)));
 
 endmodule
