@@ -222,6 +222,10 @@ package ats_ref_pkg;
     int           max_delay;
     bit           maybe_race;
     bit           order_reported;
+    bit           ready_known;     // held in every outcome, with a bounded ready cycle
+    bit           maybe_straight;  // may have gone to the output from its build stage
+    longint       ready_lo;        // earliest cycle it can have become ready to leave
+    longint       ready_hi;        // latest such cycle
     int           race_inv;   // invalidation id of its race, -1 if none seen
     int           phase;      // bench phase tag for figures
     logic [127:0] cpl;        // the completion as transferred
@@ -395,6 +399,9 @@ package ats_ref_pkg;
     longint        fill_log[$];
     longint        cfg_log[$];         // CONTROL and INV_COMMAND handshakes
 
+    // held completions that left while an older translation was outstanding, for the release order
+    txn_c          held_left[$];
+
     // quiet tracking
     event_t        events[$];
     longint        backlog;         // bound on requests held back in the request queue
@@ -407,6 +414,10 @@ package ats_ref_pkg;
     int            cleared_checked;   // completions that had to carry no R, W or X
     int            free_checked;      // completions that could carry them or not
     int            offer_checked;     // cycles with an invalidation over an offered completion
+    int            order_checked;     // pairs of held completions whose departure order was judged
+    int            order_proven;      // of those, pairs proven ready in the order they left
+    int            order_undecided;   // pairs with a ready cycle the model cannot bound
+    int            order_straight;    // pairs passed by a completion straight from its build stage
     int            phase;
     int            phase_lat_max[int];
     int            phase_count[int];
@@ -438,6 +449,10 @@ package ats_ref_pkg;
       cleared_checked = 0;
       free_checked = 0;
       offer_checked = 0;
+      order_checked = 0;
+      order_proven = 0;
+      order_undecided = 0;
+      order_straight = 0;
       phase = 0;
       completed = 0;
       accepted = 0;
@@ -467,6 +482,7 @@ package ats_ref_pkg;
         by_tag.delete(int'(outstanding[k].req[15:0]));
       end
       outstanding.delete();
+      held_left.delete();
       for (int i = 0; i < 256; i++)
         ctx[i].write(t, t, 0, '0);
       ctrl.write(t, t, 1, '0);
@@ -1139,6 +1155,120 @@ package ats_ref_pkg;
                        allowed - from, held, fills, accesses, undelayed));
     endfunction
 
+    // Latest build stage that the ports allow. Requests issue one a cycle in acceptance order, and a completion is
+    // offered no earlier than the cycle after its build stage, so the first offer of a younger translation comes at
+    // least two cycles after this build stage.
+    function longint build_latest(txn_c x);
+      longint b;
+      if (x.queue_empty)
+        return x.a + 9;
+      b = x.v - 1;
+      if (x.younger_v != NEVER && x.younger_v - 2 < b)
+        b = x.younger_v - 2;
+      if (x.quiet_pre && x.a + 9 < b)
+        b = x.a + 9;
+      return b;
+    endfunction
+
+    // Completions transferred from cycle s on, before the latest one.
+    function int passed_since(longint s);
+      int n;
+      n = 0;
+      for (longint k = n_xfer - 2; k >= 0 && k > n_xfer - 16384 && dep_cycle[k % 16384] >= s; k--)
+        n++;
+      return n;
+    endfunction
+
+    // RELEASE ORDER
+    // Held completions leave in the order in which they became ready. The model knows a ready cycle only as a
+    // range, since it sees no build stage, so a pair fails only when the one still waiting was ready by its latest
+    // cycle before the one that left could have been ready at its earliest. A pair in which either ready cycle has
+    // no bound is counted as undecided and not judged.
+    // A held completion released no later than the cycle after its build stage can go straight to the output as an
+    // undelayed one would, ahead of held completions that wait. The ready rule gives such a departure no place
+    // in the order, so it is not judged, and the pairs in which it passed one that was ready earlier are counted
+    // on their own. A race whose invalidation was issued never goes straight, and neither does a completion that
+    // saw two others leave after its build stage, since the output holds only one ahead of it.
+    function void order_check(txn_c x, ref outcome_t hit[$], input bit held_all, input longint t);
+      bit race_any;
+      bit race_all;
+      longint race_xfer;
+      longint rel;
+      txn_c ahead;
+      x.ready_known = 0;
+      if (held_all) begin
+        race_any = 0;
+        race_all = 1;
+        foreach (hit[k])
+          if (hit[k].race)
+            race_any = 1;
+          else
+            race_all = 0;
+        race_xfer = NEVER;
+        if (x.race_inv >= 0) begin
+          inv_c r;
+          r = find_inv(x.race_inv);
+          if (r != null)
+            race_xfer = r.t_xfer;
+        end
+        rel = x.a + hit[0].delay;
+        x.maybe_straight = (race_xfer == NEVER && rel <= build_latest(x) + 1 && passed_since(build_latest(x) + 3) < 2);
+
+        // earliest ready cycle
+        x.ready_lo = rel;
+        if (x.a + 11 > x.ready_lo)
+          x.ready_lo = x.a + 11;
+        if (race_all && race_xfer != NEVER && race_xfer + 2 > x.ready_lo)
+          x.ready_lo = race_xfer + 2;
+
+        // latest ready cycle
+        x.ready_hi = rel;
+        if (build_latest(x) + 3 > x.ready_hi)
+          x.ready_hi = build_latest(x) + 3;
+        x.ready_known = 1;
+        if (race_any) begin
+          // A race seen with one outcome and no invalidation was dropped, and waits for no transfer.
+          if (race_xfer != NEVER) begin
+            if (race_xfer + 2 > x.ready_hi)
+              x.ready_hi = race_xfer + 2;
+          end else if (x.race_inv >= 0 || hit.size() > 1)
+            x.ready_known = 0;
+        end
+      end
+
+      // pairs with every held completion that left while this one was outstanding
+      ahead = null;
+      foreach (held_left[k]) begin
+        txn_c g;
+        g = held_left[k];
+        if (g.c <= x.a)
+          continue;
+        if (!g.ready_known || !x.ready_known) begin
+          order_undecided++;
+          continue;
+        end
+        if (x.ready_hi < g.ready_lo) begin
+          if (g.maybe_straight) begin
+            order_straight++;
+            continue;
+          end
+          if (ahead == null || g.ready_lo > ahead.ready_lo)
+            ahead = g;
+        end
+        order_checked++;
+        checks++;
+        if (g.ready_hi < x.ready_lo)
+          order_proven++;
+      end
+      if (ahead != null)
+        fail($sformatf("held tag %0h (seq %0d) left at %0d, ready by %0d, after held tag %0h (seq %0d) that left at %0d and was ready no earlier than %0d",
+                       x.req[15:0], x.seq, t, x.ready_hi, ahead.req[15:0], ahead.seq, ahead.c, ahead.ready_lo));
+
+      held_left.push_back(x);
+      while (held_left.size() && (outstanding.size() == 0 || held_left[0].c <= outstanding[0].a))
+        void'(held_left.pop_front());
+    endfunction
+
     function string field_diff(logic [127:0] got, logic [127:0] exp);
       string s;
       s = "";
@@ -1233,6 +1363,8 @@ package ats_ref_pkg;
         if (last_tcpl_low < rel && t - rel < 16384)
           release_check(x, d, rel, t);
       end
+      if (!held_none)
+        order_check(x, hit, held_all, t);
       if (x.maybe_held)
         foreach (events[k])
           if (events[k].owner == x.id)

@@ -180,6 +180,20 @@
       set_tcpl_ready(-1);
     endtask
 
+    // Release order of held completions, over the whole run. The figure is named after the run, so that the counts
+    // of different runs stay apart.
+    task order_figures();
+      string run;
+      int unsigned seed;
+      wait_idle();
+      run = test_name;
+      if ($value$plusargs("seed=%d", seed))
+        run = $sformatf("%s_seed%0d", test_name, seed);
+      $display("held order: %0d pairs judged, %0d of them proven ready in the order they left, %0d undecided, %0d passed by a completion straight from its build stage",
+               model.order_checked, model.order_proven, model.order_undecided, model.order_straight);
+      $display("FIGURE held_order_pairs_checked_%s %0d", run, model.order_checked);
+    endtask
+
     // WORKLOAD
     // Hits one a cycle with tcpl_ready high; fills go to the banks that the lookups of the moment do not read.
     task test_workload();
@@ -268,6 +282,7 @@
         bench_fail($sformatf("hit latency up to %0d cycles, bound %0d", lat, LATENCY_BOUND));
       if (!model.phase_quiet.exists(1) || model.phase_quiet[1] != model.phase_count[1])
         bench_fail("workload: some hits were not accepted with the queue known empty");
+      order_figures();
     endtask
 
     // DELAY
@@ -399,6 +414,7 @@
       releases_together();
       releases_under_stalls();
       set_inject(0);
+      order_figures();
     endtask
 
     // Latest build stage of a held translation, as the model bounds it.
@@ -468,9 +484,11 @@
       int worst_seq;
       int behind;
       int late;
+      int proven;
       longint t0;
       longint t_end;
       n = 6000;
+      proven = model.order_proven;
       sch_all('0);
       for (int i = 2; i < 256; i += 3)
         sch_program(i, make_sched(1, ACT_HOLD, 0, i % 40, 0, 0, 0, 0, 0, 0));
@@ -524,6 +542,11 @@
       if (behind)
         bench_fail($sformatf("holds under stalls: %0d held completions still waiting when the last request was accepted",
                              behind));
+      $display("holds under stalls: %0d pairs of held completions proven ready in the order they left",
+               model.order_proven - proven);
+      model.checks++;
+      if (model.order_proven == proven)
+        bench_fail("holds under stalls: the release order was proven on no pair of held completions");
     endtask
 
     // INJECTION
@@ -686,6 +709,7 @@
       check_counters("after the ITags were freed");
       set_inject(0);
       race_sweep();
+      order_figures();
     endtask
 
     // RACES ON EVERY IN-FLIGHT ENTRY
@@ -1034,6 +1058,7 @@
       set_inject(0);
       entry_sweep();
       late_sweep();
+      order_figures();
     endtask
 
     // OFFERED COMPLETION AND THE COMPARE
@@ -1589,6 +1614,7 @@
       check_counters("itag end");
       itag_reuse();
       entry_marks();
+      order_figures();
     endtask
 
     // ITAG REUSE
@@ -1987,6 +2013,7 @@
       end
       wait_idle();
       fill_then_invalidate();
+      order_figures();
     endtask
 
     // INVALIDATION BEHIND A WAITING FILL
@@ -2246,6 +2273,7 @@
       set_inject(0);
       rd_check(A_SEQUENCE, {24'd0, model.seq_next}, '1, "SEQUENCE after the traffic");
       rd_check(A_STATUS, 0, 32'h0003_0fff, "STATUS idle after the traffic");
+      order_figures();
     endtask
 
     // CORE RESET
@@ -2492,6 +2520,7 @@
         endcase
         after_core_reset(what);
       end
+      order_figures();
     endtask
 
     // CONFIGURATION RESET
@@ -2580,6 +2609,7 @@
       wait_ireq_xfers(ireq_count + 1);
       stream(100, cycle + 2);
       wait_idle();
+      order_figures();
     endtask
 
     // BACKPRESSURE
@@ -2761,6 +2791,7 @@
           set_inject(0);
         end
       join
+      order_figures();
     endtask
 
     // QUEUE FILL
@@ -3185,4 +3216,5 @@
         fill_behind_holds(hold_page, delay, 0, complete);
       if (complete)
         fill_stalled(complete);
+      order_figures();
     endtask
