@@ -1218,8 +1218,8 @@ package ats_ref_pkg;
         x.ready_lo = rel;
         if (x.a + 11 > x.ready_lo)
           x.ready_lo = x.a + 11;
-        if (race_all && race_xfer != NEVER && race_xfer + 2 > x.ready_lo)
-          x.ready_lo = race_xfer + 2;
+        if (race_all && race_xfer != NEVER && race_xfer + 3 > x.ready_lo)
+          x.ready_lo = race_xfer + 3;
 
         // latest ready cycle
         x.ready_hi = rel;
@@ -1229,8 +1229,8 @@ package ats_ref_pkg;
         if (race_any) begin
           // A race seen with one outcome and no invalidation was dropped, and waits for no transfer.
           if (race_xfer != NEVER) begin
-            if (race_xfer + 2 > x.ready_hi)
-              x.ready_hi = race_xfer + 2;
+            if (race_xfer + 3 > x.ready_hi)
+              x.ready_hi = race_xfer + 3;
           end else if (x.race_inv >= 0 || hit.size() > 1)
             x.ready_known = 0;
         end
