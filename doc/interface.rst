@@ -261,7 +261,8 @@ Context table
 -------------
 
 The context table holds one 64-bit entry for each of the 256 function numbers. An entry is valid once the host has
-written it after the last core reset. A request whose function has no valid entry is answered UR.
+written it after the last core reset. A request whose function has no valid entry is answered UR. Such a function's
+default PASID is zero, so that completion carries PASID zero when the request has no PASID.
 
 .. list-table:: Context entry
    :header-rows: 1
@@ -345,10 +346,12 @@ The actions:
 * Hold: the completion is held and leaves at its release time.
 * Strip: the permissions named by the mask are cleared.
 * Race: an invalidation of the request's page (the effective PASID with PASID valid set, order 0) is issued ahead of
-  the completion, which is held like a hold. The race invalidation takes the next free ITag ahead of the command queue,
-  and the completion leaves only after that invalidation's ``ireq`` transfer, so the bounds below count from the later
-  of its release time and that transfer. If no ITag is free the invalidation is dropped and RACE_DROP_COUNT counts it,
-  and the completion is still held.
+  the completion, which is held like a hold. The race invalidation takes the next free ITag, ahead of the command
+  queue, in the result stage of its translation (six cycles after the translation's issue, one cycle before its build
+  stage), and keeps that ITag while it waits behind the invalidations allocated before it. The completion leaves only
+  after that invalidation's ``ireq`` transfer, so the bounds below count from the later of its release time and that
+  transfer. A race invalidation that finds no free ITag in that stage is dropped and counted in RACE_DROP_COUNT, and
+  its completion is still held.
 
 A UR from the context (a function without a valid entry, a disabled function, or a PASID not allowed) takes precedence
 over every action.
@@ -378,19 +381,27 @@ Each of the 32 ITags is free, allocated or issued:
    so that an offered completion never changes.
 #. At the ``ireq`` transfer the ITag becomes issued.
 #. Each Invalidate Completion adds one to the count of every issued ITag set in its vector, and sets that ITag's
-   target to its CC. A bit for an ITag that is not issued is dropped and counted in UNEXPECTED_COUNT.
+   target to its CC. A bit for an ITag that is not issued is dropped and counted in UNEXPECTED_COUNT. An ITag is
+   issued for the completions transferred from the cycle after its ``ireq`` transfer on, so its bit in a completion
+   transferred in the cycle of that transfer is unexpected.
 #. An issued ITag is freed when at least one completion has been counted since its issue, its count is equal to or
    greater than its target, and no translation holds its mark. RETIRED_COUNT counts each freed ITag. A duplicate
-   completion can take the count past the target, so the comparison is not one of equality.
+   completion can take the count past the target, so the comparison is not one of equality. The ITag is freed in the
+   first cycle k that comes at least one cycle after the transfer of the Invalidate Completion that meets its target,
+   at least four cycles after its ``ireq`` transfer, and at least four cycles after the ``tcpl`` transfer of every
+   translation that held its mark. ITAG_BUSY shows it free after the edge that ends cycle k + 1, and RETIRED_COUNT
+   counts it after the edge that ends cycle k + 2.
 
 A translation is in flight from the cycle after its issue (see Request admission), two cycles after acceptance when
 no request waits, until its completion leaves. A marked translation, and every translation that matches the invalidation
 between its compare and its ``ireq`` transfer, completes with R, W and X cleared. The rest of its completion is
 unchanged. A completion that ``tcpl_valid`` already offers when its match shows is the exception: it leaves unchanged,
 and ``ireq_valid`` is not raised until it has left. So no completion of a matching translation that was in flight when
-``ireq_valid`` first rose leaves with R, W or X set after that cycle. Invalidations are issued in the order of the
-queue, one at a time from allocation to the ``ireq`` transfer, and two invalidations with overlapping ranges each mark
-the translations of their own range under their own ITag.
+``ireq_valid`` first rose leaves with R, W or X set after that cycle. Invalidations are presented one at a time, in
+the order in which their ITags were allocated. The head of the command queue takes an ITag only when it can be
+presented at once, while a race invalidation takes its ITag in its translation's result stage and waits with it (see
+Injection). Two invalidations with overlapping ranges each mark the translations of their own range under their own
+ITag.
 
 A queued command is not allocated while a table fill is waiting to be written, so every fill accepted before the write
 to INV_COMMAND is in the table before any translation is compared with the invalidation. The host writes INV_COMMAND
@@ -434,7 +445,8 @@ Request admission
 A request issues when it leaves the port register or the request queue for its in-flight entry, at the earliest in
 the cycle after its acceptance. A request that does not issue in that cycle enters the 64-deep request queue at its
 end. The exception is a request held back by an issue slot while the queue is empty, which stays in the port register
-and issues in the next cycle. Requests leave the queue in order.
+and issues in the next cycle. Requests leave the queue in order. A request that enters the queue at the end of cycle c
+issues in cycle c + 2 at the earliest.
 
 For a cycle t we use:
 
@@ -451,9 +463,11 @@ For a cycle t we use:
   by a slot issues in the next cycle.
 * It is low when U(t) is 64. U therefore never exceeds 64, and the queue never overflows.
 * Otherwise, with W(t) = 0, it is high when cycle t has a stall, or when a request accepted in cycle t + 1 finds a
-  free in-flight entry on its issue in cycle t + 2 and no parked completion waits for the output. The entry count takes in every request accepted before it and the completion offered in
-  cycle t + 1, which leaves then unless ``tcpl_ready`` is low, when cycle t + 1 is a stall. A parked completion is an
-  undelayed one that found the output register busy and has not left.
+  free in-flight entry on its issue in cycle t + 2 and cycle t has no parked completion. The entry count takes in every
+  request accepted before it and the completion offered in cycle t + 1, which leaves then unless ``tcpl_ready`` is
+  low, when cycle t + 1 is a stall. For this rule a completion is parked in cycle t when it is undelayed, was built
+  before cycle t and has not been offered by cycle t, or when it waits in cycle t behind the completion offered, held
+  or not.
 * Otherwise, with W(t) > 0, it is high when every cycle after the last one that ended with W = 0, up to and including
   cycle t, has a cause of waiting. Once a cycle without a cause has passed, ``treq_ready`` stays low until the cycle
   after the first one that ends with W = 0 again, so requests accepted after a stall meet the latency bound.
@@ -485,8 +499,10 @@ Configuration registers
 AXI4-Lite, 32-bit data, 16-bit byte address, word aligned. WSTRB selects the bytes written in a read-write register, and
 any write to a command register acts on the whole register. An address not in the table, or with bits 1:0 not zero,
 is answered SLVERR. A read of a write-only register returns zero with OKAY, and a write to a read-only register is
-answered OKAY and changes nothing. ARREADY is high while no read is in progress, and AWREADY and WREADY while no write
-is in progress.
+answered OKAY and changes nothing. Reserved bits, those outside the fields that the table gives (ID is one 32-bit
+value), read as zero in every register, and writes to them are ignored. AWREADY and WREADY each fall after their own
+handshake, and both rise again after the B handshake. ARREADY falls after its handshake and rises again after the R
+handshake.
 
 .. list-table::
    :header-rows: 1
@@ -590,13 +606,14 @@ For requests already past that stage the order is free.
 
 The slave takes one write and one read at a time. A write needs both its address and its data. The core takes a
 command from the slave on the ``clk`` edge that follows a ``cfg_clk`` edge, once, and holds its reply until the next
-``cfg_clk`` edge.
+``cfg_clk`` edge. A read returns the register's value as it stands after the edge on which the core takes the read.
 
 Injection count
 ~~~~~~~~~~~~~~~
 
-The injection-count revision (configuration ``ats-eco2``, release 1.2) adds one register. The base, the late ECO and
-the 1.25 GHz grade do not have it and answer an access to 0x034 with SLVERR, as for any address not in the table.
+The injection-count revision (configuration ``ats-eco2``, release 1.2) adds one register. The base, the late ECO, the
+1.25 GHz grade, the low-power and the compact revisions do not have it and answer an access to 0x034 with SLVERR, as
+for any address not in the table.
 
 .. list-table::
    :header-rows: 1
@@ -655,13 +672,19 @@ behind a reset enters and leaves it on clock edges. Ready and valid outputs are 
 domain.
 
 * Core reset (``rst_n`` low): from the second ``clk`` edge after ``rst_n`` falls until the second edge after it rises,
-  ``treq_ready``, ``icpl_ready``, ``fill_ready``, ``tcpl_valid`` and ``ireq_valid`` are low. It clears every core
-  register: in-flight translations, held completions, the request queue, the ITags, the command queue, the counters,
-  CONTROL, the staging words and the valid bits of the context entries. The sequence number restarts at 0. The
-  memories keep their contents but the context table must be written again. Transfers that completed before the core
-  reset took effect are lost with the rest of the core state. A completion for an ITag issued before a core reset is
-  unexpected unless that ITag has since been allocated and issued again, in which case it counts toward the new use.
-  While the core is in reset the slave answers every access with SLVERR (reads return zero).
+  ``treq_ready``, ``icpl_ready``, ``fill_ready``, ``tcpl_valid`` and ``ireq_valid`` are low. In the first cycle after
+  that window ``icpl_ready`` and ``fill_ready`` rise and ``treq_ready`` stays low, and from the second cycle
+  ``treq_ready`` follows the admission rules. The reset clears every core register: in-flight translations, held
+  completions, the request queue, the ITags, the command queue, the counters, CONTROL, the staging words and the valid
+  bits of the context entries. The sequence number restarts at 0. The memories keep their contents but the context table
+  must be written again. Transfers that completed before the core reset took effect are lost with the rest of the core
+  state. A completion for an ITag issued before a core reset is unexpected unless that ITag has since been allocated and
+  issued again, in which case it counts toward the new use. The cycle after the ``clk`` edge on which the core takes an
+  AXI4-Lite command decides whether the command meets the reset. If the core is in reset in that cycle, the access is
+  answered SLVERR (a read returns zero) and acts on nothing. Otherwise it acts and is answered as usual, even when its
+  handshakes fell within the reset. The exception is a write to INV_COMMAND, CTX_COMMAND or SCH_COMMAND that finds the
+  core in reset in a later cycle, up to the cycle that ends with its reply. It is answered SLVERR, and such a write to
+  SCH_COMMAND may or may not have written its entry.
 * Configuration reset (``cfg_rst_n`` low): from the second ``cfg_clk`` edge after it falls until the second after it
   rises, every AXI4-Lite ready and valid output is low, BVALID and RVALID included. It drops only the transaction in
   progress on the bus. A command that the core has already taken completes in the core, and its reply is lost. The core
