@@ -209,7 +209,7 @@ $(BUILD_DIR)/6_final.odb: $(STAMPS)/6_final.sum
 $(eval $(call content_sum,6_final_timing,$(BUILD_DIR)/6_final.odb $(SETUP) $(MODES) flow/timing.tcl flow/test_controls.tcl flow/final_report.tcl,$(BUILD_DIR)/6_final.odb,$(LAYOUT_ENV),HAND-OFF))
 $(BUILD_DIR)/reports/6_final.timing.rpt: $(STAMPS)/6_final_timing.sum
 	$(call layout,flow/final_report.tcl,6_final_timing)
-	@grep -E "^(slack|slew|router)" $@
+	@grep -E "^(slack|slew|router|wiring)" $@
 
 # The clock trees: insertion delay, levels and spread at the registers, skew and the worst path's clock paths
 .PHONY: clock-report
@@ -299,8 +299,8 @@ $(HANDOFF_SHIFT_SDC): $(STAMPS)/handoff_shift_views.sum
 	$(call handoff_session,flow/handoff_views.tcl,shift_views,$(HANDOFF_SHIFT))
 
 # FLOW CHECK
-# The routed layout passes when the final report shows no router violation and no negative slack, or
-# when signoff/pending lists what fails.
+# The routed layout passes when the final report shows no router violation, no wiring fault and no negative
+# slack, or when signoff/pending lists what fails. A missing or unreadable line fails it.
 flow-check: $(BUILD_DIR)/reports/6_final.timing.rpt
 	$(PYTHON) flow/flow_check.py --design $(DESIGN) --report $< --pending signoff/pending
 

@@ -82,13 +82,13 @@ $(eval $(call eco_sum,eco_before_timing,$(ECO_BASE)/6_final.odb $(ECO_SETUP) $(E
     eco/report.tcl,$(LAYOUT_ENV),$(ECO_SDC)))
 $(ECO_DIR)/reports/eco_before.timing.rpt: $(ECO_STAMPS)/eco_before_timing.sum
 	$(call layout,eco/report.tcl,eco_before_timing,BUILD_DIR=$(ECO_BASE) ECO_DIR=$(ECO_DIR) REPORT_NAME=eco_before)
-	@grep -E "^(slack|slew|router)" $@
+	@grep -E "^(slack|slew|router|wiring)" $@
 
 $(eval $(call eco_sum,6_final_timing,$(ECO_DIR)/6_final.odb $(ECO_SETUP) $(ECO_MODES) eco/scenes.tcl \
     eco/report.tcl,$(LAYOUT_ENV),$(ECO_DIR)/6_final.odb))
 $(ECO_DIR)/reports/6_final.timing.rpt: $(ECO_STAMPS)/6_final_timing.sum
 	$(call layout,eco/report.tcl,6_final_timing,ECO_DIR=$(ECO_DIR) REPORT_NAME=6_final)
-	@grep -E "^(slack|slew|router)" $@
+	@grep -E "^(slack|slew|router|wiring)" $@
 
 # CHECKS
 # The clock network and the instances against the base, and the placement and pins by the floorplan

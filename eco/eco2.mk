@@ -107,7 +107,7 @@ $(eval $(call eco2_sum,6_final_timing,$(ECO2_DIR)/6_final.odb $(ECO2_SETUP) $(EC
     eco/report.tcl,$(LAYOUT_ENV),$(ECO2_DIR)/6_final.odb))
 $(ECO2_DIR)/reports/6_final.timing.rpt: $(ECO2_STAMPS)/6_final_timing.sum
 	$(call layout,eco/report.tcl,6_final_timing,ECO_DIR=$(ECO2_DIR) REPORT_NAME=6_final)
-	@grep -E "^(slack|slew|router)" $@
+	@grep -E "^(slack|slew|router|wiring)" $@
 
 $(eval $(call eco2_sum,6_final_clocks,$(ECO2_DIR)/6_final.odb $(ECO2_DIR)/6_final.spef \
     $(ECO2_DIR)/reports/eco2_1_patch.rpt $(ECO2_DIR)/eco2_0_edits.tcl $(ECO2_SETUP) $(ECO2_MODES) eco/eco2_clocks.tcl,$(LAYOUT_ENV),$(strip \

@@ -32,6 +32,7 @@ lift_test_case_analysis
 puts $file "slew and capacitance violations [limit_violations]"
 read_constraints
 puts $file "router violations [router_violations $layout/reports/6_final.drc.rpt]"
+puts $file "wiring faults [wiring_faults]"
 foreach corner {SS FF} {
   puts $file [format "mean clock arrival at %s: clk %.1f ps, cfg_clk %.1f ps" $corner \
     [mean_clock_arrival clk $corner] [mean_clock_arrival cfg_clk $corner]]

@@ -33,8 +33,10 @@ lift_test_case_analysis
 puts $file "slew and capacitance violations [limit_violations]"
 read_constraints
 
-# Router violations as the router's own check counted them on the finished layout
+# Router violations as the router's own check counted them on the finished layout, and the opens and
+# dead ends that the wiring check finds on it
 puts $file "router violations [router_violations $build/reports/6_final.drc.rpt]"
+puts $file "wiring faults [wiring_faults]"
 puts $file ""
 foreach corner {SS FF} {
   puts $file [format "mean clock arrival at %s: clk %.1f ps, cfg_clk %.1f ps" $corner \

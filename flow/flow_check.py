@@ -1,7 +1,8 @@
-"""Judge the routed layout from the flow's own final report: no router violation, no negative slack.
+"""Judge the routed layout from the flow's own final report: no router violation, no wiring fault, no negative slack.
 
 A miss passes only where the list of open items names it, in the row form NAME:CHECK:ITEM followed by
-its reason, with the slack items written as setup/MODE/CORNER and hold/MODE/CORNER.
+its reason, with the slack items written as setup/MODE/CORNER and hold/MODE/CORNER and the routing items
+as router_violations and wiring_faults.
 """
 
 import argparse
@@ -14,9 +15,10 @@ CHECKS = [(check, mode, corner) for mode in ("func", "shift") for corner in ("SS
 
 
 def read_report(path):
-    """{(check, mode, corner): slack in ps} and the router's violation count; any gap is an error."""
+    """{(check, mode, corner): slack in ps}, the router's violation count and the wiring fault count; a gap or
+    a repeated line is an error."""
     slacks = {}
-    violations = None
+    counts = {"router violations": None, "wiring faults": None}
     limits = None
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if line.startswith("slack "):
@@ -24,23 +26,28 @@ def read_report(path):
             if not found:
                 raise ValueError(f"{path}:{number}: unreadable slack line: {line.strip()}")
             check, mode, corner, slack, _ = found.groups()
+            if (check, mode, corner) in slacks:
+                raise ValueError(f"{path}:{number}: second slack line for {check}/{mode}/{corner}")
             slacks[(check, mode, corner)] = float(slack)
         elif line.startswith("slew and capacitance violations"):
             found = re.fullmatch(r"slew and capacitance violations (\d+)", line.strip())
             if not found:
                 raise ValueError(f"{path}:{number}: unreadable limit count: {line.strip()}")
             limits = int(found.group(1))
-        elif line.startswith("router violations"):
-            found = re.fullmatch(r"router violations (\d+)", line.strip())
+        elif line.startswith(tuple(counts)):
+            found = re.fullmatch(r"(router violations|wiring faults) (\d+)", line.strip())
             if not found:
-                raise ValueError(f"{path}:{number}: unreadable violation count: {line.strip()}")
-            violations = int(found.group(1))
+                raise ValueError(f"{path}:{number}: unreadable count: {line.strip()}")
+            if counts[found.group(1)] is not None:
+                raise ValueError(f"{path}:{number}: second line of {found.group(1)}")
+            counts[found.group(1)] = int(found.group(2))
     missing = [f"{check}/{mode}/{corner}" for check, mode, corner in CHECKS if (check, mode, corner) not in slacks]
     if missing:
         raise ValueError(f"{path}: no slack for {', '.join(missing)}")
-    if violations is None:
-        raise ValueError(f"{path}: no router violation count")
-    return slacks, violations, limits
+    for name, count in counts.items():
+        if count is None:
+            raise ValueError(f"{path}: no line of {name}")
+    return slacks, counts["router violations"], counts["wiring faults"], limits
 
 
 def read_pending(path, design):
@@ -76,7 +83,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        slacks, violations, limits = read_report(args.report)
+        slacks, violations, faults, limits = read_report(args.report)
         rows = read_pending(args.pending, args.design)
     except (OSError, ValueError) as error:
         print(f"flow-check: FAIL, cannot judge: {error}")
@@ -104,6 +111,15 @@ def main():
             failed += 1
     else:
         print("flow-check: router violations 0")
+    if faults:
+        reason = listed(rows, "routing", "wiring_faults")
+        if reason:
+            print(f"flow-check: wiring faults {faults}, listed: {reason}")
+        else:
+            print(f"flow-check: wiring faults {faults}, NOT LISTED")
+            failed += 1
+    else:
+        print("flow-check: wiring faults 0")
 
     if limits is not None:
         print(f"flow-check: note: {limits} slew and capacitance violations, which this check does not judge")
