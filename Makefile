@@ -414,10 +414,10 @@ signoff-builds:
 # Own checks of the six configurations
 .PHONY: own-checks
 own-checks:
-	$(MAKE) checks floorplan-check vt-check THREADS=$(THREADS)
-	$(MAKE) eco-equiv eco-clock-fault eco-scan THREADS=$(THREADS)
+	$(MAKE) flow-check checks floorplan-check vt-check THREADS=$(THREADS)
+	$(MAKE) eco-flow-check eco-flow-fault eco-wiring-fault eco-equiv eco-clock-fault eco-scan THREADS=$(THREADS)
 	$(MAKE) fast-checks THREADS=$(THREADS)
-	$(MAKE) eco2-equiv eco2-clock-fault eco2-scan THREADS=$(THREADS)
+	$(MAKE) eco2-flow-check eco2-equiv eco2-clock-fault eco2-scan THREADS=$(THREADS)
 	$(MAKE) lp-checks THREADS=$(THREADS)
 	$(MAKE) compact-checks compact-spare-fault THREADS=$(THREADS)
 

@@ -12,14 +12,16 @@ ECO_SETUP = flow/setup.tcl tools/layout.tcl flow/config.tcl flow/timing.tcl flow
 
 eco_default_goal := $(.DEFAULT_GOAL)
 
-.PHONY: eco eco-layout eco-clocks eco-changes eco-pins eco-equiv eco-handoff eco-clock-fault eco-scan
+.PHONY: eco eco-layout eco-clocks eco-changes eco-pins eco-equiv eco-handoff eco-clock-fault eco-scan eco-flow-check \
+        eco-flow-fault eco-wiring-fault
 
 # The checks of tools/checks.mk run on the ECO in a make of their own with BUILD_DIR at ECO_DIR, whose
 # Makefile rules would clash with the ECO's stages; that make leaves them out.
 ifneq ($(abspath $(BUILD_DIR)),$(abspath $(ECO_DIR)))
 
 # Every step of the ECO runs with the ECO's folder and constraints.
-ECO_TARGETS = eco eco-layout eco-clocks eco-changes eco-pins eco-clock-fault
+ECO_TARGETS = eco eco-layout eco-clocks eco-changes eco-pins eco-clock-fault eco-flow-check eco-flow-fault \
+    eco-wiring-fault
 $(ECO_DIR)/% $(ECO_TARGETS): BUILD_DIR = $(ECO_DIR)
 $(ECO_DIR)/% $(ECO_TARGETS): SDC_FILE = $(ECO_SDC)
 $(ECO_DIR)/% $(ECO_TARGETS): SHIFT_SDC_FILE = $(ECO_SHIFT_SDC)
@@ -121,6 +123,22 @@ eco-clock-fault: $(ECO_DIR)/6_final.odb
 	  > $(ECO_DIR)/scratch/clock_moved.rpt 2>&1; status=$$?; grep -E '^(DIFF|compare_clocks)' $(ECO_DIR)/scratch/clock_moved.rpt; \
 	  if [ $$status -ne 1 ] || ! grep -q '^DIFF clock cell .* moved from' $(ECO_DIR)/scratch/clock_moved.rpt; then \
 	    echo "eco-clock-fault: the moved clock buffer was not caught (exit $$status)"; exit 1; fi
+
+# FLOW CHECK
+# The final report is judged as the base's is: router violations, wiring faults and slack in both modes at
+# both corners, each a miss unless signoff/pending lists it.
+eco-flow-check: $(ECO_DIR)/reports/6_final.timing.rpt
+	$(PYTHON) flow/flow_check.py --design $(notdir $(ECO_DIR)) --report $< --pending signoff/pending
+
+# The flow check must pass on a copy of that report and fail on copies with one fault written into each:
+# three router violations, two wiring faults, a negative slack, and a missing, unreadable or repeated line.
+eco-flow-fault: $(ECO_DIR)/reports/6_final.timing.rpt
+	PYTHON=$(PYTHON) scripts/flow_check_faults.sh $< $(notdir $(ECO_DIR)) $(ECO_DIR)/scratch/flow_faults
+
+# The wiring count in that report must rise when one net of the final layout loses its wiring.
+eco-wiring-fault: $(ECO_DIR)/6_final.odb
+	$(call layout,eco/unroute_net.tcl,eco_wiring_fault)
+	@grep '^wiring-fault:' $(ECO_DIR)/logs/eco_wiring_fault.log
 
 # EQUIVALENCE
 # The checks of tools/checks.mk on the ECO's netlist. The ECO changes no function, so its synthesised

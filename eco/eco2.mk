@@ -12,7 +12,7 @@ ECO2_ORIGINALS = $(wildcard rtl/*.sv) model/ats_ref_model.sv tb/ats_tb.sv tb/ats
 eco2_default_goal := $(.DEFAULT_GOAL)
 
 .PHONY: eco2-src eco2-synth eco2 eco2-layout eco2-clocks eco2-changes eco2-pins eco2-clock-fault eco2-equiv \
-        eco2-scan eco2-handoff eco2-image eco2-faults
+        eco2-scan eco2-handoff eco2-image eco2-faults eco2-flow-check
 
 # PATCHED COPIES
 # The copies are made again whenever the sum of the originals and the patches changes; a patch that does not
@@ -43,7 +43,7 @@ eco2-synth: eco2-src
 ifneq ($(abspath $(BUILD_DIR)),$(abspath $(ECO2_DIR)))
 ECO2_SETUP = flow/setup.tcl tools/layout.tcl flow/config.tcl flow/timing.tcl flow/test_controls.tcl flow/port_buffers.tcl
 ECO2_MODES = $(ECO_MODES)
-ECO2_TARGETS = eco2 eco2-layout eco2-clocks eco2-changes eco2-pins eco2-clock-fault eco2-image
+ECO2_TARGETS = eco2 eco2-layout eco2-clocks eco2-changes eco2-pins eco2-clock-fault eco2-image eco2-flow-check
 $(ECO2_DIR)/% $(ECO2_TARGETS): BUILD_DIR = $(ECO2_DIR)
 $(ECO2_DIR)/% $(ECO2_TARGETS): SDC_FILE = $(ECO_SDC)
 $(ECO2_DIR)/% $(ECO2_TARGETS): SHIFT_SDC_FILE = $(ECO_SHIFT_SDC)
@@ -152,6 +152,11 @@ eco2-clock-fault: $(ECO2_DIR)/6_final.odb
 	  if [ $$status -ne 1 ] || [ $$(grep -c '^DIFF' $(ECO2_DIR)/scratch/clock_moved.rpt) -ne 1 ] || \
 	    ! grep -q '^DIFF clock cell .* moved from' $(ECO2_DIR)/scratch/clock_moved.rpt; then \
 	    echo "eco2-clock-fault: the moved clock buffer was not caught alone (exit $$status)"; exit 1; fi
+
+# FLOW CHECK
+# The final report judged as the base's and the late ECO's are
+eco2-flow-check: $(ECO2_DIR)/reports/6_final.timing.rpt
+	$(PYTHON) flow/flow_check.py --design $(notdir $(ECO2_DIR)) --report $< --pending signoff/pending
 
 # EQUIVALENCE
 # The checks of tools/checks.mk on this revision's netlist against the patched RTL and its synthesized

@@ -159,6 +159,10 @@ check spare-fault-compact make compact-spare-fault
 
 # THE LATE ECO AND THE INJECTION-COUNT REVISION
 check flow-eco eco_flow_done
+check flow-check-eco make eco-flow-check THREADS="$THREADS"
+check flow-check-eco2 make eco2-flow-check THREADS="$THREADS"
+check flow-fault-eco make eco-flow-fault
+check wiring-fault-eco make eco-wiring-fault THREADS="$THREADS"
 check scan-shift-eco2 make eco2-scan
 
 if [ "$failed" -gt 0 ]; then

@@ -176,9 +176,9 @@ configuration. `build/` may be a link to a cache folder, and make creates it oth
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: lock, design, bench, mutants and coverage through `signoff`, the flow at full size to the final layout, the flow check (router violations and slack against `signoff/pending`), `signoff run --early` on the placed layout, the floorplan and SLVT checks, the scan shift and capture and four-state reset simulations and equivalence; for the grade, lock, design and bench at 800 ps, its flow beside the base's, and its flow check, early sign-off, floorplan and SLVT checks and layout equivalence; for the injection-count revision, lock, design and bench on the patched copies, and the late ECO and the revision routed in the background after the base (with their clock comparisons, instance counts and pin checks) and scan shift through the revision's chains; for the low-power revision, lock, design and bench, its placement beside the base's flow, and `signoff run --early` and the floorplan check on that placement; for the compact revision, its placement beside them, `signoff run --early` on it (lock, constraints, taps), its floorplan check and that check's failure on the placement with one spare group removed (its design and bench are the low-power revision's RTL, which CI runs). CI routes the base, the late ECO, the grade and the injection-count revision; it places the low-power and compact revisions and does not route them. It ends with a count of passed and failed checks |
+| `make test` | what CI runs: lock, design, bench, mutants and coverage through `signoff`, the flow at full size to the final layout, the flow check (router violations, wiring faults and slack against `signoff/pending`), `signoff run --early` on the placed layout, the floorplan and SLVT checks, the scan shift and capture and four-state reset simulations and equivalence; for the grade, lock, design and bench at 800 ps, its flow beside the base's, and its flow check, early sign-off, floorplan and SLVT checks and layout equivalence; for the injection-count revision, lock, design and bench on the patched copies, and the late ECO and the revision routed in the background after the base (with their clock comparisons, instance counts and pin checks), then the flow check of each one's final layout, that check's failure on copies of the late ECO's final report with one fault each, and the wiring count's rise when one net of the late ECO's layout loses its wiring, and scan shift through the revision's chains; for the low-power revision, lock, design and bench, its placement beside the base's flow, and `signoff run --early` and the floorplan check on that placement; for the compact revision, its placement beside them, `signoff run --early` on it (lock, constraints, taps), its floorplan check and that check's failure on the placement with one spare group removed (its design and bench are the low-power revision's RTL, which CI runs). CI routes the base, the late ECO, the grade and the injection-count revision; it places the low-power and compact revisions and does not route them. It ends with a count of passed and failed checks |
 | `make synth`, `make place`, `make route`, `make finish` | the base flow up to each stage, restarting from the first stage whose inputs' content changed |
-| `make eco` | the late ECO on the routed base, under `build/ats_eco`, with its clock comparison, instance count and pin check |
+| `make eco` | the late ECO on the routed base, under `build/ats_eco`, with its clock comparison, instance count and pin check; `make eco-flow-check` and `make eco2-flow-check` judge the final layouts of the late ECO and the injection-count revision as `make flow-check` judges the base's, `make eco-flow-fault` shows that check failing on copies of the late ECO's final report with one fault written into each, and `make eco-wiring-fault` shows the report's wiring count rising when one net of the late ECO's layout loses its wiring |
 | `make eco2` | the injection-count revision on the late ECO's routed layout, under `build/ats_eco2`: patched copies and their synthesis, the patch, its stages, the clock comparison, instance count, pin check and picture |
 | `make eco2-faults` | 13 faults written into copies of the revision's RTL, each through the revision's bench; the table goes to `build/ats_eco2/faults/faults.txt`, and a fault that the bench misses ends it with status 1 |
 | `make fast` | the 1.25 GHz grade from RTL to GDS, under `build/ats_fast` (the same as `make finish DESIGN=ats_fast`) |
