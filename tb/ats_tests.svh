@@ -412,6 +412,7 @@
                                HIT_LATENCY, w1 - w0 + 1));
       end
       releases_together();
+      releases_same_cycle();
       releases_under_stalls();
       set_inject(0);
       order_figures();
@@ -470,6 +471,108 @@
         if (held[k].c > from + RELEASE_SLACK + load)
           bench_fail($sformatf("holds together: sequence %0d released at %0d left at %0d, bound %0d after %0d",
                                held[k].seq, rel, held[k].c, RELEASE_SLACK + load, from));
+      end
+    endtask
+
+    // Holds that fall due in the same cycle among back-to-back hits from an idle block: four, then eight, on low
+    // and nearby in-flight entries, and a pair with 64 long holds accepted between them. A request takes the lowest
+    // idle entry, so the long holds fill the entries below the second of the pair, and the pair lies on both sides
+    // of entry 64. Each hold must leave within the release bound of the specification.
+    task releases_same_cycle();
+      int n;
+      int base;
+      longint t0;
+      int hold[int];              // delay by sequence number
+      int group[int];             // group by sequence number
+      int members[3];
+      longint due[3];
+      string label[3];
+      n = 340;
+      label = '{"four", "eight", "far"};
+      core_reset(2, 0);
+      wait_cycles(4);
+      contexts();
+      set_inject(1);
+      sch_all('0);
+
+      // neighbouring entries
+      for (int k = 0; k < 4; k++) begin
+        hold[50 + k] = 33 - k;
+        group[50 + k] = 0;
+      end
+      for (int k = 0; k < 8; k++) begin
+        hold[100 + k] = 37 - k;
+        group[100 + k] = 1;
+      end
+
+      // far apart, released ahead of the holds between them
+      hold[170] = 95;
+      group[170] = 2;
+      for (int k = 171; k < 235; k++)
+        hold[k] = 200;
+      hold[235] = 30;
+      group[235] = 2;
+
+      foreach (hold[i])
+        sch_program(i, make_sched(1, ACT_HOLD, 0, hold[i], 0, 0, 0, 0, 0, 0));
+      wait_idle();
+      base = model.next_txn_id;
+      t0 = cycle + 2;
+      stream(n, t0);
+      wait_idle();
+
+      // each group due in one cycle
+      for (int g = 0; g < 3; g++)
+        due[g] = -1;
+      foreach (group[i]) begin
+        txn_c x;
+        x = model.by_id[base + i];
+        model.checks++;
+        if (x.seq != i)
+          bench_fail($sformatf("holds due together: request %0d took sequence number %0d", i, x.seq));
+        else if (due[group[i]] < 0)
+          due[group[i]] = x.a + hold[i];
+        else if (x.a + hold[i] != due[group[i]])
+          bench_fail($sformatf("holds due together: sequence %0d accepted at %0d is due at %0d, group %s at %0d", i,
+                               x.a, x.a + hold[i], label[group[i]], due[group[i]]));
+      end
+
+      // release bound
+      members = '{0, 0, 0};
+      foreach (hold[i]) begin
+        txn_c x;
+        longint rel;
+        longint from;
+        int load;
+        x = model.by_id[base + i];
+        rel = x.a + hold[i];
+        model.checks++;
+        if (!x.done) begin
+          bench_fail($sformatf("holds due together: sequence %0d (D=%0d) released at %0d never left", i, hold[i], rel));
+          continue;
+        end
+        from = rel;
+        if (build_bound(x) > from)
+          from = build_bound(x);
+        load = 0;
+        for (int j = 0; j < n; j++) begin
+          txn_c y;
+          y = model.by_id[base + j];
+          if (j == i || y.c <= from || y.c >= x.c)
+            continue;
+          if (hold.exists(j))
+            load += 2;
+          else if (y.a < rel)
+            load++;
+        end
+        if (group.exists(i)) begin
+          $display("FIGURE held_due_%s_%0d_wait_cycles %0d", label[group[i]], members[group[i]], x.c - rel);
+          members[group[i]]++;
+        end
+        model.checks++;
+        if (x.c > from + RELEASE_SLACK + load)
+          bench_fail($sformatf("holds due together: sequence %0d (D=%0d) released at %0d left at %0d, bound %0d after %0d",
+                               i, hold[i], rel, x.c, RELEASE_SLACK + load, from));
       end
     endtask
 
