@@ -340,8 +340,21 @@ def is_counted(inst):
     return not re.match(r"(FILLER|DECAP)", master.getName())
 
 
+# The utilization target is a placement figure. Clock tree and hold buffers come later and are sized by the tree
+# and the hold margins, so on a routed layout they are counted apart.
+def is_after_placement(inst):
+    return re.match(r"(hold|clkbuf|clkload)", inst.getName()) is not None
+
+
 def check_utilization(block, std_cells, soft, strip_edge, bank_edge, band, limits):
     dbu = block.getDbUnitsPerMicron()
+    later = [i for i in std_cells if is_after_placement(i)]
+    if later:
+        later_area = sum((b.xMax() - b.xMin()) * (b.yMax() - b.yMin()) for b in (i.getBBox() for i in later))
+        total_area = sum((b.xMax() - b.xMin()) * (b.yMax() - b.yMin()) for b in (i.getBBox() for i in std_cells))
+        note("utilization", f"{len(later)} clock tree and hold buffers ({later_area / dbu / dbu:.0f} um2) left out "
+             f"of the figures below; all cells together hold {total_area / dbu / dbu:.0f} um2")
+        std_cells = [i for i in std_cells if not is_after_placement(i)]
     unplaced = [i.getName() for i in std_cells if i.getPlacementStatus() in ("NONE", "UNPLACED")]
     if unplaced:
         report(False, "utilization", f"{len(unplaced)} cells unplaced, first {unplaced[0]}: "
@@ -552,10 +565,11 @@ def clock_domain(iterm):
 
 
 def next_on_chain(net):
-    # The nearest SI pin or output port, through buffers and inverters only.
+    # The nearest SI pin or output port, through buffers and inverters only. Repair can put 13 of them between a
+    # bank's last flop and its scan_out pin, so the search goes well past that.
     front = [net]
     seen = set()
-    for _ in range(12):
+    for _ in range(32):
         following = []
         for current in front:
             if current is None or current.getName() in seen:
