@@ -1,16 +1,16 @@
-diff -ruN a/model/ats_ref_model.sv b/model/ats_ref_model.sv
---- a/model/ats_ref_model.sv	2026-12-23 15:29:44.411656653 +0000
-+++ b/model/ats_ref_model.sv	2026-12-23 15:29:44.418226442 +0000
-@@ -10,6 +10,8 @@
-   localparam int LATENCY_BOUND = 11;
+diff -ru a/model/ats_ref_model.sv b/model/ats_ref_model.sv
+--- a/model/ats_ref_model.sv	2026-12-25 00:49:14.308180143 +0000
++++ b/model/ats_ref_model.sv	2026-12-25 00:49:14.311611858 +0000
+@@ -11,6 +11,8 @@
    localparam int RELEASE_SLACK = 16;   // held completion, cycles after release
    localparam int ITAG_MARGIN = 16;     // free and allocation lag, which the interface leaves open
+   localparam int QUEUE_DRAIN = 130;    // a full request queue issues, with a slot at most every other cycle
 +  localparam int BUILD_LATENCY = 8;    // acceptance to build stage, at the earliest
 +  localparam longint COUNT_WRAP = 65536;
  
    // COMPLETION STATUS AND ACTIONS
    localparam logic [2:0] ST_SC = 3'b000;
-@@ -201,6 +203,7 @@
+@@ -202,6 +204,7 @@
      logic [19:0]  eff_pasid;
      bit           ctx_ur;
      bit           hit;
@@ -18,7 +18,7 @@ diff -ruN a/model/ats_ref_model.sv b/model/ats_ref_model.sv
    } outcome_t;
  
    // TRANSLATION RECORD
-@@ -223,6 +226,9 @@
+@@ -229,6 +232,9 @@
      int           race_inv;   // invalidation id of its race, -1 if none seen
      int           phase;      // bench phase tag for figures
      logic [127:0] cpl;        // the completion as transferred
@@ -28,7 +28,7 @@ diff -ruN a/model/ats_ref_model.sv b/model/ats_ref_model.sv
  
      function new(int id, logic [127:0] req, logic [7:0] seq, longint a);
        this.id = id;
-@@ -405,6 +411,17 @@
+@@ -425,6 +431,17 @@
      longint        completed;
      longint        accepted;
  
@@ -46,7 +46,7 @@ diff -ruN a/model/ats_ref_model.sv b/model/ats_ref_model.sv
      function new(int inflight_entries);
        this.inflight_entries = inflight_entries;
        for (int i = 0; i < 256; i++) begin
-@@ -431,6 +448,8 @@
+@@ -456,6 +473,8 @@
        phase = 0;
        completed = 0;
        accepted = 0;
@@ -55,7 +55,7 @@ diff -ruN a/model/ats_ref_model.sv b/model/ats_ref_model.sv
        core_reset(0);
      endfunction
  
-@@ -481,6 +500,10 @@
+@@ -507,6 +526,10 @@
        fill_wait_from = NEVER;
        events.delete();
        backlog = 0;
@@ -66,7 +66,7 @@ diff -ruN a/model/ats_ref_model.sv b/model/ats_ref_model.sv
      endfunction
  
      // HOST-SIDE WRITES
-@@ -602,6 +625,9 @@
+@@ -631,6 +654,9 @@
        logic [7:0] fn;
        outs.delete();
        unknown = "";
@@ -76,7 +76,7 @@ diff -ruN a/model/ats_ref_model.sv b/model/ats_ref_model.sv
        req = t.req;
        vpn = req_vpn(req);
        fn = req_fn(req);
-@@ -675,13 +701,70 @@
+@@ -704,13 +730,70 @@
                  return;
                end
                foreach (looks[li])
@@ -149,7 +149,7 @@ diff -ruN a/model/ats_ref_model.sv b/model/ats_ref_model.sv
      endfunction
  
      function version_t pt_unknown();
-@@ -717,6 +800,7 @@
+@@ -746,6 +829,7 @@
        o.ctx_ur = ctx_ur;
        o.eff_pasid = eff;
        o.hit = 0;
@@ -157,7 +157,7 @@ diff -ruN a/model/ats_ref_model.sv b/model/ats_ref_model.sv
        o.tcpl[15:0] = req[15:0];
        o.tcpl[23:16] = req[23:16];
        o.tcpl[43:24] = eff;
-@@ -754,6 +838,7 @@
+@@ -783,6 +867,7 @@
        if (!applies)
          return o;
        action = s[3:1];
@@ -165,7 +165,7 @@ diff -ruN a/model/ats_ref_model.sv b/model/ats_ref_model.sv
        case (action)
          ACT_UR, ACT_CA: begin
            o.tcpl[55:48] = '0;
-@@ -1027,6 +1112,16 @@
+@@ -1065,6 +1150,16 @@
        if (x.v == NEVER)
          x.v = t;
        predict(x, x.a, t, outs, unknown);
@@ -182,7 +182,7 @@ diff -ruN a/model/ats_ref_model.sv b/model/ats_ref_model.sv
        if (unknown != "") begin
          fail($sformatf("bench error: tag %0h depends on state the bench never wrote (%s)", tag, unknown));
          return;
-@@ -1426,6 +1521,82 @@
+@@ -1619,6 +1714,82 @@
        end
      endfunction
  
@@ -265,9 +265,9 @@ diff -ruN a/model/ats_ref_model.sv b/model/ats_ref_model.sv
      function int pending_commands();
        int n;
        n = 0;
-diff -ruN a/tb/ats_tb.sv b/tb/ats_tb.sv
---- a/tb/ats_tb.sv	2026-12-23 15:29:44.412466141 +0000
-+++ b/tb/ats_tb.sv	2026-12-23 15:29:44.418797653 +0000
+diff -ru a/tb/ats_tb.sv b/tb/ats_tb.sv
+--- a/tb/ats_tb.sv	2026-12-25 00:49:14.308503410 +0000
++++ b/tb/ats_tb.sv	2026-12-25 00:49:14.311936988 +0000
 @@ -17,6 +17,7 @@
    localparam logic [15:0] A_RACE_DROP = 16'h028;
    localparam logic [15:0] A_RETIRED = 16'h02C;
@@ -356,9 +356,9 @@ diff -ruN a/tb/ats_tb.sv b/tb/ats_tb.sv
      ireq_count = 0;
      stall_cycles = 0;
      writes_posted = 0;
-diff -ruN a/tb/ats_tests.svh b/tb/ats_tests.svh
---- a/tb/ats_tests.svh	2026-12-23 15:29:44.412699839 +0000
-+++ b/tb/ats_tests.svh	2026-12-23 15:37:35.591274250 +0000
+diff -ru a/tb/ats_tests.svh b/tb/ats_tests.svh
+--- a/tb/ats_tests.svh	2026-12-25 00:49:14.308352026 +0000
++++ b/tb/ats_tests.svh	2026-12-25 00:49:14.311781356 +0000
 @@ -95,6 +95,37 @@
        check_itag_busy(what);
      endtask
@@ -397,18 +397,18 @@ diff -ruN a/tb/ats_tests.svh b/tb/ats_tests.svh
      // A set of the given bank that no page of the bench uses yet.
      function int fresh_set(int bank);
        int set;
-@@ -397,6 +428,10 @@
-                                HIT_LATENCY, w1 - w0 + 1));
-       end
+@@ -415,6 +446,10 @@
+       releases_same_cycle();
+       releases_under_stalls();
        set_inject(0);
 +      begin
 +        logic [31:0] d;
 +        check_count("delay: every hold counted", d);
 +      end
+       order_figures();
      endtask
  
-     // INJECTION
-@@ -520,10 +555,13 @@
+@@ -773,10 +808,13 @@
  
        injection_cases(p, q, m);
        run_cases(16);
@@ -422,7 +422,7 @@ diff -ruN a/tb/ats_tests.svh b/tb/ats_tests.svh
  
        // CONTROL.inject_enable low: no entry applies
        injection_cases(p, q, m);
-@@ -539,6 +577,7 @@
+@@ -792,6 +830,7 @@
          cases.delete();
          set_inject(1);
        end
@@ -430,7 +430,7 @@ diff -ruN a/tb/ats_tests.svh b/tb/ats_tests.svh
  
        // a race with every ITag busy is dropped and counted; the completion is still held
        auto_icpl = 0;
-@@ -551,14 +590,184 @@
+@@ -804,17 +843,187 @@
        r = rwx_req(p);
        add_case(with_tag(r), make_sched(1, ACT_RACE, 0, 30, 0, 0, 0, 0, 0, 0));
        add_case(with_tag(r), make_sched(1, ACT_RACE, 0, 5, 0, 0, 0, 0, 0, 0));
@@ -448,8 +448,9 @@ diff -ruN a/tb/ats_tests.svh b/tb/ats_tests.svh
        set_inject(0);
        race_sweep();
 +      check_count_is("after the reset that ended the race sweep", 0);
-+    endtask
-+
+       order_figures();
+     endtask
+ 
 +    // INJECTION COUNT BY CASE
 +    // One translation at a time into an idle pipeline, each followed by a read, so that every case shows its own step.
 +    int count_steps[$];
@@ -612,10 +613,12 @@ diff -ruN a/tb/ats_tests.svh b/tb/ats_tests.svh
 +      model.checks++;
 +      if (met != 25)
 +        bench_fail($sformatf("injection count: %0d of 25 reads met a build stage as planned", met));
-     endtask
- 
++    endtask
++
      // RACES ON EVERY IN-FLIGHT ENTRY
-@@ -700,6 +909,10 @@
+     // Long holds take the entries one at a time. Before each hold, three races run in turn on the lowest free entry:
+     // one whose Invalidate Request is transferred long before its release, one whose transfer waits on ireq_ready low
+@@ -954,6 +1163,10 @@
          bench_fail("race sweep: no near race transferred in the cycle of its release and each one beside it");
        if (!stuck)
          wait_itags_free();
@@ -626,7 +629,7 @@ diff -ruN a/tb/ats_tests.svh b/tb/ats_tests.svh
        core_reset(2, 0);
        wait_cycles(4);
        rd_check(A_STATUS, 0, 32'h0003_0fff, "STATUS after the reset that ended the race sweep");
-@@ -1437,10 +1650,12 @@
+@@ -1692,10 +1905,12 @@
        // a race with no ITag free is dropped
        s = model.seq_next;
        sch_program(s, make_sched(1, ACT_RACE, 0, 30, 0, 0, 0, 0, 0, 0));
@@ -639,7 +642,7 @@ diff -ruN a/tb/ats_tests.svh b/tb/ats_tests.svh
        set_inject(0);
  
        // free ITags one at a time in a scattered order; each lets one queued command go
-@@ -1962,6 +2177,305 @@
+@@ -2219,6 +2434,305 @@
      endtask
  
      // CONFIGURATION
@@ -945,7 +948,7 @@ diff -ruN a/tb/ats_tests.svh b/tb/ats_tests.svh
      task test_config();
        logic [31:0] d;
        logic [1:0] resp;
-@@ -1970,8 +2484,8 @@
+@@ -2227,8 +2741,8 @@
                                      16'h050, 16'h054, 16'h058, 16'h05C};
        logic [15:0] ro_regs[9] = '{A_ID, A_PARAMS, A_STATUS, A_ITAG_BUSY, A_UNEXPECTED, A_RACE_DROP, A_RETIRED,
                                     A_SEQUENCE, A_STATUS};
@@ -956,7 +959,7 @@ diff -ruN a/tb/ats_tests.svh b/tb/ats_tests.svh
        int n0;
  
        // reset values
-@@ -1984,6 +2498,7 @@
+@@ -2241,6 +2755,7 @@
        rd_check(A_RACE_DROP, 0, '1, "RACE_DROP_COUNT reset value");
        rd_check(A_RETIRED, 0, '1, "RETIRED_COUNT reset value");
        rd_check(A_SEQUENCE, 0, '1, "SEQUENCE reset value");
@@ -964,7 +967,7 @@ diff -ruN a/tb/ats_tests.svh b/tb/ats_tests.svh
        rd_check(A_INV_COMMAND, 0, '1, "INV_COMMAND reads zero");
        rd_check(A_CTX_COMMAND, 0, '1, "CTX_COMMAND reads zero");
        rd_check(A_SCH_COMMAND, 0, '1, "SCH_COMMAND reads zero");
-@@ -2012,6 +2527,9 @@
+@@ -2269,6 +2784,9 @@
                   $sformatf("read-only register %h after a write", ro_regs[k]));
        end
  
@@ -974,7 +977,7 @@ diff -ruN a/tb/ats_tests.svh b/tb/ats_tests.svh
        // addresses outside the map
        foreach (holes[k]) begin
          rd(holes[k], d, SLVERR);
-@@ -2104,6 +2622,7 @@
+@@ -2361,6 +2879,7 @@
            sch_program((s + 200 + k) % 256, make_sched(1, (k % 3 == 0) ? ACT_CA : ACT_STRIP, k[3:0], 0, 0, 0, 0, 0, 0,
                                                        0), 1);
          sch_readback((s + 210) % 256, "schedule entry under traffic");
@@ -982,7 +985,7 @@ diff -ruN a/tb/ats_tests.svh b/tb/ats_tests.svh
          // invalidations under traffic, one request per write
          n0 = ireq_count;
          for (int k = 0; k < 4; k++)
-@@ -2119,6 +2638,93 @@
+@@ -2376,9 +2895,96 @@
        set_inject(0);
        rd_check(A_SEQUENCE, {24'd0, model.seq_next}, '1, "SEQUENCE after the traffic");
        rd_check(A_STATUS, 0, 32'h0003_0fff, "STATUS idle after the traffic");
@@ -1004,8 +1007,9 @@ diff -ruN a/tb/ats_tests.svh b/tb/ats_tests.svh
 +        ro_writes_kept(p);
 +        count_beside_writes(p);
 +      end
-+    endtask
-+
+       order_figures();
+     endtask
+ 
 +    // READS AT THE EDGE WHERE A CORE RESET TAKES EFFECT
 +    // rst_n falls just after edge c, so the core is in reset from edge c + 2, the second edge after the fall. A read
 +    // whose address handshake is on edge h is taken on edge T = h + 3 with the bus and the core idle. It is answered
@@ -1073,10 +1077,12 @@ diff -ruN a/tb/ats_tests.svh b/tb/ats_tests.svh
 +      model.checks++;
 +      if (swept != 9)
 +        bench_fail($sformatf("injection count: %0d of 9 reads met a core reset as planned", swept));
-     endtask
- 
++    endtask
++
      // CORE RESET
-@@ -2169,7 +2775,7 @@
+     task after_core_reset(input string what);
+       logic [1:0] resp;
+@@ -2427,7 +3033,7 @@
        page_pool(40);
        auto_icpl = 1;
  
@@ -1085,7 +1091,7 @@ diff -ruN a/tb/ats_tests.svh b/tb/ats_tests.svh
          string what;
          int offset;
          what = $sformatf("core reset %0d", scenario);
-@@ -2357,6 +2963,44 @@
+@@ -2615,6 +3221,44 @@
              wr(A_INV_CONTROL, 32'h0);
              auto_icpl = 1;
            end
@@ -1130,7 +1136,7 @@ diff -ruN a/tb/ats_tests.svh b/tb/ats_tests.svh
            default: begin
              // idle
              wait_cycles(20);
-@@ -2365,6 +3009,14 @@
+@@ -2623,6 +3267,14 @@
          endcase
          after_core_reset(what);
        end
@@ -1142,16 +1148,17 @@ diff -ruN a/tb/ats_tests.svh b/tb/ats_tests.svh
 +      check_count_is("core reset: counted after the last reset", 25);
 +      count_reset_edge();
 +      set_inject(0);
+       order_figures();
      endtask
  
-     // CONFIGURATION RESET
-@@ -2453,6 +3105,58 @@
+@@ -2712,9 +3364,61 @@
        wait_ireq_xfers(ireq_count + 1);
        stream(100, cycle + 2);
        wait_idle();
 +      count_cfg_reset();
-+    endtask
-+
+       order_figures();
+     endtask
+ 
 +    // INJECTION COUNT ACROSS CONFIGURATION RESETS
 +    // Every translation counts and completes unchanged. The core keeps counting while the configuration domain is in
 +    // reset, and the count wraps on the way.
@@ -1201,10 +1208,12 @@ diff -ruN a/tb/ats_tests.svh b/tb/ats_tests.svh
 +                             model.by_id[base + 65675].a - model.by_id[base].a + 1));
 +      check_count_is("wrap: INJECT_COUNT after 65,736 translations", 200);
 +      set_inject(0);
-     endtask
- 
++    endtask
++
      // BACKPRESSURE
-@@ -2625,6 +3329,7 @@
+     task test_backpressure();
+       logic [31:0] d;
+@@ -2885,6 +3589,7 @@
                6: rd(A_STATUS, d);
                7: rd(A_ITAG_BUSY, d);
                8: rd(A_SEQUENCE, d);
@@ -1212,11 +1221,11 @@ diff -ruN a/tb/ats_tests.svh b/tb/ats_tests.svh
                default: wait_cycles(urange(1, 60));
              endcase
            end
-@@ -2632,6 +3337,7 @@
+@@ -2892,6 +3597,7 @@
            ireq_ready_pct = 100;
            wait_idle(60000);
            set_inject(0);
 +          check_count("random: INJECT_COUNT at the end", d);
          end
        join
-     endtask
+       order_figures();
