@@ -486,19 +486,47 @@ def main():
         return cells[netlist.insts[inst]]["kind"] == "sequential"
 
     # SIGNATURES OF THE ROUTED NETLIST
-    # A net driven by a logic cell is preferred to a buffer's copy of it, and a short name to a long one.
+    # Of the nets with one signature, the one fewest gates behind a register or port is taken, so that new logic
+    # does not hang on a late net that happens to compute the same function. Then a net driven by a logic cell is
+    # preferred to a buffer's copy of it, and a short name to a long one.
+    depths = {}
+
+    def depth(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in depths:
+                stack.pop()
+                continue
+            driver = routed.driver.get(routed.resolve(current))
+            if driver is None or driver[0] == "port" or cells[routed.insts[driver[0]]]["kind"] != "logic":
+                depths[current] = 0
+                stack.pop()
+                continue
+            inst = driver[0]
+            master = routed.insts[inst]
+            inputs = [routed.resolve(routed.pins[inst][pin]) for pin in cells[master]["inputs"]
+                      if pin in routed.pins[inst] and routed.pins[inst][pin] not in CONSTANTS]
+            waiting = [net for net in inputs if net not in depths]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            depths[current] = 1 + max((depths[net] for net in inputs), default=0)
+            stack.pop()
+        return depths[net]
+
     def rank(net):
         driver = routed.driver.get(net)
         if driver is None:
-            return (3, 0, net)
+            return (0, 3, 0, net)
         inst, pin = driver
         if inst == "port":
-            return (2, 0, net)
+            return (0, 2, 0, net)
         master = routed.insts[inst]
         if cells[master]["kind"] != "logic":
-            return (0, len(net), net)
+            return (0, 0, len(net), net)
         buffer = re.match(r"(BUF|HB\d|DLY|CKINV|INV)", master) is not None
-        return (1 if buffer else 0, len(net), net)
+        return (depth(net), 1 if buffer else 0, len(net), net)
 
     signature = {"simulator": changed_sim, "nets": {}}
     nets = signature["nets"]
