@@ -13,6 +13,7 @@ given only the requirements, the plan and the interface specification, and asked
 resets, wrapping, the context UR, dropped races, held completions and a read that meets an increment. Their tests
 are phases of the revision's bench (``eco/eco2_bench.patch``) inside its twelve runs. Row 58 comes from the
 low-power revision's memory clock gates, whose proof against the base's RTL the equivalence check cannot give.
+Row 59 comes from bench cases of held completions released together and under output stalls.
 
 .. list-table::
    :header-rows: 1
@@ -282,12 +283,12 @@ low-power revision's memory clock gates, whose proof against the base's RTL the 
        ``u_intake.busy_q[7]`` through a priority encoder over 96 busy flags, about 24 AO331 and OA331 gates and
        735 ps of logic at SS, already in SLVT, and met 851 ps by 9.1 ps.
      - high (grade)
-     - The grade takes the lowest idle entry from a prefix OR in seven steps and an OR tree for its index. It picks
-       the same entry in the same cycle, so no cycle at the ports and no rule of the specification changes, and no
-       further reading was needed.
-     - an assertion in ``ats_intake`` that compares the two searches in every cycle of every bench run at 800 ps;
-       run ``signoff-fast`` (setup +40.4 ps at SS). The low-power revision takes the same search, and the assertion
-       runs in its bench at 851 ps (row 58's runs)
+     - The lowest idle entry comes from a prefix OR in seven steps and an OR tree for its index. It is the same
+       entry in the same cycle, so no cycle at the ports and no rule of the specification changes. First the
+       grade's alone, this search is every configuration's since the base's ripple search missed 851 ps by
+       46 ps once the completion builder grew (run ``order-base-1``).
+     - an assertion in ``ats_intake`` that the entry found is idle and no lower entry is, in every cycle of every
+       bench run; run ``signoff-fast`` (setup +40.4 ps at SS) and the whole sign-off runs of ``runs/order.rst``
    * - 37
      - A read can meet an increment only while translations flow, but the read edge was given only "with the slave
        and the core idle", so the fixed order did not cover the one case that matters.
@@ -433,6 +434,17 @@ low-power revision's memory clock gates, whose proof against the base's RTL the 
        errors.
      - every bench run of the low-power revision (the wrappers' assertions); dropped edges by the bench's
        checks of every completion, not by an assertion of their own
+   * - 59
+     - Three holds of 30 released in consecutive cycles under a hit every cycle leave 12, 25 and 38 cycles after
+       their releases, and with a third of the requests held and output stalls one held completion left 8,896
+       cycles after its release while 67 in-flight entries held such completions. Due releases were served lowest
+       entry first, and one slot request served them all, restarting at each release and pausing after each grant.
+     - high
+     - Held completions leave in the order in which they became ready (groups by the cycle, lowest entry within a
+       group), and a waiting release asks for a slot of its own while more wait than slots were granted in the last
+       8 cycles. The Injection bound now says which departures extend it. The plan's slot order is the arbiter's.
+     - ``+test=delay`` (releases together, releases in the same cycle, releases under stalls) and the model's
+       bound and order checks in every run; ``+test=backpressure`` (its first phase)
 
 The macro area, the pin counts per edge, the ``tcpl`` path at 425 ps, the hold buffer's size against E, the dropped
 race invalidation and scan shift with synchronous resets were worked through the same way with no fault found. Every
@@ -440,4 +452,5 @@ bench run and both models named in the last column pass on the RTL of the commit
 run named in rows 22 to 35 passes on the RTL of commit 1733aba. Every bench run named in rows 37 to 57 passes on
 the injection-count revision's patched RTL, bench and model in run ``signoff-eco2``, and with the bench's later
 checks (rows 37, 42, 51 and 52) in run ``signoff-eco2-b``. Every bench run passes on the low-power revision's RTL
-in run ``signoff-lp-bench`` (row 58).
+in run ``signoff-lp-bench`` (row 58). Every bench run named in row 59 passes on the RTL of commit 7f33b53 in the
+whole sign-off runs of *Held completions in release order* (the run record).

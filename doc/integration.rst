@@ -46,7 +46,7 @@ spends less power in its memories.
      - ``build/ats_lp``
      - ``make lp``, then ``make lp-handoff``
      - the base's pins, budgets, constraints and function; each memory clock pin behind a clock gate opened by the
-       memory's enable or ``test_mode``, and the grade's entry search
+       memory's enable or ``test_mode``
    * - compact
      - ``build/ats_compact``
      - ``make compact``, then ``make compact-handoff``
@@ -73,9 +73,9 @@ ports, their order and the other 29 chains stay as they are.
 =====  =====================  ===============================
 chain  flops in the ECO       flops in the injection count
 =====  =====================  ===============================
-27     768                    785
-28     769                    771
-29     768                    770
+27     804                    808
+28     803                    818
+29     803                    805
 =====  =====================  ===============================
 
 ``make handoff`` reads the final files of the folder that ``BUILD_DIR`` names and never rebuilds them. It writes the

@@ -442,8 +442,6 @@ transfer. Requests accepted while others wait in the request queue are not cover
   request queue, by holding back the next request for one cycle, and ``treq_ready`` is low for that cycle.
 
 A request takes the lowest-numbered idle in-flight entry, or, when none is idle, the entry returned in that cycle.
-The 1.25 GHz grade finds that entry with a log-depth search instead of a priority encoder. Both take the same entry
-in the same cycle, so the grade's ports behave exactly as the base revision's, cycle by cycle.
 
 Request admission
 ~~~~~~~~~~~~~~~~~

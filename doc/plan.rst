@@ -517,23 +517,26 @@ again. The RTL change is small:
 That is 21 new registers. The patched RTL, synthesized with the base's settings, is the reference. The ECO takes
 from it only what the routed netlist lacks. Every net of both netlists is simulated under the same 10,240 random
 register and input states (in segments where one input in 2, 8 or 32 is set, or clear), and a net of the new
-netlist with the values of a routed net is taken from the routed netlist, unless a new register reaches it. The
+netlist with the values of a routed net is taken from the routed netlist, unless a new register reaches it (of
+several routed nets with those values, the one fewest gates behind a register or port, so that new logic does not
+hang on a late net that computes the same function). The
 rest is copied gate by gate, and the gates that lost their loads go. The patched netlist must then give every
 register its data under a fresh set of states before any edit reaches the database, and the equivalence proofs
 follow on the routed result. The read data's 16 low bits and the response flag change their cones, since synthesis
-regroups the read multiplexer around the new select. That costs 196 copied gates and 139 removed ones, far more
+regroups the read multiplexer around the new select. That costs 199 copied gates and 142 removed ones, far more
 than the two gates a bit that a hand patch would take, but the whole patch stays within 0.3% of the instances.
 
 Placement, clocks and scan:
 
 * Each new cell is placed at the mean place of the cells it connects to, and legalization moves the new cells
-  alone. The read-multiplexer gates land among the configuration registers in the west strip, which was full, so
-  97 of them moved over 12 rows (40 um at most).
+  alone. The read-multiplexer gates land among the configuration registers in the west strip, which is full, so
+  legalization moves them by up to 23.6 um.
 * Each new register takes an existing leaf of its own clock (``clk``, or the gated clocks of two scheduler stages),
   the one whose nearest register is closest, least loaded among leaves within 5 um of that, and never past the
-  block's largest leaf (44 sinks). No clock cell changes.
+  block's largest leaf (36 sinks). No clock cell changes.
 * Each new register joins the chain of the nearest ``clk`` register, after it, and takes that register's scan enable.
-  The count's 17 registers go to chain 27, two to chain 28 and two to chain 29.
+  Four of the count's 17 registers go to chain 27 and 13 to chain 28 with the new select and action registers, and
+  the two scheduler registers go to chain 29.
 * Repair may change only the nets whose pins the patch changed, the other nets of the cells on them, and those
   cells. Every other net and cell, every register and the clock network are held.
 
