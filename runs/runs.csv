@@ -60,3 +60,19 @@ signoff-compact,8b3a080 (layout of compact-a2b; THREADS=4),96,whole sign-off --r
 release14-base,ad720b9 (THREADS=4),96,whole sign-off --release (base; release-narrow steps),+9.1,0,+5.7,,0,15922,101173,release.rst
 release14-compact,ad720b9 (THREADS=4),96,whole sign-off --release (ats-compact; release-narrow steps),+27.0,0,+4.6,,0,15580,96021,release.rst
 release14-eco,ad720b9 (THREADS=4),96,whole sign-off --release (ECO; release-narrow steps),+13.7,0,+5.7,,0,15923,101182,release.rst
+order-base-1,3f6add5 (THREADS=4),96,global route; stopped at the detailed-route gate (ripple search of the idle entry),-45.8,-2868.6,+9.9,,,,,order.rst
+order-compact-1,3f6add5 (THREADS=4),96,clock tree repair; stopped (ripple search of the next held completion at the hold buffer's read address),-269.5,-8193.9,,,,,,order.rst
+order-lp-1,3f6add5 (THREADS=4),96,clock tree repair started at -301.1 ps; stopped,,,,,,,,order.rst
+order-base-2,bcf0c70 (THREADS=4),96,route (flow report),+42.6,0,+6.5,242,0,17117,110966,order.rst
+order-fast-2,bcf0c70 (THREADS=4),96,route (flow report; 800 ps),+19.0,0,+2.4,3024,0,17029,107999,order.rst
+order-lp-2,bcf0c70 (THREADS=4),96,route (flow report),+17.9,0,+4.7,2278,0,17049,107682,order.rst
+order-compact-2,bcf0c70 (THREADS=4),96,route with route fix (flow report; no violation to fix),+51.4,0,+5.3,3085,0,16311,99325,order.rst
+order-eco-2,7f33b53 (THREADS=4),96,late ECO on order-base-2 (flow report; 5 hold buffers added),+42.6,0,+6.5,,0,,110971,order.rst
+order-eco2-1,ebd1d5e (THREADS=4),96,injection-count patch on order-eco-2; stopped at the detailed-route gate (new logic on a late net),-76.4,-1668.2,+9.8,,,,,order.rst
+order-eco2-2,7f33b53 (THREADS=4),96,injection-count patch on order-eco-2 (flow report; 226 added and 142 removed),+45.2,0,+7.0,,0,,111055,order.rst
+signoff-order-base,7f33b53 (layout of order-base-2; THREADS=4),96,whole sign-off --record (base; 243.3 mW),+42.4,0,+4.1,,0,17010,110966,order.rst
+signoff-order-eco,7f33b53 (layout of order-eco-2; THREADS=4),96,whole sign-off --record (late ECO),+42.5,0,+3.5,,0,,110971,order.rst
+signoff-order-fast,7f33b53 (layout of order-fast-2; THREADS=4),96,whole sign-off --record (1.25 GHz grade; 260.5 mW),+10.6,0,+2.6,,0,,107999,order.rst
+signoff-order-eco2,7f33b53 (layout of order-eco2-2; THREADS=4),96,whole sign-off --record (ats-eco2; 0.21% changed),+43.7,0,+4.5,,0,,111055,order.rst
+signoff-order-lp,7f33b53 (layout of order-lp-2; THREADS=4),96,whole sign-off --record (ats-lp; 128.9 mW),+20.9,0,+5.6,,0,,107682,order.rst
+signoff-order-compact,7f33b53 (layout of order-compact-2; THREADS=4),96,whole sign-off --record (ats-compact; 127.1 mW; 77665 um2),+53.7,0,+5.7,,0,,99325,order.rst
