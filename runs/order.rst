@@ -257,5 +257,10 @@ with the log-depth searches, and fell in the grade (+40.4 to +10.6 ps) and the l
 42.55 ps (35.3 ps before). Mutants 95 and 97 (control) survive in every configuration as before, and mutant 12 of
 the memory clock gates in the low-power and compact revisions.
 
+``make own-checks`` then passed on all six (exit 0): flow checks of every routed layout, the fault runs of the
+flow check and of the wiring count, scan shift and capture, four-state reset, the equivalence proofs (three for the
+injection-count revision, which also prove the net that its patch reuses), the floorplan and SLVT checks, the
+clock comparisons and their fault copies, and the compact revision's spare-cell fault.
+
 The ECO's scripts, the injection-count patch and the compact revision's route fix stage ran unchanged but for the
 patch's net choice. ``make release-narrow`` and ``runs/release_1_3.sha256`` belong to release 1.4 and were not run.

@@ -14,7 +14,7 @@ power on the workload. The compact revision is the low-power revision on a die 5
 ![routed layout](runs/ats_layout.png)
 
 **Status: all six configurations are rebuilt with held completions in release order and pass their whole
-sign-off runs (SIGNOFF PASS, figures recorded in `runs/signoff.csv`); the own checks follow them (`make own-checks`).** The completion
+sign-off runs (SIGNOFF PASS, figures recorded in `runs/signoff.csv`); the own checks of all six pass (`make own-checks`, after the runs).** The completion
 builder now serves held completions in the order in which they became ready and gives each waiting release its own
 issue slot, and every layout was built again from the mended RTL (record `runs/order.rst`). The base (340 ps budgets,
 `icpl_` on the west edge) passed every check of `signoff/ats.toml` in run `signoff-order-base`, the late ECO (425 ps
@@ -63,7 +63,7 @@ threads (runs `signoff-order-base`, `-eco`, `-fast`, `-eco2`, `-lp` and `-compac
 Closed:
 
 - Specification (`doc/interface.rst`), plan with floorplan, clocking, power and sizing (`doc/plan.rst`), the review
-  table with 58 faults and their fixes (`doc/design_review.rst`), and the integration notes (`doc/integration.rst`).
+  table with 59 faults and their fixes (`doc/design_review.rst`), and the integration notes (`doc/integration.rst`).
 - Two Murphi models of the invalidation protocol pass (`make model`), and each of 24 broken copies fails.
 - RTL at E = 96 with all 39 macros behind wrappers. The request queue absorbs 64 requests under a stalled
   completion port and drains before new requests are taken. Held completions leave in the order in which they
