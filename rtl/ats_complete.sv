@@ -759,15 +759,18 @@ module ats_complete #(
   // A due delayed completion that has found no free output cycle for four cycles asks for an empty slot, which
   // reaches the build stage seven cycles after its grant. Requests go on while more completions wait than slots
   // were granted in the last eight cycles, so releases that fall due together each get a slot. A release into a
-  // granted slot does not restart the count, since the completions behind it have found no free cycle either.
+  // free cycle that no slot made restarts the count only when no other completion waits, and otherwise keeps it,
+  // so a queue of releases served by sparse free cycles still asks.
   logic [2:0] starve_q;
   logic [6:0] grant_history_q;
   logic       rel_req_q;
   logic       delayed_waiting;
+  logic       others_waiting;
   logic [3:0] recent_grants;
   logic [INDEX_WIDTH:0] waiting_count;
 
   assign delayed_waiting = |due_ready;
+  assign others_waiting  = |(due_ready & ~released);
 
   always_comb begin
     recent_grants = 4'(rel_slot_gnt);
@@ -795,8 +798,10 @@ module ats_complete #(
       grant_history_q <= '0;
       rel_req_q       <= 1'b0;
     end else begin
-      if ((release_delayed && !grant_history_q[6]) || !delayed_waiting) begin
+      if ((release_delayed && !grant_history_q[6] && !others_waiting) || !delayed_waiting) begin
         starve_q <= '0;
+      end else if (release_delayed && !grant_history_q[6]) begin
+        starve_q <= starve_q;
       end else if (starve_q != 3'd7) begin
         starve_q <= starve_q + 3'd1;
       end

@@ -414,8 +414,9 @@ module ats_intake #(
   assign req_exec_allowed  = ctx_used[3];
 
   // SLOT ARBITER
-  // A slot is never granted in two cycles running, so a request is held back at most once. The fill comes first,
-  // then a release, then the configuration accesses.
+  // A slot is never granted in two cycles running. The fill comes first, then the configuration accesses, which
+  // ask once for each command, and releases take the rest, since a queue of waiting releases can ask for as long as
+  // the output is stalled.
   logic ctx_eligible;
   logic slot_next;
   logic fill_gnt_next;
@@ -425,9 +426,9 @@ module ats_intake #(
 
   assign ctx_eligible  = ctx_req & ~ctx_gnt_q & ~ctx_ack_q;
   assign fill_gnt_next = ~slot_q & fill_slot_req;
-  assign rel_gnt_next  = ~slot_q & ~fill_slot_req & rel_slot_req;
-  assign sch_gnt_next  = ~slot_q & ~fill_slot_req & ~rel_slot_req & sch_slot_req;
-  assign ctx_gnt_next  = ~slot_q & ~fill_slot_req & ~rel_slot_req & ~sch_slot_req & ctx_eligible;
+  assign sch_gnt_next  = ~slot_q & ~fill_slot_req & sch_slot_req;
+  assign ctx_gnt_next  = ~slot_q & ~fill_slot_req & ~sch_slot_req & ctx_eligible;
+  assign rel_gnt_next  = ~slot_q & ~fill_slot_req & ~sch_slot_req & ~ctx_eligible & rel_slot_req;
   assign slot_next     = fill_gnt_next | rel_gnt_next | sch_gnt_next | ctx_gnt_next;
 
   always_ff @(posedge clk) begin
