@@ -361,8 +361,10 @@ no earlier than an undelayed completion would. It is ready to leave from the lat
 cycle after its build stage and, for a race, the third cycle after its invalidation's ``ireq`` transfer. Held
 completions that wait for the output leave in the order in which they became ready, and the order among those ready
 from the same cycle is free. A held completion whose release time is no later than the cycle after its build stage,
-and which finds the output free in that stage, is offered in the next cycle ahead of them, as an undelayed one is. While ``tcpl_ready`` is high a held completion leaves at most 16 cycles after its release time, or after its
-build stage if that comes later, plus two cycles for each other held completion that leaves in between and for each
+and which waits for no race transfer, goes to the output in its build stage when the output has room (the output
+register free, or free behind the completion offered) and no undelayed completion waits, as an undelayed one does.
+It leaves ahead of the waiting ones as soon as the completion ahead of it has left. While ``tcpl_ready`` is high a
+held completion leaves at most 16 cycles after its release time, or after its build stage if that comes later, plus two cycles for each other held completion that leaves in between and for each
 fill or configuration access that takes an issue slot in between, plus one cycle for each undelayed completion that
 was accepted before its release time and leaves in between. Undelayed completions accepted after its release time do
 not extend the bound. A request that waited in the request queue can reach its build stage after its release time. A held translation keeps its in-flight

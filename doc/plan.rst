@@ -185,10 +185,10 @@ table or the schedule, a fill that has waited 4 cycles, and a held completion th
   ``treq_ready`` is low in the cycle of the slot, and the request that would have issued in it waits one cycle: in
   the port register when the queue is empty, at the queue's head otherwise. Lowering ``treq_ready`` alone would make
   no empty slot while the queue holds requests.
-* One slot is granted a cycle and never two cycles running: fills first, then releases, then schedule accesses,
-  then context accesses. A fill asks for a slot at most once in 5 cycles, and releases ask only for completions that
-  no free output cycle has served, one slot for each, so neither shuts out the others. A configuration access asks
-  at most once for each AXI4-Lite command.
+* One slot is granted a cycle and never two cycles running: fills first, then schedule accesses, then context
+  accesses, then releases. A fill asks for a slot at most once in 5 cycles and a configuration access at most once
+  for each AXI4-Lite command, so releases, which can ask for as long as the output is stalled, take the slots that
+  remain and shut out neither.
 * A request that finds no free in-flight entry, or arrives while a completion is stalled by ``tcpl_ready``, waits in
   the queue. The queue takes up to 64 such requests for as long as the cause lasts, so a burst is absorbed while the
   in-flight table is full or the completion port is stalled. Once the cause is gone, ``treq_ready`` stays low until
@@ -207,9 +207,11 @@ matched by its number only when it moves up to second place, so the choice stays
 Only a release that has found no free cycle within 2 cycles of its release time asks for a slot. The slot is granted
 for issue cycle r + 4 (r being the release time), and ``tcpl_valid`` rises 8 cycles after that. Grants already made
 to a fill and a configuration access can add two cycles, so a lone release is offered by cycle r + 14, within the 16
-that the interface specification allows. Requests go on while more releases wait than slots were granted in the last
-8 cycles, and a release into a granted slot does not restart the count, so releases that fall due together get slots
-two cycles apart and each held completion ahead of another adds two cycles to its wait. With every
+that the interface specification allows, and each fill or configuration access that asks while it waits goes first
+and adds two more, as that bound counts. Requests go on while more releases wait than slots were granted in the last
+8 cycles. A release into a free cycle that no slot made restarts the count only when no other release waits, so
+releases that fall due together get slots two cycles apart even between sparse free cycles, and each held completion
+ahead of another adds two cycles to its wait. With every
 request held for D cycles, no release needs a slot, an entry is reused one cycle after it is freed, and the rate stays
 at E/D (at most one a cycle). When every release took a slot, each delayed translation cost two issue cycles and the
 rate could not pass one every two cycles.
