@@ -412,6 +412,7 @@
                                HIT_LATENCY, w1 - w0 + 1));
       end
       releases_together();
+      commands_under_backpressure();
       releases_same_cycle();
       releases_under_stalls();
       set_inject(0);
@@ -650,6 +651,133 @@
       model.checks++;
       if (model.order_proven == proven)
         bench_fail("holds under stalls: the release order was proven on no pair of held completions");
+    endtask
+
+    // Write only the schedule entries whose known contents differ, to keep the run short.
+    task sch_update(input int idx, input logic [127:0] v);
+      if (!sch_mem_known[idx] || sch_mem[idx] !== v)
+        sch_program(idx, v);
+    endtask
+
+    // COMMANDS UNDER BACKPRESSURE
+    // From its post to the end of its response handshake, an access takes up to 4 cycles to the channel handshake
+    // at a cfg_clk edge, 3 to the core's take and at most 4 from the reply to the response handshake. A command
+    // adds its issue slot, granted two cycles ahead after at most one other grant and the empty cycle behind it
+    // (4), and the table access (2). Those 17 cycles leave 15 for the register stages between the units, which the
+    // documents do not give.
+    localparam int ACCESS_BOUND = 32;
+
+    bit      ready_pattern_on;
+
+    // tcpl_ready high in the cycles that are a multiple of period, as long as ready_pattern_on is set
+    task tcpl_ready_one_in(input int period);
+      while (ready_pattern_on)
+        set_tcpl_ready((cycle + 3) % period == 0);
+      set_tcpl_ready(1);
+      set_tcpl_ready(-1);
+    endtask
+
+    // Hits one a cycle from an idle block with tcpl_ready high one cycle in four, a third of them held. Four
+    // commands of one kind are written while the requests wait, each followed 50 cycles later by an ID read. They
+    // are 61 cycles apart, so that they start in every cycle of the tcpl_ready pattern.
+    task command_burst(input bit ctx_command, output int worst_write, output int worst_read);
+      int n;
+      int base;
+      longint t0;
+      longint t_plan[4];
+      longint t_post[4];
+      longint t_done[4];
+      int unsent[4];
+      int read_cycles[4];
+      string what;
+      n = 300;
+      what = ctx_command ? "CTX_COMMAND" : "SCH_COMMAND";
+      core_reset(2, 0);
+      wait_cycles(4);
+      contexts();
+      set_inject(1);
+      wait_idle();
+      t0 = cycle + 8;
+      t0 += 4 - t0 % 4;
+      for (int j = 0; j < 4; j++)
+        t_plan[j] = t0 + 250 + 61 * j;
+      base = model.next_txn_id;
+      stream(n, t0);
+      ready_pattern_on = 1;
+      fork
+        tcpl_ready_one_in(4);
+        begin
+          fork
+            for (int j = 0; j < 4; j++) begin
+              wait_until(t_plan[j]);
+              t_post[j] = cycle;
+              if (ctx_command)
+                ctx_program(F_HOLD, ctx_value[F_HOLD]);
+              else
+                sch_program(0, '0);
+              t_done[j] = cycle;
+              unsent[j] = treq_q.size();
+            end
+            for (int j = 0; j < 4; j++) begin
+              longint t;
+              wait_until(t_plan[j] + 50);
+              t = cycle;
+              rd_check(A_ID, ID_VALUE, '1, {"ID read among ", what, " writes under backpressure"});
+              read_cycles[j] = cycle - t;
+            end
+          join
+          while (treq_q.size() || treq_valid === 1'b1)
+            @(posedge clk);
+          ready_pattern_on = 0;
+        end
+      join
+      wait_idle(40000);
+
+      worst_write = 0;
+      worst_read = 0;
+      for (int j = 0; j < 4; j++) begin
+        int waiting;
+        waiting = 0;
+        for (int i = 0; i < n; i++) begin
+          txn_c x;
+          x = model.by_id[base + i];
+          if (x.seq % 3 == 2 && x.a + x.seq % 40 < t_post[j] && x.c > t_post[j])
+            waiting++;
+        end
+        model.checks += 3;
+        if (t_post[j] != t_plan[j])
+          bench_fail($sformatf("%s under backpressure: write planned for %0d posted at %0d, behind the access before it",
+                               what, t_plan[j], t_post[j]));
+        else if (waiting == 0 || model.by_id[base + n - 1].a < t_post[j])
+          bench_fail($sformatf("%s under backpressure: at the write of %0d, %0d held completions waited past their release and the last request was accepted at %0d",
+                               what, t_post[j], waiting, model.by_id[base + n - 1].a));
+        if (t_done[j] - t_post[j] > ACCESS_BOUND)
+          bench_fail($sformatf("%s under backpressure: written at %0d, answered after %0d cycles, bound %0d, %0d of %0d requests still to send",
+                               what, t_post[j], t_done[j] - t_post[j], ACCESS_BOUND, unsent[j], n));
+        if (read_cycles[j] > ACCESS_BOUND)
+          bench_fail($sformatf("ID read among %s writes under backpressure: read at %0d, answered after %0d cycles, bound %0d",
+                               what, t_plan[j] + 50, read_cycles[j], ACCESS_BOUND));
+        if (t_done[j] - t_post[j] > worst_write)
+          worst_write = t_done[j] - t_post[j];
+        if (read_cycles[j] > worst_read)
+          worst_read = read_cycles[j];
+      end
+    endtask
+
+    // Configuration accesses while held completions wait for a stalled output: each must be answered within
+    // ACCESS_BOUND, since a command asks for one issue slot only and the releases may ask for many.
+    task commands_under_backpressure();
+      int sch_write;
+      int sch_read;
+      int ctx_write;
+      int ctx_read;
+      for (int i = 0; i < 256; i++)
+        sch_update(i, i % 3 == 2 ? make_sched(1, ACT_HOLD, 0, i % 40, 0, 0, 0, 0, 0, 0) : '0);
+      command_burst(0, sch_write, sch_read);
+      command_burst(1, ctx_write, ctx_read);
+      $display("FIGURE backpressure_sch_command_max_cycles %0d", sch_write);
+      $display("FIGURE backpressure_ctx_command_max_cycles %0d", ctx_write);
+      $display("FIGURE backpressure_read_max_cycles %0d", sch_read > ctx_read ? sch_read : ctx_read);
     endtask
 
     // INJECTION
