@@ -413,6 +413,8 @@
       end
       releases_together();
       commands_under_backpressure();
+      releases_with_gaps(4);
+      releases_with_gaps(3);
       releases_same_cycle();
       releases_under_stalls();
       set_inject(0);
@@ -778,6 +780,138 @@
       $display("FIGURE backpressure_sch_command_max_cycles %0d", sch_write);
       $display("FIGURE backpressure_ctx_command_max_cycles %0d", ctx_write);
       $display("FIGURE backpressure_read_max_cycles %0d", sch_read > ctx_read ? sch_read : ctx_read);
+    endtask
+
+    // Forty holds on consecutive sequence numbers, the k-th held for 60 - k cycles, among hits from an idle block
+    // that leave out every cycle whose number is a multiple of gap. The holds fall due within 20 cycles, and the gaps
+    // give free output cycles one every gap cycles, too few to serve them without issue slots. Each hold must leave
+    // within the release bound of the specification.
+    task releases_with_gaps(input int gap);
+      int n;
+      int first;
+      int base;
+      int writes;
+      int reads;
+      int worst;
+      int worst_seq;
+      int worst_bound;
+      int late;
+      longint margin;
+      longint t0;
+      longint rel_lo;
+      longint rel_hi;
+      longint offer[$];
+      int hold[int];              // delay by sequence number
+      n = 300;
+      first = 50;
+      core_reset(2, 0);
+      wait_cycles(4);
+      contexts();
+      set_inject(1);
+      for (int k = 0; k < 40; k++)
+        hold[first + k] = 60 - k;
+      // No read of hold for a missing key: some simulators add the key on such a read.
+      for (int i = 0; i < 256; i++)
+        if (hold.exists(i))
+          sch_update(i, make_sched(1, ACT_HOLD, 0, hold[i], 0, 0, 0, 0, 0, 0));
+        else
+          sch_update(i, '0);
+      wait_idle();
+
+      // offers from the cycle after a multiple of gap, skipping every later multiple
+      t0 = cycle + 8;
+      t0 += gap - t0 % gap + 1;
+      for (longint t = t0; offer.size() < n; t++)
+        if (t % gap != 0)
+          offer.push_back(t);
+      base = model.next_txn_id;
+      writes = writes_posted;
+      reads = reads_posted;
+      model.checks++;
+      if (fill_q.size() || fill_valid === 1'b1)
+        bench_fail($sformatf("holds among gaps of %0d: %0d fills still to send at the start", gap, fill_q.size()));
+      foreach (offer[i]) begin
+        int idx;
+        do
+          idx = random_page();
+        while (pages[idx].fn == F_HOLD);
+        send(any_page_req(idx), offer[i] - 1);
+      end
+      wait_idle();
+
+      // The bound below counts no fill or configuration slot, so none may come, and tcpl_ready stays high.
+      model.checks += 2;
+      if (writes_posted != writes || reads_posted != reads || fill_q.size())
+        bench_fail($sformatf("holds among gaps of %0d: %0d writes, %0d reads and %0d fills during the requests", gap,
+                             writes_posted - writes, reads_posted - reads, fill_q.size()));
+      if (model.last_tcpl_low >= offer[0])
+        bench_fail($sformatf("holds among gaps of %0d: tcpl_ready low at %0d", gap, model.last_tcpl_low));
+      for (int i = 0; i < n; i++) begin
+        txn_c x;
+        x = model.by_id[base + i];
+        model.checks++;
+        if (x.done && x.cpl[55] !== 1'b1)
+          bench_fail($sformatf("holds among gaps of %0d: request %0d accepted at %0d found no page", gap, i, x.a));
+      end
+
+      worst = -1;
+      worst_seq = -1;
+      worst_bound = -1;
+      late = 0;
+      margin = NEVER;
+      rel_lo = NEVER;
+      rel_hi = 0;
+      foreach (hold[i]) begin
+        txn_c x;
+        longint rel;
+        longint from;
+        int load;
+        x = model.by_id[base + i];
+        rel = x.a + hold[i];
+        if (rel < rel_lo)
+          rel_lo = rel;
+        if (rel > rel_hi)
+          rel_hi = rel;
+        model.checks += 2;
+        if (x.seq != i || x.a != offer[i])
+          bench_fail($sformatf("holds among gaps of %0d: request %0d took sequence %0d at %0d, planned for %0d", gap, i,
+                               x.seq, x.a, offer[i]));
+        if (!x.done) begin
+          bench_fail($sformatf("holds among gaps of %0d: sequence %0d (D=%0d) released at %0d never left", gap, i,
+                               hold[i], rel));
+          continue;
+        end
+        from = rel;
+        if (build_bound(x) > from)
+          from = build_bound(x);
+        load = 0;
+        for (int j = 0; j < n; j++) begin
+          txn_c y;
+          y = model.by_id[base + j];
+          if (j == i || y.c <= from || y.c >= x.c)
+            continue;
+          if (hold.exists(j))
+            load += 2;
+          else if (y.a < rel)
+            load++;
+        end
+        if (x.c - rel > worst) begin
+          worst = x.c - rel;
+          worst_seq = i;
+          worst_bound = from + RELEASE_SLACK + load - rel;
+        end
+        if (from + RELEASE_SLACK + load - x.c < margin)
+          margin = from + RELEASE_SLACK + load - x.c;
+        if (x.c > from + RELEASE_SLACK + load) begin
+          late++;
+          bench_fail($sformatf("holds among gaps of %0d: sequence %0d (D=%0d) released at %0d left at %0d, bound %0d after %0d",
+                               gap, i, hold[i], rel, x.c, RELEASE_SLACK + load, from));
+        end
+      end
+      $display("holds among gaps of %0d: released from %0d to %0d, %0d of 40 late, worst wait %0d cycles (sequence %0d, bound %0d), least margin %0d",
+               gap, rel_lo, rel_hi, late, worst, worst_seq, worst_bound, margin);
+      $display("FIGURE held_gap%0d_wait_max_cycles %0d", gap, worst);
+      $display("FIGURE held_gap%0d_margin_min_cycles %0d", gap, margin);
     endtask
 
     // INJECTION
