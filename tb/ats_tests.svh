@@ -412,6 +412,9 @@
                                HIT_LATENCY, w1 - w0 + 1));
       end
       releases_together();
+      commands_under_backpressure();
+      releases_with_gaps(4);
+      releases_with_gaps(3);
       releases_same_cycle();
       releases_under_stalls();
       set_inject(0);
@@ -650,6 +653,265 @@
       model.checks++;
       if (model.order_proven == proven)
         bench_fail("holds under stalls: the release order was proven on no pair of held completions");
+    endtask
+
+    // Write only the schedule entries whose known contents differ, to keep the run short.
+    task sch_update(input int idx, input logic [127:0] v);
+      if (!sch_mem_known[idx] || sch_mem[idx] !== v)
+        sch_program(idx, v);
+    endtask
+
+    // COMMANDS UNDER BACKPRESSURE
+    // From its post to the end of its response handshake, an access takes up to 4 cycles to the channel handshake
+    // at a cfg_clk edge, 3 to the core's take and at most 4 from the reply to the response handshake. A command
+    // adds its issue slot, granted two cycles ahead after at most one other grant and the empty cycle behind it
+    // (4), and the table access (2). Those 17 cycles leave 15 for the register stages between the units, which the
+    // documents do not give.
+    localparam int ACCESS_BOUND = 32;
+
+    bit      ready_pattern_on;
+
+    // tcpl_ready high in the cycles that are a multiple of period, as long as ready_pattern_on is set
+    task tcpl_ready_one_in(input int period);
+      while (ready_pattern_on)
+        set_tcpl_ready((cycle + 3) % period == 0);
+      set_tcpl_ready(1);
+      set_tcpl_ready(-1);
+    endtask
+
+    // Hits one a cycle from an idle block with tcpl_ready high one cycle in four, a third of them held. Four
+    // commands of one kind are written while the requests wait, each followed 50 cycles later by an ID read. They
+    // are 61 cycles apart, so that they start in every cycle of the tcpl_ready pattern.
+    task command_burst(input bit ctx_command, output int worst_write, output int worst_read);
+      int n;
+      int base;
+      longint t0;
+      longint t_plan[4];
+      longint t_post[4];
+      longint t_done[4];
+      int unsent[4];
+      int read_cycles[4];
+      string what;
+      n = 300;
+      what = ctx_command ? "CTX_COMMAND" : "SCH_COMMAND";
+      core_reset(2, 0);
+      wait_cycles(4);
+      contexts();
+      set_inject(1);
+      wait_idle();
+      t0 = cycle + 8;
+      t0 += 4 - t0 % 4;
+      for (int j = 0; j < 4; j++)
+        t_plan[j] = t0 + 250 + 61 * j;
+      base = model.next_txn_id;
+      stream(n, t0);
+      ready_pattern_on = 1;
+      fork
+        tcpl_ready_one_in(4);
+        begin
+          fork
+            for (int j = 0; j < 4; j++) begin
+              wait_until(t_plan[j]);
+              t_post[j] = cycle;
+              if (ctx_command)
+                ctx_program(F_HOLD, ctx_value[F_HOLD]);
+              else
+                sch_program(0, '0);
+              t_done[j] = cycle;
+              unsent[j] = treq_q.size();
+            end
+            for (int j = 0; j < 4; j++) begin
+              longint t;
+              wait_until(t_plan[j] + 50);
+              t = cycle;
+              rd_check(A_ID, ID_VALUE, '1, {"ID read among ", what, " writes under backpressure"});
+              read_cycles[j] = cycle - t;
+            end
+          join
+          while (treq_q.size() || treq_valid === 1'b1)
+            @(posedge clk);
+          ready_pattern_on = 0;
+        end
+      join
+      wait_idle(40000);
+
+      worst_write = 0;
+      worst_read = 0;
+      for (int j = 0; j < 4; j++) begin
+        int waiting;
+        waiting = 0;
+        for (int i = 0; i < n; i++) begin
+          txn_c x;
+          x = model.by_id[base + i];
+          if (x.seq % 3 == 2 && x.a + x.seq % 40 < t_post[j] && x.c > t_post[j])
+            waiting++;
+        end
+        model.checks += 3;
+        if (t_post[j] != t_plan[j])
+          bench_fail($sformatf("%s under backpressure: write planned for %0d posted at %0d, behind the access before it",
+                               what, t_plan[j], t_post[j]));
+        else if (waiting == 0 || model.by_id[base + n - 1].a < t_post[j])
+          bench_fail($sformatf("%s under backpressure: at the write of %0d, %0d held completions waited past their release and the last request was accepted at %0d",
+                               what, t_post[j], waiting, model.by_id[base + n - 1].a));
+        if (t_done[j] - t_post[j] > ACCESS_BOUND)
+          bench_fail($sformatf("%s under backpressure: written at %0d, answered after %0d cycles, bound %0d, %0d of %0d requests still to send",
+                               what, t_post[j], t_done[j] - t_post[j], ACCESS_BOUND, unsent[j], n));
+        if (read_cycles[j] > ACCESS_BOUND)
+          bench_fail($sformatf("ID read among %s writes under backpressure: read at %0d, answered after %0d cycles, bound %0d",
+                               what, t_plan[j] + 50, read_cycles[j], ACCESS_BOUND));
+        if (t_done[j] - t_post[j] > worst_write)
+          worst_write = t_done[j] - t_post[j];
+        if (read_cycles[j] > worst_read)
+          worst_read = read_cycles[j];
+      end
+    endtask
+
+    // Configuration accesses while held completions wait for a stalled output: each must be answered within
+    // ACCESS_BOUND, since a command asks for one issue slot only and the releases may ask for many.
+    task commands_under_backpressure();
+      int sch_write;
+      int sch_read;
+      int ctx_write;
+      int ctx_read;
+      for (int i = 0; i < 256; i++)
+        sch_update(i, i % 3 == 2 ? make_sched(1, ACT_HOLD, 0, i % 40, 0, 0, 0, 0, 0, 0) : '0);
+      command_burst(0, sch_write, sch_read);
+      command_burst(1, ctx_write, ctx_read);
+      $display("FIGURE backpressure_sch_command_max_cycles %0d", sch_write);
+      $display("FIGURE backpressure_ctx_command_max_cycles %0d", ctx_write);
+      $display("FIGURE backpressure_read_max_cycles %0d", sch_read > ctx_read ? sch_read : ctx_read);
+    endtask
+
+    // Forty holds on consecutive sequence numbers, the k-th held for 60 - k cycles, among hits from an idle block
+    // that leave out every cycle whose number is a multiple of gap. The holds fall due within 20 cycles, and the gaps
+    // give free output cycles one every gap cycles, too few to serve them without issue slots. Each hold must leave
+    // within the release bound of the specification.
+    task releases_with_gaps(input int gap);
+      int n;
+      int first;
+      int base;
+      int writes;
+      int reads;
+      int worst;
+      int worst_seq;
+      int worst_bound;
+      int late;
+      longint margin;
+      longint t0;
+      longint rel_lo;
+      longint rel_hi;
+      longint offer[$];
+      int hold[int];              // delay by sequence number
+      n = 300;
+      first = 50;
+      core_reset(2, 0);
+      wait_cycles(4);
+      contexts();
+      set_inject(1);
+      for (int k = 0; k < 40; k++)
+        hold[first + k] = 60 - k;
+      // No read of hold for a missing key: some simulators add the key on such a read.
+      for (int i = 0; i < 256; i++)
+        if (hold.exists(i))
+          sch_update(i, make_sched(1, ACT_HOLD, 0, hold[i], 0, 0, 0, 0, 0, 0));
+        else
+          sch_update(i, '0);
+      wait_idle();
+
+      // offers from the cycle after a multiple of gap, skipping every later multiple
+      t0 = cycle + 8;
+      t0 += gap - t0 % gap + 1;
+      for (longint t = t0; offer.size() < n; t++)
+        if (t % gap != 0)
+          offer.push_back(t);
+      base = model.next_txn_id;
+      writes = writes_posted;
+      reads = reads_posted;
+      model.checks++;
+      if (fill_q.size() || fill_valid === 1'b1)
+        bench_fail($sformatf("holds among gaps of %0d: %0d fills still to send at the start", gap, fill_q.size()));
+      foreach (offer[i]) begin
+        int idx;
+        do
+          idx = random_page();
+        while (pages[idx].fn == F_HOLD);
+        send(any_page_req(idx), offer[i] - 1);
+      end
+      wait_idle();
+
+      // The bound below counts no fill or configuration slot, so none may come, and tcpl_ready stays high.
+      model.checks += 2;
+      if (writes_posted != writes || reads_posted != reads || fill_q.size())
+        bench_fail($sformatf("holds among gaps of %0d: %0d writes, %0d reads and %0d fills during the requests", gap,
+                             writes_posted - writes, reads_posted - reads, fill_q.size()));
+      if (model.last_tcpl_low >= offer[0])
+        bench_fail($sformatf("holds among gaps of %0d: tcpl_ready low at %0d", gap, model.last_tcpl_low));
+      for (int i = 0; i < n; i++) begin
+        txn_c x;
+        x = model.by_id[base + i];
+        model.checks++;
+        if (x.done && x.cpl[55] !== 1'b1)
+          bench_fail($sformatf("holds among gaps of %0d: request %0d accepted at %0d found no page", gap, i, x.a));
+      end
+
+      worst = -1;
+      worst_seq = -1;
+      worst_bound = -1;
+      late = 0;
+      margin = NEVER;
+      rel_lo = NEVER;
+      rel_hi = 0;
+      foreach (hold[i]) begin
+        txn_c x;
+        longint rel;
+        longint from;
+        int load;
+        x = model.by_id[base + i];
+        rel = x.a + hold[i];
+        if (rel < rel_lo)
+          rel_lo = rel;
+        if (rel > rel_hi)
+          rel_hi = rel;
+        model.checks += 2;
+        if (x.seq != i || x.a != offer[i])
+          bench_fail($sformatf("holds among gaps of %0d: request %0d took sequence %0d at %0d, planned for %0d", gap, i,
+                               x.seq, x.a, offer[i]));
+        if (!x.done) begin
+          bench_fail($sformatf("holds among gaps of %0d: sequence %0d (D=%0d) released at %0d never left", gap, i,
+                               hold[i], rel));
+          continue;
+        end
+        from = rel;
+        if (build_bound(x) > from)
+          from = build_bound(x);
+        load = 0;
+        for (int j = 0; j < n; j++) begin
+          txn_c y;
+          y = model.by_id[base + j];
+          if (j == i || y.c <= from || y.c >= x.c)
+            continue;
+          if (hold.exists(j))
+            load += 2;
+          else if (y.a < rel)
+            load++;
+        end
+        if (x.c - rel > worst) begin
+          worst = x.c - rel;
+          worst_seq = i;
+          worst_bound = from + RELEASE_SLACK + load - rel;
+        end
+        if (from + RELEASE_SLACK + load - x.c < margin)
+          margin = from + RELEASE_SLACK + load - x.c;
+        if (x.c > from + RELEASE_SLACK + load) begin
+          late++;
+          bench_fail($sformatf("holds among gaps of %0d: sequence %0d (D=%0d) released at %0d left at %0d, bound %0d after %0d",
+                               gap, i, hold[i], rel, x.c, RELEASE_SLACK + load, from));
+        end
+      end
+      $display("holds among gaps of %0d: released from %0d to %0d, %0d of 40 late, worst wait %0d cycles (sequence %0d, bound %0d), least margin %0d",
+               gap, rel_lo, rel_hi, late, worst, worst_seq, worst_bound, margin);
+      $display("FIGURE held_gap%0d_wait_max_cycles %0d", gap, worst);
+      $display("FIGURE held_gap%0d_margin_min_cycles %0d", gap, margin);
     endtask
 
     // INJECTION
