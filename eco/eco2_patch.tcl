@@ -123,6 +123,66 @@ if {[dict size $placed] != [llength $new_cells]} {
   error "eco2: [expr {[llength $new_cells] - [dict size $placed]}] new cells meet no placed cell"
 }
 
+# CLOCK LEAVES
+# A new register takes the leaf of its own clock whose nearest register is closest to it. Among leaves within
+# 5 um of the closest, the least loaded is taken, and no leaf may pass the largest load that the tree builder
+# gave any leaf of the block. A register placed more than 30 um from every sink of its leaf, as one behind a
+# clock gate whose other registers lie elsewhere can be, moves next to the nearest sink: the frozen tree gets no
+# new buffer, so only a short wire keeps the leaf's slew within its limit. The scan chains are joined after this.
+set most 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $new_flops $inst] >= 0} continue
+  set net [[$inst findITerm CLK] getNet]
+  set sinks [expr {[llength [$net getITerms]] - 1}]
+  if {$sinks > $most} { set most $sinks }
+}
+set leaf_report {}
+foreach flop $new_flops {
+  set candidates [dict create]
+  foreach name [dict get $siblings [$flop getName]] {
+    set net [[[find_object Inst $name] findITerm CLK] getNet]
+    dict set candidates [$net getName] $net
+  }
+  set here [center $flop]
+  set ranked {}
+  dict for {name net} $candidates {
+    set nearest ""
+    set nearest_sink ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr sinks
+      set gap [distance $here [center [$iterm getInst]]]
+      if {$nearest eq "" || $gap < $nearest} {
+        set nearest $gap
+        set nearest_sink [$iterm getInst]
+      }
+    }
+    if {$sinks < $most} {
+      lappend ranked [list $nearest $sinks $net $nearest_sink]
+    }
+  }
+  if {![llength $ranked]} {
+    error "eco2: every leaf of [$flop getName]'s clock holds the largest load, $most"
+  }
+  set ranked [lsort -integer -index 0 $ranked]
+  set limit [expr {[lindex $ranked 0 0] + 5 * $micron}]
+  set chosen [lindex [lsort -integer -index 1 [lmap item $ranked {
+    if {[lindex $item 0] > $limit} continue
+    set item
+  }]] 0]
+  lassign $chosen gap sinks net sink
+  [$flop findITerm CLK] connect $net
+  set moved ""
+  if {$gap > 30 * $micron} {
+    set box [$sink getBBox]
+    $flop setLocation [$box xMin] [$box yMin]
+    set moved [format ", moved %.1f um to %s" [expr {double($gap) / $micron}] [$sink getName]]
+  }
+  lappend leaf_report [format "%s  leaf %s  load %d -> %d (largest %d)  nearest sink %.1f um%s" [$flop getName] \
+    [$net getName] $sinks [expr {$sinks + 1}] $most [expr {double($gap) / $micron}] $moved]
+}
+
 # SCAN CHAINS
 # The chains as they stand, traced from each scan_in through the buffers and inverters on the links.
 proc chain_link {net} {
@@ -202,54 +262,6 @@ foreach flop $new_flops {
   dict set chains $chain [linsert $flops $index+1 $flop]
   lappend stitched [format "%s  chain %d after %s, %.1f um" [$flop getName] $chain [$before getName] \
     [expr {double($gap) / $micron}]]
-}
-
-# CLOCK LEAVES
-# A new register takes the leaf of its own clock whose nearest register is closest to it. Among leaves within
-# 5 um of the closest, the least loaded is taken, and no leaf may pass the largest load that the tree builder
-# gave any leaf of the block.
-set most 0
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $new_flops $inst] >= 0} continue
-  set net [[$inst findITerm CLK] getNet]
-  set sinks [expr {[llength [$net getITerms]] - 1}]
-  if {$sinks > $most} { set most $sinks }
-}
-set leaf_report {}
-foreach flop $new_flops {
-  set candidates [dict create]
-  foreach name [dict get $siblings [$flop getName]] {
-    set net [[[find_object Inst $name] findITerm CLK] getNet]
-    dict set candidates [$net getName] $net
-  }
-  set here [center $flop]
-  set ranked {}
-  dict for {name net} $candidates {
-    set nearest ""
-    set sinks 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      incr sinks
-      set gap [distance $here [center [$iterm getInst]]]
-      if {$nearest eq "" || $gap < $nearest} { set nearest $gap }
-    }
-    if {$sinks < $most} {
-      lappend ranked [list $nearest $sinks $net]
-    }
-  }
-  if {![llength $ranked]} {
-    error "eco2: every leaf of [$flop getName]'s clock holds the largest load, $most"
-  }
-  set ranked [lsort -integer -index 0 $ranked]
-  set limit [expr {[lindex $ranked 0 0] + 5 * $micron}]
-  set chosen [lindex [lsort -integer -index 1 [lmap item $ranked {
-    if {[lindex $item 0] > $limit} continue
-    set item
-  }]] 0]
-  lassign $chosen gap sinks net
-  [$flop findITerm CLK] connect $net
-  lappend leaf_report [format "%s  leaf %s  load %d -> %d (largest %d)  nearest sink %.1f um" [$flop getName] \
-    [$net getName] $sinks [expr {$sinks + 1}] $most [expr {double($gap) / $micron}]]
 }
 
 # LEGALIZATION
