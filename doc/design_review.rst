@@ -13,7 +13,8 @@ given only the requirements, the plan and the interface specification, and asked
 resets, wrapping, the context UR, dropped races, held completions and a read that meets an increment. Their tests
 are phases of the revision's bench (``eco/eco2_bench.patch``) inside its twelve runs. Row 58 comes from the
 low-power revision's memory clock gates, whose proof against the base's RTL the equivalence check cannot give.
-Row 59 comes from bench cases of held completions released together and under output stalls.
+Row 59 comes from bench cases of held completions released together and under output stalls, and row 60 from
+bench cases of configuration commands under backpressure and of held completions among requests with gaps.
 
 .. list-table::
    :header-rows: 1
@@ -445,6 +446,17 @@ Row 59 comes from bench cases of held completions released together and under ou
        8 cycles. The Injection bound now says which departures extend it. The plan's slot order is the arbiter's.
      - ``+test=delay`` (releases together, releases in the same cycle, releases under stalls) and the model's
        bound and order checks in every run; ``+test=backpressure`` (its first phase)
+   * - 60
+     - With five or more held completions waiting under a stalled output, the release request stayed up and won
+       every slot ahead of schedule and context accesses, so a write to SCH_COMMAND or CTX_COMMAND, and a read
+       behind it, was answered only after the traffic ended. Held completions that fell due together among
+       requests with gaps left one per free output cycle, past the Injection bound, because each release into such
+       a cycle restarted the starve count before it reached a slot request.
+     - high
+     - Schedule and context accesses rank above releases in the slot arbiter, whose order the plan gives. A
+       release into a free cycle that no slot made keeps the starve count while other held completions wait.
+     - ``+test=delay`` (commands under backpressure, releases among gaps every fourth and every third cycle) and
+       the model's bound check in every run
 
 The macro area, the pin counts per edge, the ``tcpl`` path at 425 ps, the hold buffer's size against E, the dropped
 race invalidation and scan shift with synchronous resets were worked through the same way with no fault found. Every
@@ -453,4 +465,6 @@ run named in rows 22 to 35 passes on the RTL of commit 1733aba. Every bench run 
 the injection-count revision's patched RTL, bench and model in run ``signoff-eco2``, and with the bench's later
 checks (rows 37, 42, 51 and 52) in run ``signoff-eco2-b``. Every bench run passes on the low-power revision's RTL
 in run ``signoff-lp-bench`` (row 58). Every bench run named in row 59 passes on the RTL of commit 7f33b53 in the
-whole sign-off runs of *Held completions in release order* (the run record).
+whole sign-off runs of *Held completions in release order* (the run record), and every bench run named in row 60
+on the RTL and bench of commit e8511f0 in the whole sign-off runs of *Issue slots for configuration commands and
+waiting releases* (the run record).

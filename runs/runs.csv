@@ -76,3 +76,17 @@ signoff-order-fast,7f33b53 (layout of order-fast-2; THREADS=4),96,whole sign-off
 signoff-order-eco2,7f33b53 (layout of order-eco2-2; THREADS=4),96,whole sign-off --record (ats-eco2; 0.21% changed),+43.7,0,+4.5,,0,,111055,order.rst
 signoff-order-lp,7f33b53 (layout of order-lp-2; THREADS=4),96,whole sign-off --record (ats-lp; 128.9 mW),+20.9,0,+5.6,,0,,107682,order.rst
 signoff-order-compact,7f33b53 (layout of order-compact-2; THREADS=4),96,whole sign-off --record (ats-compact; 127.1 mW; 77665 um2),+53.7,0,+5.7,,0,,99325,order.rst
+slots-base-1,cc5ac39 (THREADS=4),96,route (flow report),+11.4,0,+7.0,1995,0,17277,110896,slots.rst
+slots-fast-1,cc5ac39 (THREADS=4),96,route (flow report; 800 ps),+20.6,0,+6.6,2573,0,17284,111354,slots.rst
+slots-lp-1,cc5ac39 (THREADS=4),96,route (flow report),+51.9,0,+4.1,369,0,16894,107906,slots.rst
+slots-compact-1,cc5ac39 (THREADS=4),96,route with route fix (flow report; no violation to fix),+57.5,0,+4.7,1038,0,16448,101450,slots.rst
+slots-eco-1,cc5ac39 (THREADS=4),96,late ECO on slots-base-1 (flow report; 2 hold buffers added and 2 moved),+11.4,0,+7.0,,0,,110898,slots.rst
+slots-eco2-1,cc5ac39 (THREADS=4),96,injection-count patch on slots-eco-1 (flow report; 329 added and 140 removed),+11.4,0,+6.4,,0,,111087,slots.rst
+slots-eco2-2,95ea232 (THREADS=4),96,injection-count patch on slots-eco-1 with far registers moved to their leaves (flow report; 320 added and 140 removed),+11.4,0,+6.3,,0,,111078,slots.rst
+signoff-slots-base,95ea232 (layout of slots-base-1; bench of e8511f0; THREADS=4),96,whole sign-off --record (base; 243.7 mW),+21.7,0,+7.2,,0,17170,110896,slots.rst
+signoff-slots-eco,95ea232 (layout of slots-eco-1; THREADS=4),96,whole sign-off --record (late ECO),+21.7,0,+7.2,,0,,110898,slots.rst
+signoff-slots-fast,95ea232 (layout of slots-fast-1; THREADS=4),96,whole sign-off --record (1.25 GHz grade; 260.2 mW),+25.2,0,+6.6,,0,,111354,slots.rst
+signoff-slots-eco2-1,e8511f0 (layout of slots-eco2-1; THREADS=4),96,whole sign-off --record (ats-eco2); SIGNOFF FAIL: clock slew at TT 86.4 ps on the leaf of u_inject.any5_q,+21.4,0,+7.0,,0,,111087,slots.rst
+signoff-slots-eco2-2,95ea232 (layout of slots-eco2-2; THREADS=4),96,whole sign-off --record (ats-eco2; 0.30% changed),+21.2,0,+7.2,,0,,111078,slots.rst
+signoff-slots-lp,95ea232 (layout of slots-lp-1; THREADS=4),96,whole sign-off --record (ats-lp; 127.4 mW),+60.5,0,+3.0,,0,,107906,slots.rst
+signoff-slots-compact,95ea232 (layout of slots-compact-1; THREADS=4),96,whole sign-off --record (ats-compact; 127.1 mW; 77665 um2),+58.6,0,+5.9,,0,,101450,slots.rst

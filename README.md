@@ -4,7 +4,7 @@
 level (top module `ats_agent`). It answers Translation Requests from a 4-way hashed page table of 8,192 entries in 32
 SRAM banks, issues Invalidate Requests under 32 ITags and retires them against Invalidate Completions, and injects
 faults, delays and races from a schedule that the host programs over AXI4-Lite. It has 96 in-flight entries, a
-64-deep request queue and 39 SRAM macros: 78,181 cells after synthesis and 110,966 instances after routing. A faster
+64-deep request queue and 39 SRAM macros: 76,571 cells after synthesis and 110,896 instances after routing. A faster
 speed grade of the base revision runs `clk` at 800 ps (1.25 GHz) on the same outline, pins and macros, and the
 injection-count revision adds one register (INJECT_COUNT) to the late ECO as a functional ECO on its routed layout.
 The low-power revision is the base with a clock gate in front of each memory clock pin, at about half the base's
@@ -13,47 +13,49 @@ power on the workload. The compact revision is the low-power revision on a die 5
 
 ![routed layout](runs/ats_layout.png)
 
-**Status: all six configurations are rebuilt with held completions in release order and pass their whole
-sign-off runs (SIGNOFF PASS, figures recorded in `runs/signoff.csv`); the own checks of all six pass (`make own-checks`, after the runs).** The completion
-builder now serves held completions in the order in which they became ready and gives each waiting release its own
-issue slot, and every layout was built again from the mended RTL (record `runs/order.rst`). The base (340 ps budgets,
-`icpl_` on the west edge) passed every check of `signoff/ats.toml` in run `signoff-order-base`, the late ECO (425 ps
-budgets, `icpl_` on the south edge) in `signoff-order-eco`, the 1.25 GHz grade (800 ps, the base's interface) in
-`signoff-order-fast`, the injection-count revision (`ats-eco2`, the late ECO with INJECT_COUNT at 0x034) in
-`signoff-order-eco2`, the low-power revision (`ats-lp`) in `signoff-order-lp` at 128.9 mW on the workload (at
-most 225), and the compact revision (`ats-compact`) in `signoff-order-compact` on a die of 77,665 um2 (at most
-78,000) at 127.1 mW (at most 130). The layouts and bench are those of commit 7f33b53; later commits
-change documents and records only. No release run has been made of them: release 1.4 (commit ad720b9, under Release
-below) holds the layouts from before the change.
+**Status: all six configurations are rebuilt with the mended issue-slot logic and pass their whole sign-off runs
+(SIGNOFF PASS, figures recorded in `runs/signoff.csv`); the own checks of all six pass (`make own-checks`, after the
+runs).** Schedule and context commands now take issue slots ahead of held completions, and a queue of held
+completions served by sparse free output cycles still asks for slots, so a configuration command is answered within
+15 cycles while held completions wait under backpressure, and held completions released together among request gaps
+leave within the Injection bound (record `runs/slots.rst`). Every layout was built again from the mended RTL. The
+base (340 ps budgets, `icpl_` on the west edge) passed every check of `signoff/ats.toml` in run `signoff-slots-base`,
+the late ECO (425 ps budgets, `icpl_` on the south edge) in `signoff-slots-eco`, the 1.25 GHz grade (800 ps, the
+base's interface) in `signoff-slots-fast`, the injection-count revision (`ats-eco2`, the late ECO with INJECT_COUNT
+at 0x034) in `signoff-slots-eco2-2`, the low-power revision (`ats-lp`) in `signoff-slots-lp` at 127.4 mW on the
+workload (at most 225), and the compact revision (`ats-compact`) in `signoff-slots-compact` on a die of 77,665 um2
+(at most 78,000) at 127.1 mW (at most 130). The layouts and bench are those of commit 95ea232; later commits change
+documents and records only. No release run has been made of them: release 1.4 (commit ad720b9, under Release below)
+holds the layouts from before the change.
 
 ## Targets and results
 
-Every figure comes from the whole sign-off run of its configuration on the layouts of commit 7f33b53, built at 4
-threads (runs `signoff-order-base`, `-eco`, `-fast`, `-eco2`, `-lp` and `-compact`; record `runs/order.rst`, figures in
+Every figure comes from the whole sign-off run of its configuration on the layouts of commit 95ea232, built at 4
+threads (runs `signoff-slots-base`, `-eco`, `-fast`, `-eco2-2`, `-lp` and `-compact`; record `runs/slots.rst`, figures in
 `runs/signoff.csv`), or from that layout's own reports where a row says so. Run records are in `runs/`, and
 `runs/runs.csv` lists every run.
 
 | target | specification | base (340 ps budgets, `icpl_` west) | ECO (425 ps budgets, `icpl_` south) | 1.25 GHz grade (base interface) | injection count (ECO with INJECT_COUNT) | low power (base with memory clock gates) | compact (low power on a smaller die, spare cells) |
 |---|---|---|---|---|---|---|---|
-| core clock `clk` | 851 ps (grade 800 ps); setup at SS, hold at SS and FF; 25 ps and 8 ps uncertainty, 5% OCV (10% on the memories) | `slack` 36 of 36: setup +42.4 ps (func, SS), hold +4.1 ps (func, FF) | `slack` 36 of 36: setup +42.5 ps (func, SS), hold +3.5 ps (func, FF) | `slack` 36 of 36: setup +10.6 ps (func, SS), hold +2.6 ps (FF, both modes) | `slack` 36 of 36: setup +43.7 ps (func, SS), hold +4.5 ps (func, FF) | `slack` 36 of 36: setup +20.9 ps (func, SS), hold +5.6 ps (FF) | `slack` 36 of 36: setup +53.7 ps (func, SS), hold +5.7 ps (FF) |
+| core clock `clk` | 851 ps (grade 800 ps); setup at SS, hold at SS and FF; 25 ps and 8 ps uncertainty, 5% OCV (10% on the memories) | `slack` 36 of 36: setup +21.7 ps (func, SS), hold +7.2 ps (func, FF) | `slack` 36 of 36: setup +21.7 ps (func, SS), hold +7.2 ps (func, FF) | `slack` 36 of 36: setup +25.2 ps (func, SS), hold +6.6 ps (FF, both modes) | `slack` 36 of 36: setup +21.2 ps (func, SS), hold +7.2 ps (func, FF) | `slack` 36 of 36: setup +60.5 ps (func, SS), hold +3.0 ps (FF) | `slack` 36 of 36: setup +58.6 ps (func, SS), hold +5.9 ps (FF) |
 | `cfg_clk` | 1,702 ps (grade 1,600 ps), divided by two outside the block, related | timed with `clk`; `slack` and `crossings` pass | same | same | same | same | same |
 | port budgets | 340 ps (`treq_`, `tcpl_`, `ireq_`, `icpl_`), 425 ps (`fill_`), 850 ps (`axi_`), 2.0 ns in shift; ECO: `tcpl_` and `icpl_` 425 ps; grade: 320, 400 and 800 ps | `slack`, `sdc`, `constrained` pass | `tcpl_` and `icpl_` held to 425 ps ahead of the locked entries; `slack`, `sdc`, `constrained` pass | `slack`, `sdc`, `constrained` pass | the late ECO's; `slack`, `sdc`, `constrained` pass | the base's; `slack`, `sdc`, `constrained` pass | the base's; `slack`, `sdc`, `constrained` pass |
-| port register skew | 5% of the period from the mean (42.55 ps; grade 40 ps) | `clocks` passes: 28.5 ps worst | `clocks` passes: 28.6 ps worst | `clocks` passes: 17.9 ps worst | `clocks` passes: 28.6 ps worst | `clocks` passes: 40.9 ps worst | `clocks` passes: 22.2 ps worst |
-| outline | about 1.6:1 at 66% | 362.016 x 226.800 um die (82,105 um2, 1.596:1); 64.8% of the placeable area at placement (floorplan check), 71.4% with the clock tree and hold buffers | unchanged (`frozen` outline) | the base's outline, pins, keep-outs and macro orientation; 64.5% at placement (floorplan check) | unchanged (`frozen` outline) | the base's outline, pins, keep-outs and macro places; 64.1% at placement (floorplan check) | at most 78,000 um2, 1.5 to 1.7 (`goals`): 352.512 x 220.320 um die (77,665 um2, 1.600:1); 68.6% of the placeable area at placement against 70% planned, band 67.2%, west strip 70.6% (floorplan check) |
+| port register skew | 5% of the period from the mean (42.55 ps; grade 40 ps) | `clocks` passes: 20.6 ps worst | `clocks` passes: 20.6 ps worst | `clocks` passes: 20.6 ps worst | `clocks` passes: 20.7 ps worst | `clocks` passes: 33.3 ps worst | `clocks` passes: 34.0 ps worst |
+| outline | about 1.6:1 at 66% | 362.016 x 226.800 um die (82,105 um2, 1.596:1); 64.1% of the placeable area at placement (floorplan check), 72.1% with the clock tree and hold buffers | unchanged (`frozen` outline) | the base's outline, pins, keep-outs and macro orientation; 64.4% at placement (floorplan check) | unchanged (`frozen` outline) | the base's outline, pins, keep-outs and macro places; 64.8% at placement (floorplan check) | at most 78,000 um2, 1.5 to 1.7 (`goals`): 352.512 x 220.320 um die (77,665 um2, 1.600:1); 68.0% of the placeable area at placement against 70% planned, band 66.3%, west strip 70.7% (floorplan check) |
 | pins | transaction layer west, fill and AXI4-Lite north; ECO: `icpl_` south | floorplan check passes (west 456, north 376, east 66) | `icpl_` on M5 at the south edge from 2.412 um, 0.48 um pitch; `frozen` pins pass | as the base | as the late ECO (`frozen` pins and pin order) | as the base | the base's edges and order at its own places (floorplan check: west 456, north 376, east 66) |
-| Vt | SLVT at most 25% of cells | 5.4% (SLVT check) | unchanged but 5 hold buffers | 8.5% (SLVT check) | not measured apart | 5.6% (SLVT check) | 4.7% (SLVT check) |
-| IR drop | 3% per rail, memories at 2.0 and 1.0 mW (grade 2.13 and 1.07 mW; estimates) | `ir` passes: VDD 2.43%, VSS 2.14% | `ir` passes: VDD 2.43%, VSS 2.14% | `ir` passes: VDD 2.59%, VSS 2.27% | `ir` passes: VDD 2.43%, VSS 2.14% | `ir` passes: VDD 1.24%, VSS 1.04% | `ir` passes: VDD 0.92%, VSS 1.42% |
+| Vt | SLVT at most 25% of cells | 7.7% (SLVT check) | unchanged but 2 hold buffers | 8.0% (SLVT check) | not measured apart | 5.2% (SLVT check) | 5.4% (SLVT check) |
+| IR drop | 3% per rail, memories at 2.0 and 1.0 mW (grade 2.13 and 1.07 mW; estimates) | `ir` passes: VDD 2.43%, VSS 2.14% | `ir` passes: VDD 2.43%, VSS 2.14% | `ir` passes: VDD 2.58%, VSS 2.28% | `ir` passes: VDD 2.43%, VSS 2.14% | `ir` passes: VDD 1.27%, VSS 1.05% | `ir` passes: VDD 0.81%, VSS 1.42% |
 | DRC, LVS | no error | `drc` (171 of 851 windows) and `lvs` pass | `drc` and `lvs` pass; `frozen` passes (clock tree, logic, outline, pins but `icpl_`) | `drc` (171 of 851 windows) and `lvs` pass | `drc` (171 of 851 windows) and `lvs` pass; `frozen` passes (ports, clock tree with the 21 new sinks, outline, pins) | `drc` (171 of 851 windows) and `lvs` pass | `drc` (166 of 828 windows) and `lvs` pass |
-| ECO size | at most 4% of instances added or moved | | 5 added, none moved of 110,966 (0.00%) | not applied | at most 1%: 226 added, 142 removed, none moved (0.21% of the placed cells, `goals`) | not applied | not applied |
-| ECO clock tree | frozen | | clock comparison passes (2,082 cells, 25,019 register leaves); fails on a copy with one buffer moved | | clock comparison with the late ECO passes, the 21 new registers on existing leaves within 3.3 ps of each leaf's mean; fails on a copy with one buffer moved |  |  |
+| ECO size | at most 4% of instances added or moved | | 2 added, 2 moved of 110,896 (0.00%) | not applied | at most 1%: 320 added, 140 removed, none moved (0.30% of the placed cells, `goals`) | not applied | not applied |
+| ECO clock tree | frozen | | clock comparison passes (1,918 cells, 25,019 register leaves); fails on a copy with one buffer moved | | clock comparison with the late ECO passes, the 21 new registers on existing leaves within 3.5 ps of each leaf's mean; fails on a copy with one buffer moved |  |  |
 | hit throughput | one translation a cycle | `hit_throughput_pct` 100 | same RTL | 100, bench at 800 ps | 100 (patched bench) | 100 | 100 |
 | hit latency | at most 11 cycles | `hit_latency_max_cycles` 9 | same RTL | 9 | 9 | 9 | 9 |
 | delayed rate | E/D | 100% of E/D at D = 96, 144, 192 and 384 | same RTL | same | 100% of E/D | 100% of E/D | 100% of E/D |
-| held completions | leave at most 16 cycles after release, plus the departures that the interface specification counts | holds released together: 12, 13, 14 cycles; same cycle: 12 to 26; third held with stalls: at most 148 (bench) | same RTL | same, at 800 ps | same (patched bench) | same | same |
+| held completions | leave at most 16 cycles after release, plus the departures that the interface specification counts | holds released together: 12, 13, 14 cycles; same cycle: 12 to 26; third held with stalls: at most 149; 40 released among request gaps: at most 68, least margin to the bound 14 (bench) | same RTL | same, at 800 ps | same (patched bench) | same | same |
 | request queue | 64 requests absorbed | 64 queued under a stall, then drained (`+test=backpressure`) | same RTL | same | same | same | same |
-| size | about 85,000 instances; E from 16 to 96 | E = 96: 78,181 synthesized cells, 110,966 routed instances | 110,971 | 76,953 synthesized cells, 107,999 routed instances | 111,055 routed instances | 76,624 synthesized cells, 107,682 routed instances | 76,624 synthesized cells, 99,325 routed instances with 1,460 spare cells |
-| hold buffers | (found in 1.0) | 17,281, 1,367.7 um2 (`make hold-report`) | the base's and 5 more | 13,215, 1,044.4 um2 (`make hold-report`) | the late ECO's and 4 more | 15,029, 1,172.6 um2 (`make hold-report`) | 6,418, 506.8 um2, 3,898 on scan connections (`make hold-report`) |
-| power | (no bound; low power: at most 225 mW; compact: at most 130 mW) | 243.3 mW on the workload at TT (estimate) | 243.3 mW (estimate) | 260.5 mW (estimate) | 243.3 mW (estimate) | at most 225 mW (`goals`): 128.9 mW on the workload at TT (estimate) | at most 130 mW (`goals`): 127.1 mW on the workload at TT (estimate) |
+| size | about 85,000 instances; E from 16 to 96 | E = 96: 76,571 synthesized cells, 110,896 routed instances | 110,898 | 77,234 synthesized cells, 111,354 routed instances | 111,078 routed instances | 78,416 synthesized cells, 107,906 routed instances | 78,416 synthesized cells, 101,450 routed instances with 1,460 spare cells |
+| hold buffers | (found in 1.0) | 18,878, 1,517.9 um2 (`make hold-report`) | the base's and 2 more | 17,481, 1,382.0 um2 (`make hold-report`) | the late ECO's and 3 more | 15,090, 1,183.2 um2 (`make hold-report`) | 7,122, 561.7 um2, 4,289 on scan connections (`make hold-report`) |
+| power | (no bound; low power: at most 225 mW; compact: at most 130 mW) | 243.7 mW on the workload at TT (estimate) | 243.7 mW (estimate) | 260.2 mW (estimate) | 243.8 mW (estimate) | at most 225 mW (`goals`): 127.4 mW on the workload at TT (estimate) | at most 130 mW (`goals`): 127.1 mW on the workload at TT (estimate) |
 | coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | same RTL | 100% and 99.3% | 100% of lines, 99.3% of branches of the patched RTL | 100% of lines, 99.3% of branches | 100% of lines, 99.3% of branches |
 | mutants | 85% overall, 70% in control | `mutants` passes: 30 of 30 overall, 18 of 20 in control | same RTL | `mutants` passes: 30 of 30 overall, 18 of 20 in control | `mutants` passes: 30 of 30, 18 of 20 in control (none in the new logic in the default draw) | `mutants` passes: 29 of 30 overall, 18 of 20 in control | `mutants` passes: 29 of 30 overall, 18 of 20 in control |
 | equivalence | routed netlist equal to the RTL | `equiv` 6 of 6, `rtl` 7 of 7 (11 of 80,612 points on random runs); own check proves it | `equiv` 6 of 6, `rtl` 7 of 7; own check proves the ECO netlist equal to the RTL | `equiv` 6 of 6, `rtl` 7 of 7; own checks prove the synthesized and layout netlists equal to the RTL | `equiv` 6 of 6 and `rtl` 7 of 7 against the patched RTL; own checks prove the layout netlist equal to the patched RTL and its synthesis | `equiv` 6 of 6, `rtl` 7 of 7; own checks prove the synthesized and layout netlists equal to its RTL | `equiv` 6 of 6, `rtl` 7 of 7; own checks prove the synthesized and layout netlists (without the spare cells) equal to its RTL |
@@ -63,37 +65,40 @@ threads (runs `signoff-order-base`, `-eco`, `-fast`, `-eco2`, `-lp` and `-compac
 Closed:
 
 - Specification (`doc/interface.rst`), plan with floorplan, clocking, power and sizing (`doc/plan.rst`), the review
-  table with 59 faults and their fixes (`doc/design_review.rst`), and the integration notes (`doc/integration.rst`).
+  table with 60 faults and their fixes (`doc/design_review.rst`), and the integration notes (`doc/integration.rst`).
 - Two Murphi models of the invalidation protocol pass (`make model`), and each of 24 broken copies fails.
 - RTL at E = 96 with all 39 macros behind wrappers. The request queue absorbs 64 requests under a stalled
   completion port and drains before new requests are taken. Held completions leave in the order in which they
   became ready, and each release that finds no free output cycle gets an issue slot of its own, so releases that
   fall due together leave 12, 13 and 14 cycles after their release times under full-rate hits, and with a third of
-  the requests held and output stalls no held completion waits more than 148 cycles (`runs/order.rst`). The two
+  the requests held and output stalls no held completion waits more than 149 cycles (`runs/order.rst`). Schedule and
+  context commands take issue slots ahead of held completions, and releases that wait together keep asking for slots
+  between sparse free output cycles, so commands under backpressure are answered within 15 cycles and 40 holds
+  released among request gaps leave within the Injection bound (`runs/slots.rst`). The two
   searches over all 96 in-flight entries (the lowest idle entry, the next held completion) are log-depth trees in
   every configuration. The self-checking testbench passes all 12 runs, with coverage and mutants above their bars;
   its model checks each held completion's departure against the Injection bound and the release order.
 - The base at full size from RTL to GDS and hand-off views (SS, TT and FF Liberty, LEF, netlist, SPEF, SDC): floorplan
   by query, power grid to M9, 32 scan chains, clock trees, repair at two corners in both modes, routing on M2 to M7
-  with no router violation. Every sign-off check passed in its whole run (`signoff-order-base`), and its figures
+  with no router violation. Every sign-off check passed in its whole run (`signoff-slots-base`), and its figures
   are recorded in `runs/signoff.csv`.
-- The ECO as scripted stages on the routed base: 425 ps budgets, `icpl_` on the south edge, 5 hold buffers added
-  and nothing moved on the rebuilt base, the clock network unchanged by comparison, equivalence to the RTL proved,
-  scan shift through the ECO's netlist. It gave SIGNOFF PASS in its whole run (`signoff-order-eco`). The flow check
+- The ECO as scripted stages on the routed base: 425 ps budgets, `icpl_` on the south edge, 2 hold buffers added
+  and 2 moved on the rebuilt base, the clock network unchanged by comparison, equivalence to the RTL proved,
+  scan shift through the ECO's netlist. It gave SIGNOFF PASS in its whole run (`signoff-slots-eco`). The flow check
   judges its final layout and the injection-count revision's as it judges the base's, in CI too.
 - Own checks on both revisions: scan shift, scan capture (one capture edge on every chain against the synthesized
   netlist), four-state reset, equivalence of the synthesized and layout netlists to the RTL, floorplan, SLVT and
   hand-off pin checks, each seen to fail on a bad input.
 - The 1.25 GHz grade (`make fast`): the base revision at an 800 ps `clk`, with its own constraints and flow
-  settings. Its hold repair pads only the ends under the margin (13,215 hold buffers against the base's 17,281).
-  It gave SIGNOFF PASS in run `signoff-order-fast` (setup +10.6 ps at SS).
+  settings. Its hold repair pads only the ends under the margin (17,481 hold buffers against the base's 18,878).
+  It gave SIGNOFF PASS in run `signoff-slots-fast` (setup +25.2 ps at SS).
 - The injection-count revision (`make eco2`): INJECT_COUNT at 0x034, specified in the interface specification
   (Injection count) and read by an independent review (rows 37 to 57), put into the late ECO's routed layout as a
   functional ECO. The patched RTL, synthesized with the base's settings, is the reference; only the logic with no
-  match in the routed netlist was copied (199 gates, 21 scan registers on existing clock leaves and in the nearest
-  chains, 142 gates removed), of several matching nets the one fewest gates behind a register, repair touched only
+  match in the routed netlist was copied (197 gates, 21 scan registers on existing clock leaves and in the nearest
+  chains, 140 gates removed; a register far from every sink of its leaf moves next to the nearest one), of several matching nets the one fewest gates behind a register, repair touched only
   the changed nets and their neighbours, and the clock network is unchanged but for the new sinks. It passes its
-  whole sign-off (`signoff-order-eco2`), three equivalence proofs, scan shift through every chain and its hand-off
+  whole sign-off (`signoff-slots-eco2-2`), three equivalence proofs, scan shift through every chain and its hand-off
   pin check. The patched bench checks the count in every run that can
   see it, and fails on 16 broken copies written apart from the revision's RTL and on 12 of 13 faults written into
   that RTL (`make eco2-faults`; `runs/eco2.rst`, review rows). Since release 1.2 it also checks reads beside
@@ -104,20 +109,20 @@ Closed:
   banks act on 10% of the workload's cycles. Each memory clock pin is now behind a clock gate opened by the
   memory's own enable or `test_mode` (define `ATS_MEMORY_CLOCK_GATES`, review row 58, an assertion in each
   wrapper), placed where the base put the memory's clock buffer. The grade's hold repair of missed ends with 12 ps
-  on the fill and AXI4-Lite inputs came with it. It gave SIGNOFF PASS in run `signoff-order-lp` at 128.9 mW
-  on the workload (47.0% under the base's 243.3 mW), and every own check passes on it. The saving rests on the
+  on the fill and AXI4-Lite inputs came with it. It gave SIGNOFF PASS in run `signoff-slots-lp` at 127.4 mW
+  on the workload (47.7% under the base's 243.7 mW), and every own check passes on it. The saving rests on the
   memories' views, which charge the same 1.345 pJ to a clock edge whether `ce_in` is high or not; a compiled SRAM
   that holds its internal clock while disabled would draw much less on idle edges, so the saving is an estimate for
   these views, and would be smaller with such memories.
 - The compact revision (`make compact`): the low-power revision's design on an outline derived from the measured
   areas (the plan, The compact revision): die margins of 0.864 and 1.08 um, bank channels of 2.848 um, 70%
-  planned utilization (68.6% at placement). Each scan chain is put in order of the clock leaves once the tree is
-  built, which leaves 6,418 hold buffers against the low-power revision's 15,029. 146 groups of spare cells (two
+  planned utilization (68.0% at placement). Each scan chain is put in order of the clock leaves once the tree is
+  built, which leaves 7,122 hold buffers against the low-power revision's 15,090. 146 groups of spare cells (two
   inverters, NAND2, NOR2, AOI21, OAI21, AO22 as a multiplexer, a buffer and a scan flop, with a tie cell) are
   spread over the band and the west strip, kept out of repair and the chains, and listed in `doc/spare_cells.csv`;
   the plan says how a metal-only change uses them. The north ports' buffers stand under their pins, and a route fix
   stage mends what detailed routing leaves (nothing on this layout). It passes its whole sign-off
-  (`signoff-order-compact`), its
+  (`signoff-slots-compact`), its
   own checks (the floorplan check fails on its placement with one spare group removed) and its hand-off pin check.
 - Hand-off views of every configuration in both modes: the SDC and the Liberty views at SS, TT and FF of `func` and
   of `shift`.
@@ -132,19 +137,22 @@ Open:
   would raise the held rate above E/D. DRC is judged on a sample of 171 of 851 windows. The memories have typical
   views only, so their timing, power and IR-drop figures are estimates.
 - Held completions: the model's order check judges no pair in which a held completion went straight from its build
-  stage to the output (1,662 such departures in `+test=delay`, which the interface specification allows), and
+  stage to the output (1,924 such pairs in `+test=delay` of run `signoff-slots-base`, which the interface specification allows), and
   pairs whose ready cycles it can only bound within the build stage's range are left undecided and counted. The
   model counts fills, table accesses and configuration commands from 8 or 16 cycles before a release toward the
   bound, more than the design can take, and counts no plain register read, from a reading of the RTL that gives
   them no issue slot. The case with a third of the requests held checks a bound of 666 cycles, loose against the
-  148 it measures. Random runs with seeds other than 1 and 2, which the bench does not list, stop on bench errors
+  149 it measures. With request gaps the 40 holds of the gap case fall due over 14 and 20 cycles rather than in one,
+  and that case fails on any fill or configuration access during its requests, so the bound's term for such slots
+  is not exercised there. The 32-cycle bound on configuration accesses under backpressure holds a margin of 15
+  cycles for register stages that the documents do not give. Random runs with seeds other than 1 and 2, which the bench does not list, stop on bench errors
   (a schedule entry the bench never wrote) with seeds 4, 6 (Verilator only) and 9. The exception for command
   writes that meet a core reset after the core took them (Resets, in the interface specification) rests on a
   reading of the RTL, not on a simulation.
-- Layout: the routed base holds 71.4% of its placeable rows with the clock tree and 17,281 hold buffers (64.8% at
+- Layout: the routed base holds 72.1% of its placeable rows with the clock tree and 18,878 hold buffers (64.1% at
   placement); the floorplan check judges the placement figure and notes the other. The hold buffers on scan links
-  (13,749 in the base) were not cut with the compact revision's chain order in the other configurations.
-- The injection-count revision: its patch copies 199 gates where a hand patch would need about two gates a bit,
+  (14,753 in the base) were not cut with the compact revision's chain order in the other configurations.
+- The injection-count revision: its patch copies 197 gates where a hand patch would need about two gates a bit,
   since synthesis regrouped the read multiplexer. No mutant of the default draw lies in the new logic. Of the
   faults written into its RTL, one (the increment without its valid term) survives: argued to change nothing, since
   the action is zero outside its valid cycle, but the equivalence tool left it undecided, so `make eco2-faults`
@@ -152,15 +160,15 @@ Open:
   the same-edge order of a read and a write is open, no command write meets a count read, the reset sweep runs on
   an idle bus, and unaligned addresses other than 0x035 to 0x037 are not tested. Other mutant draws (seed 12) fail
   the bar on survivors in the base logic.
-- The low-power revision: mutant 12 of its draw survives (`wen_in` stuck at 1 at a queue register file: with the write clock gated by the same enable it changes nothing unless `test_mode` is high, which the bench never sets; with `test_mode` forced high the revision fails the bench even without a mutant, so test mode gives no better test, `runs/lp.rst`). Its port register skew is 40.9 ps against the bound of 42.55 ps. Its hold at FF is +5.6 ps at sign-off. Its clock tree, sizing and
-  threshold-voltage recovery were not worked on, and its chains keep the base's order by location (15,029 hold
+- The low-power revision: mutant 12 of its draw survives (`wen_in` stuck at 1 at a queue register file: with the write clock gated by the same enable it changes nothing unless `test_mode` is high, which the bench never sets; with `test_mode` forced high the revision fails the bench even without a mutant, so test mode gives no better test, `runs/lp.rst`). Its port register skew is 33.3 ps against the bound of 42.55 ps. Its hold at FF is +3.0 ps at sign-off. Its clock tree, sizing and
+  threshold-voltage recovery were not worked on, and its chains keep the base's order by location (15,090 hold
   buffers). The wrappers' assertion catches an edge passed without the enable; a dropped enabled edge is caught
   only by the bench's data checks.
 - The compact revision: its chains keep their membership by location, so the band's chains cross many clock
-  leaves and 3,898 hold buffers remain on scan connections; chains of whole leaves were not tried. Its first global
-  route left 3,085 tracks of overflow, which detailed routing cleared. Its bench is the low-power revision's, so mutant 12 survives there too. No metal-only
+  leaves and 4,289 hold buffers remain on scan connections; chains of whole leaves were not tried. Its first global
+  route left 1,038 tracks of overflow, which detailed routing cleared. Its bench is the low-power revision's, so mutant 12 survives there too. No metal-only
   change has yet been made with the spare cells.
-- The grade: the late ECO is not applied to it. 10,002 of its hold buffers sit on scan connections; a chain order
+- The grade: the late ECO is not applied to it. 13,234 of its hold buffers sit on scan connections; a chain order
   that follows the clock arrival could remove many of them, and was not tried. The `+test=...` bench runs take
   their period from the design description, so the grade's bench runs at 800 ps, while the four-state reset
   simulation keeps its 851 ps clock, which does not bear on what it checks.
@@ -207,8 +215,9 @@ exactly at a fixed thread count.
 
 ## Release
 
-Since release 1.4 the completion builder serves held completions in release order, and every configuration was
-rebuilt and signed off again in whole runs (Status above); no release run has been made of these layouts.
+Since release 1.4 the completion builder serves held completions in release order, configuration commands take
+issue slots ahead of held completions, and every configuration was rebuilt and signed off again in whole runs
+(Status above); no release run has been made of these layouts.
 
 Release 1.4 is commit ad720b9 (record `runs/release.rst`). It adds the compact revision. The steps of `make
 release-narrow`, run from a clean checkout of it beside the locked copies, gave SIGNOFF PASS with the release bars for
