@@ -2642,7 +2642,7 @@
     endtask
 
     // CORE RESET
-    task after_core_reset(input string what);
+    task after_core_reset(input string what, input int probe = -1);
       logic [1:0] resp;
       logic [31:0] d;
       bit ok;
@@ -2668,6 +2668,22 @@
       check_counters(what);
       // contexts again; the page table kept its entries
       contexts();
+
+      // no invalidation in progress
+      if (probe >= 0) begin
+        logic [127:0] req;
+        txn_c x;
+        req = page_rwx(probe);
+        send(req, cycle + 2);
+        wait_completed(req[15:0], x);
+        model.checks++;
+        if (pages[probe].entry[3:1] == 3'b000)
+          bench_fail($sformatf("%s: page %0d grants no R, W or X, so its translation shows nothing", what, probe));
+        else if (x != null && x.cpl[50:48] !== pages[probe].entry[3:1])
+          bench_fail($sformatf("%s: page %0d translated after the reset with RWX=%b, its entry grants %b, as if the invalidation taken before the reset were still in progress",
+                               what, probe, x.cpl[50:48], pages[probe].entry[3:1]));
+      end
+
       stream(60, cycle + 2);
       wait_idle();
       // the command queue starts empty: two invalidations go out as written
@@ -2689,10 +2705,11 @@
       page_pool(40);
       auto_icpl = 1;
 
-      for (int scenario = 0; scenario < 18; scenario++) begin
+      for (int scenario = 0; scenario < 19; scenario++) begin
         string what;
         int offset;
         what = $sformatf("core reset %0d", scenario);
+        p = -1;
         wait_idle();
         case (scenario)
           0, 9, 10: begin
@@ -2877,13 +2894,30 @@
             wr(A_INV_CONTROL, 32'h0);
             auto_icpl = 1;
           end
+          18: begin
+            // a page invalidated and answered before the reset, translated after it
+            int n0;
+            p = rwx_page(F_A, 5);
+            if (p < 0)
+              bench_fail({what, ": no free way for the invalidated page"});
+            else begin
+              wait_fills();
+              n0 = ireq_count;
+              invalidate(pages[p].vpn, pages[p].pasid, 1, 0);
+              wait_ireq_xfers(n0 + 1);
+              wait_idle();
+              wait_cycles(2 * ITAG_MARGIN);
+              check_itag_busy({what, ": invalidation answered"});
+            end
+            core_reset(2, 0);
+          end
           default: begin
             // idle
             wait_cycles(20);
             core_reset(1, 0);
           end
         endcase
-        after_core_reset(what);
+        after_core_reset(what, p);
       end
       order_figures();
     endtask
