@@ -1,6 +1,6 @@
 diff -ru a/model/ats_ref_model.sv b/model/ats_ref_model.sv
---- a/model/ats_ref_model.sv	2026-12-25 00:49:14.308180143 +0000
-+++ b/model/ats_ref_model.sv	2026-12-25 00:49:14.311611858 +0000
+--- a/model/ats_ref_model.sv	2026-12-26 11:10:23.571055079 +0000
++++ b/model/ats_ref_model.sv	2026-12-26 11:10:23.575892384 +0000
 @@ -11,6 +11,8 @@
    localparam int RELEASE_SLACK = 16;   // held completion, cycles after release
    localparam int ITAG_MARGIN = 16;     // free and allocation lag, which the interface leaves open
@@ -266,8 +266,8 @@ diff -ru a/model/ats_ref_model.sv b/model/ats_ref_model.sv
        int n;
        n = 0;
 diff -ru a/tb/ats_tb.sv b/tb/ats_tb.sv
---- a/tb/ats_tb.sv	2026-12-25 00:49:14.308503410 +0000
-+++ b/tb/ats_tb.sv	2026-12-25 00:49:14.311936988 +0000
+--- a/tb/ats_tb.sv	2026-12-26 11:10:23.571691972 +0000
++++ b/tb/ats_tb.sv	2026-12-26 11:10:23.576041859 +0000
 @@ -17,6 +17,7 @@
    localparam logic [15:0] A_RACE_DROP = 16'h028;
    localparam logic [15:0] A_RETIRED = 16'h02C;
@@ -357,8 +357,8 @@ diff -ru a/tb/ats_tb.sv b/tb/ats_tb.sv
      stall_cycles = 0;
      writes_posted = 0;
 diff -ru a/tb/ats_tests.svh b/tb/ats_tests.svh
---- a/tb/ats_tests.svh	2026-12-25 00:49:14.308352026 +0000
-+++ b/tb/ats_tests.svh	2026-12-25 00:49:14.311781356 +0000
+--- a/tb/ats_tests.svh	2026-12-26 11:10:23.571822976 +0000
++++ b/tb/ats_tests.svh	2026-12-26 11:10:29.702853180 +0000
 @@ -95,6 +95,37 @@
        check_itag_busy(what);
      endtask
@@ -397,7 +397,7 @@ diff -ru a/tb/ats_tests.svh b/tb/ats_tests.svh
      // A set of the given bank that no page of the bench uses yet.
      function int fresh_set(int bank);
        int set;
-@@ -415,6 +446,10 @@
+@@ -418,6 +449,10 @@
        releases_same_cycle();
        releases_under_stalls();
        set_inject(0);
@@ -408,7 +408,7 @@ diff -ru a/tb/ats_tests.svh b/tb/ats_tests.svh
        order_figures();
      endtask
  
-@@ -773,10 +808,13 @@
+@@ -1035,10 +1070,13 @@
  
        injection_cases(p, q, m);
        run_cases(16);
@@ -422,7 +422,7 @@ diff -ru a/tb/ats_tests.svh b/tb/ats_tests.svh
  
        // CONTROL.inject_enable low: no entry applies
        injection_cases(p, q, m);
-@@ -792,6 +830,7 @@
+@@ -1054,6 +1092,7 @@
          cases.delete();
          set_inject(1);
        end
@@ -430,7 +430,7 @@ diff -ru a/tb/ats_tests.svh b/tb/ats_tests.svh
  
        // a race with every ITag busy is dropped and counted; the completion is still held
        auto_icpl = 0;
-@@ -804,17 +843,187 @@
+@@ -1066,17 +1105,187 @@
        r = rwx_req(p);
        add_case(with_tag(r), make_sched(1, ACT_RACE, 0, 30, 0, 0, 0, 0, 0, 0));
        add_case(with_tag(r), make_sched(1, ACT_RACE, 0, 5, 0, 0, 0, 0, 0, 0));
@@ -618,7 +618,7 @@ diff -ru a/tb/ats_tests.svh b/tb/ats_tests.svh
      // RACES ON EVERY IN-FLIGHT ENTRY
      // Long holds take the entries one at a time. Before each hold, three races run in turn on the lowest free entry:
      // one whose Invalidate Request is transferred long before its release, one whose transfer waits on ireq_ready low
-@@ -954,6 +1163,10 @@
+@@ -1216,6 +1425,10 @@
          bench_fail("race sweep: no near race transferred in the cycle of its release and each one beside it");
        if (!stuck)
          wait_itags_free();
@@ -629,7 +629,7 @@ diff -ru a/tb/ats_tests.svh b/tb/ats_tests.svh
        core_reset(2, 0);
        wait_cycles(4);
        rd_check(A_STATUS, 0, 32'h0003_0fff, "STATUS after the reset that ended the race sweep");
-@@ -1692,10 +1905,12 @@
+@@ -1954,10 +2167,12 @@
        // a race with no ITag free is dropped
        s = model.seq_next;
        sch_program(s, make_sched(1, ACT_RACE, 0, 30, 0, 0, 0, 0, 0, 0));
@@ -642,7 +642,7 @@ diff -ru a/tb/ats_tests.svh b/tb/ats_tests.svh
        set_inject(0);
  
        // free ITags one at a time in a scattered order; each lets one queued command go
-@@ -2219,6 +2434,305 @@
+@@ -2481,6 +2696,305 @@
      endtask
  
      // CONFIGURATION
@@ -948,7 +948,7 @@ diff -ru a/tb/ats_tests.svh b/tb/ats_tests.svh
      task test_config();
        logic [31:0] d;
        logic [1:0] resp;
-@@ -2227,8 +2741,8 @@
+@@ -2489,8 +3003,8 @@
                                      16'h050, 16'h054, 16'h058, 16'h05C};
        logic [15:0] ro_regs[9] = '{A_ID, A_PARAMS, A_STATUS, A_ITAG_BUSY, A_UNEXPECTED, A_RACE_DROP, A_RETIRED,
                                     A_SEQUENCE, A_STATUS};
@@ -959,7 +959,7 @@ diff -ru a/tb/ats_tests.svh b/tb/ats_tests.svh
        int n0;
  
        // reset values
-@@ -2241,6 +2755,7 @@
+@@ -2503,6 +3017,7 @@
        rd_check(A_RACE_DROP, 0, '1, "RACE_DROP_COUNT reset value");
        rd_check(A_RETIRED, 0, '1, "RETIRED_COUNT reset value");
        rd_check(A_SEQUENCE, 0, '1, "SEQUENCE reset value");
@@ -967,7 +967,7 @@ diff -ru a/tb/ats_tests.svh b/tb/ats_tests.svh
        rd_check(A_INV_COMMAND, 0, '1, "INV_COMMAND reads zero");
        rd_check(A_CTX_COMMAND, 0, '1, "CTX_COMMAND reads zero");
        rd_check(A_SCH_COMMAND, 0, '1, "SCH_COMMAND reads zero");
-@@ -2269,6 +2784,9 @@
+@@ -2531,6 +3046,9 @@
                   $sformatf("read-only register %h after a write", ro_regs[k]));
        end
  
@@ -977,7 +977,7 @@ diff -ru a/tb/ats_tests.svh b/tb/ats_tests.svh
        // addresses outside the map
        foreach (holes[k]) begin
          rd(holes[k], d, SLVERR);
-@@ -2361,6 +2879,7 @@
+@@ -2623,6 +3141,7 @@
            sch_program((s + 200 + k) % 256, make_sched(1, (k % 3 == 0) ? ACT_CA : ACT_STRIP, k[3:0], 0, 0, 0, 0, 0, 0,
                                                        0), 1);
          sch_readback((s + 210) % 256, "schedule entry under traffic");
@@ -985,7 +985,7 @@ diff -ru a/tb/ats_tests.svh b/tb/ats_tests.svh
          // invalidations under traffic, one request per write
          n0 = ireq_count;
          for (int k = 0; k < 4; k++)
-@@ -2376,9 +2895,96 @@
+@@ -2638,9 +3157,96 @@
        set_inject(0);
        rd_check(A_SEQUENCE, {24'd0, model.seq_next}, '1, "SEQUENCE after the traffic");
        rd_check(A_STATUS, 0, 32'h0003_0fff, "STATUS idle after the traffic");
@@ -1080,22 +1080,22 @@ diff -ru a/tb/ats_tests.svh b/tb/ats_tests.svh
 +    endtask
 +
      // CORE RESET
-     task after_core_reset(input string what);
+     task after_core_reset(input string what, input int probe = -1);
        logic [1:0] resp;
-@@ -2427,7 +3033,7 @@
+@@ -2705,7 +3311,7 @@
        page_pool(40);
        auto_icpl = 1;
  
--      for (int scenario = 0; scenario < 18; scenario++) begin
-+      for (int scenario = 0; scenario < 19; scenario++) begin
+-      for (int scenario = 0; scenario < 19; scenario++) begin
++      for (int scenario = 0; scenario < 20; scenario++) begin
          string what;
          int offset;
          what = $sformatf("core reset %0d", scenario);
-@@ -2615,6 +3221,44 @@
-             wr(A_INV_CONTROL, 32'h0);
-             auto_icpl = 1;
+@@ -2911,6 +3517,44 @@
+             end
+             core_reset(2, 0);
            end
-+          18: begin
++          19: begin
 +            // A reset in mid-traffic clears INJECT_COUNT. Reads in reset answer SLVERR with zero, and the first read
 +            // after it returns 0.
 +            logic [31:0] c;
@@ -1136,9 +1136,9 @@ diff -ru a/tb/ats_tests.svh b/tb/ats_tests.svh
            default: begin
              // idle
              wait_cycles(20);
-@@ -2623,6 +3267,14 @@
+@@ -2919,6 +3563,14 @@
          endcase
-         after_core_reset(what);
+         after_core_reset(what, p);
        end
 +
 +      // counting starts again from zero
@@ -1151,7 +1151,7 @@ diff -ru a/tb/ats_tests.svh b/tb/ats_tests.svh
        order_figures();
      endtask
  
-@@ -2712,9 +3364,61 @@
+@@ -3008,9 +3660,61 @@
        wait_ireq_xfers(ireq_count + 1);
        stream(100, cycle + 2);
        wait_idle();
@@ -1213,7 +1213,7 @@ diff -ru a/tb/ats_tests.svh b/tb/ats_tests.svh
      // BACKPRESSURE
      task test_backpressure();
        logic [31:0] d;
-@@ -2885,6 +3589,7 @@
+@@ -3181,6 +3885,7 @@
                6: rd(A_STATUS, d);
                7: rd(A_ITAG_BUSY, d);
                8: rd(A_SEQUENCE, d);
@@ -1221,7 +1221,7 @@ diff -ru a/tb/ats_tests.svh b/tb/ats_tests.svh
                default: wait_cycles(urange(1, 60));
              endcase
            end
-@@ -2892,6 +3597,7 @@
+@@ -3188,6 +3893,7 @@
            ireq_ready_pct = 100;
            wait_idle(60000);
            set_inject(0);
