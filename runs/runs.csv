@@ -90,3 +90,16 @@ signoff-slots-eco2-1,e8511f0 (layout of slots-eco2-1; THREADS=4),96,whole sign-o
 signoff-slots-eco2-2,95ea232 (layout of slots-eco2-2; THREADS=4),96,whole sign-off --record (ats-eco2; 0.30% changed),+21.2,0,+7.2,,0,,111078,slots.rst
 signoff-slots-lp,95ea232 (layout of slots-lp-1; THREADS=4),96,whole sign-off --record (ats-lp; 127.4 mW),+60.5,0,+3.0,,0,,107906,slots.rst
 signoff-slots-compact,95ea232 (layout of slots-compact-1; THREADS=4),96,whole sign-off --record (ats-compact; 127.1 mW; 77665 um2),+58.6,0,+5.9,,0,,101450,slots.rst
+so-bench-fault-331e05d,331e05d (copy with the invalidation register's active flag reset to 1),96,sign-off bench: 12 of 12 runs pass with the fault,,,,,,,,reset_register.rst
+so-bench-fault,1b5c3c7 (copy with the invalidation register's active flag reset to 1),96,sign-off bench: reset_core fails (page 40 translated after the reset with RWX=000); the other 11 runs pass,,,,,,,,reset_register.rst
+so-bench-fault-eco2,1b5c3c7 (patched copies of the faulty RTL),96,sign-off bench of the injection-count revision: reset_core fails as in the base; the other 11 runs pass,,,,,,,,reset_register.rst
+so-func-base,1b5c3c7,96,"sign-off lock, design, bench, coverage, mutants: pass (100% lines, 99.3% branches; 30 of 30, 18 of 20 in control)",,,,,,,,reset_register.rst
+so-func-ats_fast,1b5c3c7,96,"sign-off lock, design, bench, coverage, mutants at 800 ps: pass (30 of 30, 18 of 20 in control)",,,,,,,,reset_register.rst
+so-func-ats_eco2,1b5c3c7 (patched copies),96,"sign-off lock, design, bench, coverage, mutants: pass (30 of 30, 18 of 20 in control)",,,,,,,,reset_register.rst
+so-func-ats_lp,1b5c3c7,96,"sign-off lock, design, bench, coverage, mutants: pass (29 of 30, 18 of 20 in control)",,,,,,,,reset_register.rst
+so-gatesim-base,1b5c3c7 (layouts built again at THREADS=4),96,sign-off gatesim: 24 of 24 (12 runs on the synthesized and final netlists),,,,,,,,reset_register.rst
+so-gatesim-ats_fast,1b5c3c7 (THREADS=4),96,sign-off gatesim: 24 of 24,,,,,,,,reset_register.rst
+so-gatesim-ats_lp,1b5c3c7 (THREADS=4),96,sign-off gatesim: 24 of 24,,,,,,,,reset_register.rst
+so-gatesim-ats_eco,1b5c3c7 (THREADS=4),96,sign-off gatesim: 24 of 24,,,,,,,,reset_register.rst
+so-gatesim-ats_eco2,1b5c3c7 (THREADS=4),96,sign-off gatesim: 24 of 24 (patched bench),,,,,,,,reset_register.rst
+so-gatesim-ats_compact,1b5c3c7 (THREADS=4),96,sign-off gatesim: 24 of 24,,,,,,,,reset_register.rst

@@ -24,9 +24,15 @@ the late ECO (425 ps budgets, `icpl_` on the south edge) in `signoff-slots-eco`,
 base's interface) in `signoff-slots-fast`, the injection-count revision (`ats-eco2`, the late ECO with INJECT_COUNT
 at 0x034) in `signoff-slots-eco2-2`, the low-power revision (`ats-lp`) in `signoff-slots-lp` at 127.4 mW on the
 workload (at most 225), and the compact revision (`ats-compact`) in `signoff-slots-compact` on a die of 77,665 um2
-(at most 78,000) at 127.1 mW (at most 130). The layouts and bench are those of commit 95ea232; later commits change
-documents and records only. No release run has been made of them: release 1.4 (commit ad720b9, under Release below)
-holds the layouts from before the change.
+(at most 78,000) at 127.1 mW (at most 130). The layouts are those of commit 95ea232, and those runs ran the bench
+of commit e8511f0. The bench of commit 326222c adds a core reset case: a page invalidated and answered before a core
+reset must keep its R, W and X when it is translated after the reset, so a reset that leaves the invalidation
+register live fails `+test=reset_core` (record `runs/reset_register.rst`). With it the bench, coverage and mutants
+checks pass for the base, the grade, the injection-count and the low-power revisions (runs `so-func-base`,
+`so-func-ats_fast`, `so-func-ats_eco2` and `so-func-ats_lp`; the compact revision shares the low-power revision's
+RTL and bench), and every run passes on the synthesized and final netlists of all six layouts, built again at 4
+threads from commit 1b5c3c7 (runs `so-gatesim-*`). No other check was run again. No release run has been made of
+these layouts: release 1.4 (commit ad720b9, under Release below) holds the layouts from before the slot change.
 
 ## Targets and results
 
@@ -77,7 +83,9 @@ Closed:
   released among request gaps leave within the Injection bound (`runs/slots.rst`). The two
   searches over all 96 in-flight entries (the lowest idle entry, the next held completion) are log-depth trees in
   every configuration. The self-checking testbench passes all 12 runs, with coverage and mutants above their bars;
-  its model checks each held completion's departure against the Injection bound and the release order.
+  its model checks each held completion's departure against the Injection bound and the release order. Its core
+  reset test translates, after a reset, a page whose invalidation was answered before it, and fails when the
+  invalidation register's active flag comes out of reset set (`runs/reset_register.rst`).
 - The base at full size from RTL to GDS and hand-off views (SS, TT and FF Liberty, LEF, netlist, SPEF, SDC): floorplan
   by query, power grid to M9, 32 scan chains, clock trees, repair at two corners in both modes, routing on M2 to M7
   with no router violation. Every sign-off check passed in its whole run (`signoff-slots-base`), and its figures
@@ -136,6 +144,12 @@ Open:
   with `tcpl_ready` high, an empty queue takes no request while the in-flight table is full, since queuing there
   would raise the held rate above E/D. DRC is judged on a sample of 171 of 851 windows. The memories have typical
   views only, so their timing, power and IR-drop figures are estimates.
+- Core reset case: it tries one invalidation (one page, order 0, PASID valid, function A) and a translation with
+  that PASID, and not a range, an invalidation of all PASIDs, the default PASID or a global page. Its page is translated
+  once the contexts are written again after the reset, tens of cycles after it (the translation in the first cycle
+  after the reset is answered UR), so a register that stayed live for a few cycles only would pass. The cases that
+  reset while an invalidation is queued, waiting or just transferred still invalidate random pages. A reset fault in
+  the register's group copies alone lasts one cycle and is not caught.
 - Held completions: the model's order check judges no pair in which a held completion went straight from its build
   stage to the output (1,924 such pairs in `+test=delay` of run `signoff-slots-base`, which the interface specification allows), and
   pairs whose ready cycles it can only bound within the build stage's range are left undecided and counted. The
